@@ -1,0 +1,85 @@
+# Sounding NDP channel estimator, flat block on ASAP7: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 160000
+
+[limits]
+ir_drop_pct = 3
+
+[timing]
+max_delay_ns = 0.709
+
+# core clock and APB clock, functional mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.709
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.021]
+
+# scan shift: every clock from the tester at 100 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+# west edge: receive FFT
+[[timing.port]]
+name = ["s_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+# east edge: beamforming-report engine
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+
+# north edge: APB and the done interrupt
+[[timing.port]]
+name = ["psel", "penable", "pwrite", "paddr*", "pwdata*", "prdata*", "pready", "pslverr", "irq"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# every port during scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# every port in every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# analysis power of the macros, added to each instance
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeregfile_64x64 = 2.0
+
+# M8 and M9 belong to the SoC's grid
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+# NDP completion, last input tone to last output beat, at two lanes
+[[goal]]
+figure = "bench_ndp_cycles"
+max = 6200
+
+# one stream pair through a denoise lane
+[[goal]]
+figure = "bench_lane_cycles"
+max = 1200
