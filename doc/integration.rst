@@ -1,0 +1,169 @@
+chest integration notes
+=======================
+
+The SoC places four ``chest`` instances, one for each 80 MHz subblock of a
+320 MHz channel. Each abuts its receive FFT on the west edge and feeds the
+beamforming-report engine on the east edge, and all three run on the core
+clock. The APB, the interrupt and the scan ports are on the north edge. The
+south edge has no pins. The figures marked as planned will follow the first
+synthesis and placement.
+
+
+Ports by edge
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 10 30
+
+   * - edge
+     - ports
+     - pins
+     - connects to
+   * - west
+     - ``clk``, ``rst_n``, ``s_axis_tdata[63:0]``, ``s_axis_tuser[1:0]``,
+       ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
+     - 71
+     - receive FFT, core clock and reset
+   * - east
+     - ``m_axis_tdata[255:0]``, ``m_axis_tlast``, ``m_axis_tvalid``,
+       ``m_axis_tready``
+     - 259
+     - beamforming-report engine
+   * - north
+     - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,
+       ``paddr[7:0]``, ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``,
+       ``pslverr``, ``irq``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - 98
+     - APB, interrupt controller, test controller
+
+West and east pins are on M4 and north pins on M5. The ``clk`` pin sits at
+the height of the corridor between the two rows of buffer macros, about 97 um
+above the south die edge, where the block's clock trunk starts. The LEF gives
+the exact positions. Every port's behaviour is specified in *chest ports and
+registers*.
+
+Each instance's LTF_SIGN registers must be loaded with the known 2x EHT-LTF
+signs of its own subblock, since the sequence differs between the subblocks.
+The report engine must accept an output stream that ends without ``tlast``
+after a core reset. It learns of that from the done interrupt, whose STATUS
+reads ERROR = 2 (core reset).
+
+
+Clocks
+------
+
+``clk`` has a period of 709 ps (1.41 GHz) with 21 ps setup and 8 ps hold
+uncertainty. The block's insertion delay from the ``clk`` pin to its registers
+and macro clock pins is at most 380 ps, with at most 60 ps of skew. The SoC
+balances the receive FFT's and the report engine's trees to the block's mean
+insertion delay, which the Liberty views carry. ``pclk`` has a period of 5 ns
+and is asynchronous to ``clk``, and every crossing is synchronized inside the
+block. In scan shift both clocks come from the tester at 100 MHz, in phase.
+
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low and may change at any time, because
+each is synchronized inside the block. Assertion and release both take effect
+three to four cycles of the domain's clock after the pin changes, so both
+clocks must run during a reset. Each reset must last at least 20 ns. The two
+may be asserted independently or together, with the outcomes given in *chest
+ports and registers*. With ``test_mode`` high both come straight from their
+pins.
+
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers.
+Every input is driven by BUFx4_ASAP7_75t_R and every output drives 5 fF. The
+minimum external delay is 0 in every group, so hold is checked with the pin
+changing at the clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 36
+
+   * - ports
+     - clock
+     - external delay
+     - left inside the block
+   * - ``s_axis_*`` inputs and ``s_axis_tready``
+     - ``clk``
+     - 320 ps
+     - 368 ps (709 - 320 - 21)
+   * - ``m_axis_*`` outputs and ``m_axis_tready``
+     - ``clk``
+     - 285 ps
+     - 403 ps (709 - 285 - 21)
+   * - APB and ``irq``
+     - ``pclk``
+     - 2.5 ns
+     - 2.48 ns
+   * - scan ports, in shift
+     - tester, 10 ns
+     - 3 ns
+     - 6.98 ns
+
+The inside budget covers the wire from the pin, the block's skew from the
+mean arrival and the register's setup or clock-to-output time. The block
+registers every port at the edge where its pins are.
+
+
+Power
+-----
+
+The block's supply pins are its M7 straps, VDD and VSS, vertical, 0.544 um
+wide, one pair every 10.8 um. M8 and M9 belong to the SoC. For the block's
+static IR analysis we assume that the SoC's M8 straps of each net run
+horizontally at a 20 um pitch and land on every M7 strap of the same net that
+they cross. The SoC must confirm this pitch. The analysis puts ideal sources
+at those landings, so the block's drop of at most 3 % per rail is measured
+from the landings to the cells. The drop in the SoC's grid above the landings
+adds to it and must fit the SoC's own share of the chip's budget.
+
+For the SoC's planning the macros draw 28 mW (4 mW for each of the four
+256x128 macros and 2 mW for each of the six two-clock macros), and the logic
+an estimated 25 mW at 0.63 V, until the workload's activity gives a figure.
+
+
+Scan
+----
+
+Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, about 1,600
+flops each (planned), and hold every flop of both clock domains. Shift runs at
+100 MHz with ``test_mode`` and ``scan_en`` high and both clocks from the
+tester in phase. The macros are not in the chains.
+
+
+Hand-off views
+--------------
+
+The Makefile builds these from the routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - content
+   * - GDS
+     - the layout, cells and macros merged
+   * - LEF
+     - outline, pins and obstructions of the block
+   * - Liberty, SS and FF
+     - the block's timing at SS, 0.63 V, 100 C and at FF, with the clock
+       insertion delay
+   * - netlist
+     - the routed Verilog netlist with scan
+   * - SPEF
+     - the block's extracted parasitics
+   * - SDC
+     - the constraints of the functional and the shift mode
+
+The NDP cycle count from the sustained workload comes with them. Every timing
+figure that involves the macros rests on their typical-only Liberty and is an
+estimate.

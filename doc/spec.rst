@@ -1,0 +1,1136 @@
+chest specification
+===================
+
+chest estimates the channel of one sounding NDP for one 80 MHz subblock of a
+Wi-Fi 7 station. The SoC carries four instances, one for each subblock of a
+320 MHz channel. An instance takes the receive FFT's output for up to four
+2x EHT-LTF symbols, 512 tone positions and two receive chains. It removes the
+known LTF value and the common phase of every symbol, despreads the symbols
+into spatial streams, removes each stream's cyclic shift, denoises every
+stream in the delay domain and streams out one 2x4 channel matrix per tone to
+the beamforming-report engine.
+
+The block is one flat level named ``chest`` on ASAP7, closed at 1.41 GHz
+(709 ps) at SS, 0.63 V, 100 C. It has about 100,000 cells and ten SRAM macros
+with two denoise lanes. Its ports, registers and protocols are specified in
+the companion document *chest ports and registers*. Every result is bit-exact
+against the Python model in ``model/``, which follows the rules below.
+
+
+Data flow
+---------
+
+An NDP goes through five phases in order. Each phase needs every tone of the
+one before it, so the phases of one NDP never overlap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 52 20
+
+   * - phase
+     - unit
+     - work
+     - cycles (LTF count 4, two lanes)
+   * - capture
+     - ``u_capture``
+     - removes the LTF sign, packs two tones into a 128-bit word, writes
+       symbol n into buffer macro n and accumulates the pilot correlation
+     - input rate, one tone a cycle at most
+   * - common phase
+     - ``u_phase``
+     - vectoring CORDIC on each symbol's pilot correlation
+     - about 20 after the last tone
+   * - despread
+     - ``u_despread``
+     - derotates, applies P, removes the cyclic shift, rescales and fills the
+       pilot tones, one word address every two cycles
+     - about 540
+   * - denoise
+     - ``u_lane[LANES]``
+     - each stream pair through a transform to taps, the tap window and the
+       transform back
+     - about 950 a stream pair, 1,900 a lane
+   * - readout
+     - ``u_readout``
+     - one tone's 2x4 matrix a beat
+     - about 520
+
+A stream pair is the two receive-chain responses of one spatial stream. After
+despread it fills exactly one buffer macro. Stream s goes to lane
+s mod LANES, so with two lanes lane 0 takes streams 0 and 2 and lane 1 takes
+streams 1 and 3. Three lanes would not shorten an NDP of four streams,
+because one lane would still take two.
+
+The sequencer in ``u_ctrl`` starts each phase when the one before it is done
+and hands the buffer to the phase's unit. The lanes run side by side, and each
+works through its streams in increasing order.
+
+
+Tone grid and standards
+-----------------------
+
+The receive FFT delivers the 2x EHT-LTF grid of an 80 MHz subblock as 512
+tone positions k = 0 to 511 in FFT order. Tone k is subcarrier 2k for k < 256
+and 2(k - 512) for k >= 256, so k = 0 is DC and k = 256 to 511 are the
+negative frequencies. Tones are 156.25 kHz apart, and a tap of the 512-point
+delay transform is 12.5 ns, so the taps span the 6.4 us of one symbol.
+
+Pilot tones
+   The pilots are those of the 996-tone RU at subcarriers +-24, +-92, +-158,
+   +-226, +-266, +-334, +-400 and +-468 (IEEE Std 802.11ax-2021, Clause 27,
+   pilot subcarriers), which the EHT-LTF of an 80 MHz subblock keeps
+   (IEEE P802.11be, EHT-LTF). On the 2x grid they are the 16 tones 12, 46, 79,
+   113, 133, 167, 200, 234, 278, 312, 345, 379, 399, 433, 466 and 500. No two
+   pilots are neighbours.
+
+P matrix
+   The LTF symbols are spread over the streams by the HE-LTF mapping matrix
+   (IEEE Std 802.11ax-2021, Clause 27, HE-LTF). Row s is stream s and column
+   n is LTF symbol n. The number of streams equals the LTF count L.
+
+   ::
+
+      P4 = [[ 1, -1,  1,  1],
+            [ 1,  1, -1,  1],
+            [ 1,  1,  1, -1],
+            [-1,  1,  1,  1]]
+      P2 = [[ 1, -1],
+            [ 1,  1]]
+      P1 = [[ 1]]
+
+   The rows are orthogonal, so summing P[s][n] times symbol n over n gives L
+   times stream s. Pilot tones carry row 0 on every stream, so at a pilot
+   every symbol n holds P[0][n] times the sum of all streams.
+
+Known LTF value
+   Every tone of the 2x EHT-LTF carries a known value of +1 or -1
+   (IEEE P802.11be, EHT-LTF sequence), and the FFT output is that value times
+   the channel. We must remove it before the delay-domain transform. Left in,
+   it turns the channel into a pseudo-random sequence across the tones, whose
+   taps spread over the whole delay range, and the window would remove most
+   of the channel. The sequence differs between the four 80 MHz subblocks of a
+   320 MHz channel, while the four instances are identical, so software loads
+   each instance's table into the LTF_SIGN registers. Bit k is 1 where the
+   known value of tone k is -1. Tones that carry no LTF (guard tones and DC)
+   hold only noise, and their bit does not matter.
+
+Cyclic shift
+   CSD_s is the phase step per tone of stream s in units of 2 pi / 1024. We
+   multiply tone k of stream s by exp(+j 2 pi k CSD_s / 1024). A transmitted
+   cyclic shift T_CS, which multiplies subcarrier m by
+   exp(-j 2 pi m 78.125 kHz T_CS), is removed by
+   CSD_s = (2 T_CS / 12.5 ns) mod 1024. For example T_CS = -400 ns gives 960.
+   A shift of whole samples gives an even step, whose ramp is a circular move
+   of the 512 taps by T_CS / 12.5 ns.
+
+
+Number formats
+--------------
+
+Samples are complex with 16-bit two's-complement I and Q. A packed sample is
+32 bits, I in [15:0] and Q in [31:16]. Every value between rescales is an
+exact integer, and every adder and product is as wide as its exact result.
+These primitives define the arithmetic:
+
+::
+
+   sat16(x)      = min(max(x, -32768), 32767)
+   rnd(x, s)     = (x + 2^(s-1)) >> s            arithmetic shift (floor), s >= 1
+   rescale(x, s) = sat16(rnd(x, s))              on I and Q separately
+   neg16(x)      = sat16(-x)                     so neg16(-32768) = 32767
+
+Every rescale adds half an LSB, truncates and saturates, which is
+``rescale``.
+
+Phase table
+~~~~~~~~~~~
+
+A phase phi is 10 bits, angle 2 pi phi / 1024. One table of 16-bit
+coefficients serves every rotation. It is built from the octant r = 0 to 128:
+
+::
+
+   Tc[r] = floor(32767 cos(2 pi r / 1024) + 0.5)
+   Ts[r] = floor(32767 sin(2 pi r / 1024) + 0.5)
+
+   table(phi):
+     q = phi >> 8,  u = phi & 255
+     (c0, s0) = (Tc[u], Ts[u])             if u <= 128
+              = (Ts[256-u], Tc[256-u])     otherwise
+     q = 0: (c0, s0)    q = 1: (-s0, c0)    q = 2: (-c0, -s0)    q = 3: (s0, -c0)
+
+table(phi) = (C, S) stands for exp(+j angle) in Q15, with 1.0 held as 32767.
+For checking, table(0) = (32767, 0), table(1) = (32766, 201),
+table(64) = (30273, 12539), table(100) = (26790, 18868),
+table(128) = (23170, 23170) and table(256) = (0, 32767). The hardware keeps
+the octant as a ROM of two 15-bit magnitudes, generated into ``rtl/gen/`` by
+``scripts/gen_phase_rom.py``, and builds the other seven octants by the
+symmetries above.
+
+Rotation
+~~~~~~~~
+
+::
+
+   rot(x, phi, s):  (C, S) = table(phi)
+                    I = xI C - xQ S,   Q = xI S + xQ C       exact
+                    result = (rescale(I, s), rescale(Q, s))
+
+The hardware uses three multipliers, k1 = C (xI + xQ), k2 = xI (S - C) and
+k3 = xQ (C + S), with I = k1 - k3 and Q = k1 + k2. This is the same integer.
+Note that a rotation by phase 0 is not a copy, because 1.0 is 32767. For
+example rot((32767, 0), 0, 15) = (32766, 0).
+
+Transform factors
+~~~~~~~~~~~~~~~~~
+
+The DFT engines multiply by constant factors Qc(phi). A quarter turn
+(phi mod 256 = 0) is exact, 32768 times 1, j, -1 or -j, which is a shift and
+a sign. Every other phase uses table(phi). The products keep their Q15 scale
+until the engine's single rescale.
+
+Rescales
+~~~~~~~~
+
+This is every rescale in the block. Sums marked exact are not rescaled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - where
+     - operation
+     - result
+   * - capture, LTF sign
+     - neg16 on I and Q where the sign bit is 1
+     - 16 bits
+   * - despread, derotation
+     - rot(y, theta_n, 15)
+     - 16 bits
+   * - despread, P sum
+     - exact sum of up to four samples
+     - 19 bits
+   * - despread, ramp and 1/L
+     - rot(A, rho, 15 + log2 L), shift 15, 16 or 17
+     - 16 bits
+   * - despread, pilot fill
+     - (a + b + 1) >> 1, never saturates
+     - 16 bits
+   * - DFT8 inside DFT32
+     - (23170 x + 16384) >> 15, no saturation
+     - exact integer
+   * - lane F1, DFT16
+     - rescale by 15 + 4
+     - 16 bits
+   * - lane F1 and I1, twiddle
+     - rot(x, phi, 15)
+     - 16 bits
+   * - lane F2, DFT32
+     - rescale by 15 + 5
+     - 16 bits
+   * - lane I1, DFT32
+     - rescale by 15
+     - 16 bits
+   * - lane I2, DFT16
+     - rescale by 15
+     - 16 bits
+
+The transform to taps scales by 1/16 and 1/32, which is the 1/512 of the
+inverse DFT. The transform back is unscaled, so with the full window the
+output equals the input within the rounding of the passes.
+
+
+Capture
+-------
+
+An input beat carries one tone of both chains,
+``tdata[63:0] = {ch1 Q, ch1 I, ch0 Q, ch0 I}``, with the symbol index in
+``tuser[1:0]`` and ``tlast`` on tone 511. Tones of a symbol arrive in order 0
+to 511, and symbols in order 0 to L - 1. Which beats are taken is specified
+with the input protocol in *chest ports and registers*.
+
+Every sample of tone k whose LTF_SIGN bit is 1 is replaced by its negation,
+neg16 on I and on Q of both chains. Everything after capture, pilots
+included, sees the sign-removed samples y_n[k, c].
+
+The unit packs tones 2a and 2a + 1 into one 128-bit word and writes it to
+address a of macro n, tone 2a in bits [63:0] and tone 2a + 1 in bits
+[127:64], each half in the input beat's format. A macro takes one write every
+two beats, so capture never stalls the input.
+
+For symbols n >= 1 the unit also accumulates the pilot correlation. When
+pilot p of symbol n arrives, it reads address p >> 1 of macro 0, which is idle
+while symbols 1 to 3 are written, and multiplies:
+
+::
+
+   corr_n = sum over pilots p and chains c of  conj(y_0[p, c]) y_n[p, c] P[0][n]
+
+The sum is exact. Each product component is at most 2^31 in magnitude and
+there are 32 of them, so a component fits 38 bits signed. Pilots are at least
+20 tones apart, so one complex multiplier serves both chains in turn.
+
+
+Common phase
+------------
+
+After the last pilot of symbol n >= 1, ``u_phase`` runs an iterative vectoring
+CORDIC on (X, Y) = (Re corr_n, Im corr_n), with the angle z in units of
+2 pi / 65536:
+
+::
+
+   if X < 0:  X, Y, z = -X, -Y, 32768
+   else:      z = 0
+   for i in 0 .. 13:
+       if Y > 0:  X, Y, z = X + (Y >> i), Y - (X >> i), z + A[i]
+       else:      X, Y, z = X - (Y >> i), Y + (X >> i), z - A[i]
+   phi_n   = ((z + 32) >> 6) & 1023
+   theta_n = (-phi_n) & 1023
+
+Both right-hand sides use the old X and Y, ``>>`` is an arithmetic shift, and
+Y = 0 takes the second branch. The angles are
+A[i] = floor(atan(2^-i) 65536 / (2 pi) + 0.5):
+
+=====  ====  ====  ====  ====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+i      0     1     2     3     4    5    6    7    8    9    10   11   12   13
+A[i]   8192  4836  2555  1297  651  326  163  81   41   20   10   5    3    1
+=====  ====  ====  ====  ====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+X grows by the CORDIC gain of about 1.65, so 41-bit X and Y never overflow,
+and z fits 17 bits signed. One iteration a cycle gives theta_n about 20 cycles
+after the symbol's last tone. Symbol 0 is the reference, with theta_0 = 0, and
+symbols n >= L are unused. The unit hands theta_0 to theta_3 to despread,
+which looks up each coefficient once per NDP.
+
+
+Despread and cyclic-shift removal
+---------------------------------
+
+For every tone k, chain c and stream s < L:
+
+::
+
+   d_n    = rot(y_n[k, c], theta_n, 15)            n < L, symbol 0 included
+   A_s    = sum over n < L of P[s][n] d_n          exact, 19 bits signed
+   rho    = (k CSD_s) & 1023
+   v_s    = rot(A_s, rho, 15 + log2 L)             the 1/L is folded into the shift
+
+Pilot tones cannot be despread, since they carry only row 0 of P. With L = 4
+and a flat channel of 1 on every stream, a pilot would come out as
+[4, 0, 0, 0] instead of [1, 1, 1, 1]. So after the ramp every pilot p of
+every stream and chain is replaced by the mean of its neighbours, which are
+never pilots:
+
+::
+
+   v_s[p, c] = (v_s[p-1, c] + v_s[p+1, c] + 1) >> 1      on I and Q
+
+Schedule
+~~~~~~~~
+
+The unit works on groups of four tones, two word addresses of every used
+macro. In each group of four cycles it reads addresses 2j and 2j + 1 and then
+writes addresses 2i and 2i + 1 of an earlier group i < j, so a single-port
+macro never reads and writes in one cycle. A word holds two tones of four
+symbols and two chains. Eight complex derotators take symbols 0 and 1 in the
+first cycle of a word and symbols 2 and 3 in the second. Each of the 16
+complex accumulators (4 streams, 2 tones, 2 chains) therefore takes two
+symbol samples a cycle, and eight complex rotators apply the ramp to the
+16 sums of a word in its two cycles. The ramp phase advances by CSD_s from one
+tone to the next, so it needs no multiplier. With L = 1 or 2 only the used
+macros are read and written, and the schedule is the same.
+
+The pilot fill needs tone p + 1, which for pilots 79, 167, 379 and 399 lies in
+the next group. The output staging therefore holds one group of results until
+the next group is ramped. The writes lag the reads by this staging and the
+pipeline, about seven groups, and the last groups are written after the last
+read, which gives the 540 cycles of the table above.
+
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+The accumulator loop is one cycle by architecture. In one cycle it selects
+zero or its own value (clear on the first cycle of a word, hold on the
+second), applies the P sign to each of the two samples, compresses the two
+samples and the accumulator 3:2, and adds the carry-save pair into its own
+register. A negated sample enters as its inverse, and its +1 goes into the
+free least significant bit of the carry vector or into the adder's carry-in.
+The adder is a hand-written 19-bit parallel-prefix structure with Ling
+factoring and valency-4 operators at the first level, after "Exploration of
+High-Speed Modulo 2^n - 1 Adders", Sections II and III, used here for plain
+integer addition. Splitting the loop would halve the despread rate and miss
+the NDP budget. The loop registers are named ``acc_*``, get no deliberate
+clock skew, and a project script reports their worst setup and hold slack
+separately.
+
+Layout change in place
+~~~~~~~~~~~~~~~~~~~~~~
+
+Despread overwrites the buffer in place, one macro per stream, in 4-tone words
+of one chain. Address 2j + c of macro s holds tones 4j to 4j + 3 of chain c,
+tone 4j + t in bits [32t + 31 : 32t] as a packed sample. Group j of the
+capture layout is exactly addresses 2j and 2j + 1, and a group is written only
+after both its addresses were read, so no word is overwritten before it is
+read. Macros s >= L are not written and keep whatever they held.
+
+
+Denoise lane
+------------
+
+A lane transforms one chain of one stream at a time, X[k] = v_s[k, c]. The
+transform to taps uses the inverse kernel exp(+j 2 pi n k / 512), so tap n is
+delay n, and the transform back uses the forward kernel. Both are a four-step
+16 x 32 decomposition with the index maps
+
+::
+
+   k = 32 k1 + k2      k1 = 0 .. 15,  k2 = 0 .. 31
+   n = n1 + 16 n2      n1 = 0 .. 15,  n2 = 0 .. 31
+
+so that n k mod 512 = 32 n1 k1 + n1 k2 + 16 n2 k2. The 16-point transforms
+run over k1, the twiddle is W512 to the power n1 k2, and the 32-point
+transforms run over k2.
+
+Engines
+~~~~~~~
+
+sigma = +1 selects the inverse kernel and sigma = -1 the forward kernel. The
+factor (sigma j)^m is exact. Indices in these definitions are local to one
+transform.
+
+::
+
+   DFT16(x, sigma, s):   input k = 4a + b, output n = c + 4d      (a, b, c, d in 0..3)
+     u[b][c] = sum over a of x[4a+b] (sigma j)^(a c)                 exact
+     v[b][c] = u[b][c] Qc((sigma 64 b c) & 1023)                     exact
+     y[c+4d] = sum over b of v[b][c] (sigma j)^(b d)                 exact
+     out     = rescale(y, s)                                         s includes the 15 of Qc
+
+   DFT8(z, sigma):       internal to DFT32, no rescale
+     E[c'] = DFT4 of z0, z2, z4, z6 and O[c'] = DFT4 of z1, z3, z5, z7,
+             exact, with factors (sigma j)^(a c'), c' = 0 .. 3
+     for c = 0 .. 7, c' = c & 3:
+       c even:  y[c] = E[c'] + (sigma j)^(c/2) O[c']
+       c odd:   (cr + j ci) = sqrt2 exp(j sigma pi c / 4), cr and ci in {+1, -1}
+                W = (cr + j ci) O[c']                                exact
+                y[c] = E[c'] + ((23170 W_re + 16384) >> 15, (23170 W_im + 16384) >> 15)
+
+   DFT32(x, sigma, s):   input k = 4a + b (a 0..7, b 0..3), output n = c + 8d (c 0..7, d 0..3)
+     u[b][c] = DFT8(x[b], x[4+b], ..., x[28+b]; sigma)[c]
+     v[b][c] = u[b][c] Qc((sigma 32 b c) & 1023)                     exact
+     y[c+8d] = sum over b of v[b][c] (sigma j)^(b d)                 exact
+     out     = rescale(y, s)
+
+Passes
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 22 22
+
+   * - pass
+     - arithmetic
+     - reads
+     - writes
+   * - F1
+     - for each k2: a = DFT16(X[32 k1 + k2] over k1, +1, 15 + 4),
+       A[n1][k2] = rot(a[n1], (2 n1 k2) & 1023, 15)
+     - stream macro, 16 words of one k2 group (tone stride 32)
+     - lane store
+   * - F2 + I1
+     - for each n1: h[n2] = DFT32(A[n1][k2] over k2, +1, 15 + 5), window,
+       b = DFT32(h' over n2, -1, 15),
+       B[n1][k2] = rot(b[k2], (-2 n1 k2) & 1023, 15)
+     - lane store, one column n1
+     - the same column, in place
+   * - I2
+     - for each k2: Y[32 k1 + k2] = DFT16(B[n1][k2] over n1, -1, 15)[k1]
+     - lane store
+     - stream macro, stream layout
+
+Each pass moves four samples a cycle, so it takes 128 cycles plus its
+pipeline. The lane writes Y back to macro s in the stream layout, in place of
+X. A lane holds one 16-point engine, used with sigma = +1 in F1 and -1 in I2,
+two 32-point engines in series for F2 and I1, and one set of four W512
+rotators that serves F1 and I1. The passes of one vector cannot overlap,
+because F1 and I2 share the stream macro's single port and the lane store
+holds one vector.
+
+Window
+~~~~~~
+
+Tap n = n1 + 16 n2 is kept when ((n - start) & 511) < length and set to zero
+otherwise, with start = WINDOW.START (0 to 511) and length = WINDOW.LENGTH
+(1 to 512). For example start 0 and length 16 keep taps 0 to 15 (0 to 187.5
+ns), start 500 and length 20 keep taps 500 to 511 and 0 to 7, which covers
+energy that arrives before the timing point, and length 512 keeps every tap.
+With L = 1, taps at delays 0 and 3 and the window [0, 16), both taps are kept.
+
+Lane store
+~~~~~~~~~~
+
+The lane store is one 128x64 and two 64x64 two-clock macros, 16 kbit, exactly
+one vector of 512 samples at 32 bits. Both ports of each macro are on
+``clk``. We keep it as 256 words of two samples. Word (n1, m), m = 0 to 15,
+holds the sample at (n1, 2m) in bits [31:0] and (n1, 2m + 1) in bits [63:32].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - words
+     - macro
+     - address
+   * - n1 + m even
+     - 128x64
+     - 8 n1 + (m >> 1)
+   * - n1 + m odd, n1 < 8
+     - first 64x64
+     - 8 n1 + (m >> 1)
+   * - n1 + m odd, n1 >= 8
+     - second 64x64
+     - 8 (n1 - 8) + (m >> 1)
+
+Every pass moves the word pair (n1, 2i) and (n1, 2i + 1) in one cycle, and the
+pair always lies in two different macros, so each macro's read and write port
+moves at most one word a cycle. F1 works through the k2 groups g = 0 to 7
+(k2 = 4g to 4g + 3). For group g it reads stream addresses 16 k1 + 2g + c for
+k1 = 0 to 15 and writes word pairs (n1, 2g) and (n1, 2g + 1) for n1 = 0 to 15.
+F2 + I1 reads and writes the 16 words of column n1, eight cycles a column, and
+I2 reads the same pairs as F1 wrote them and writes stream addresses
+16 k1 + 2g + c. The write of a column trails its read by the pipeline, so no
+pass reads and writes one address in the same cycle.
+
+
+Readout
+-------
+
+For tone group j = 0 to 127 the unit reads addresses 2j (chain 0) and 2j + 1
+(chain 1) of every used stream macro, holds the eight words and sends four
+beats, one for each tone k = 4j + t:
+
+::
+
+   m_axis_tdata[32 (4c + s) + 31 : 32 (4c + s)] = packed sample of stream s, chain c, tone k
+   m_axis_tlast = (k == 511)
+
+Streams s >= L read as zero. The reads take two cycles of every four beats,
+and backpressure on ``m_axis_tready`` stops them. The output protocol is
+specified in *chest ports and registers*.
+
+
+Buffer layouts
+--------------
+
+The corner-turn buffer is four 256x128 single-port macros, 128 kbit, which is
+exactly four symbols of 512 tones and two chains at 32 bits a sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 22 38
+
+   * - phase
+     - macro
+     - address
+     - word
+   * - capture to despread
+     - n, symbol n
+     - a = 0 .. 255
+     - tone 2a in [63:0], tone 2a + 1 in [127:64], each
+       ``{ch1 Q, ch1 I, ch0 Q, ch0 I}``
+   * - despread to readout
+     - s, stream s
+     - 2j + c, j = 0 .. 127
+     - tone 4j + t of chain c in [32t + 31 : 32t], I low
+
+The lanes write their results over the stream layout, so readout sees the
+same layout. The buffer's port multiplexers give each macro to one owner at a
+time, selected by the sequencer: capture (which also reads macro 0 for the
+pilots), despread, the lanes and readout. Lane L drives one macro at a time,
+the one of the stream it is working on.
+
+
+Cycle budget
+------------
+
+NDP
+~~~
+
+The requirement is that an NDP completes within 6,200 cycles of its last
+input tone at two lanes, counted to the last output beat with the output
+always ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - step
+     - data cycles
+     - planned, two lanes
+     - planned, one lane
+   * - common phase of the last symbol
+     - 14 iterations
+     - 20
+     - 20
+   * - despread, 256 addresses at two cycles
+     - 512
+     - 540
+     - 540
+   * - denoise, two stream pairs a lane (four at one lane)
+     - 768 a pair
+     - 1,900
+     - 3,800
+   * - readout, 512 beats
+     - 512
+     - 520
+     - 520
+   * - total
+     -
+     - 2,980
+     - 4,880
+
+At two lanes the margin is 3,220 cycles, more than half the budget, and one
+lane would still fit with 1,320. With L = 2 each lane takes one stream pair
+and the total is about 2,030, and with L = 1 it is the same. NDP_CYCLES
+reports the measured figure.
+
+Lane
+~~~~
+
+A lane must denoise one stream pair in at most 1,200 cycles, 600 a vector.
+Three passes of 128 data cycles use 384, which leaves 216 cycles a vector for
+pipeline fill and pass changes, 72 a pass. The plan is about 475 a vector:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - pass
+     - data cycles
+     - pipeline, planned
+     - total
+   * - F1: read, DFT16 over 16 cycles, rotator, write
+     - 128
+     - about 25
+     - 153
+   * - F2 + I1: read, two DFT32 over 8 cycles each, window, rotator, write
+     - 128
+     - about 40
+     - 168
+   * - I2: read, DFT16 over 16 cycles, write
+     - 128
+     - about 25
+     - 153
+   * - one vector
+     -
+     -
+     - about 475
+
+LANE_CYCLES reports the longest stream pair of the last NDP.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - macro
+     - count
+     - use
+   * - fakeram_256x128, single port, 16.72 x 84 um
+     - 4
+     - corner-turn buffer, macro k holds symbol k, then stream k
+   * - fakeregfile_128x64, two clocks, 8.36 x 33.6 um
+     - 1 a lane
+     - lane store, 256 samples
+   * - fakeregfile_64x64, two clocks, 8.36 x 28 um
+     - 2 a lane
+     - lane store, 128 samples each
+
+At two lanes there are ten macros, 7,116 um2 in all. Every macro sits behind a wrapper
+(``ram_256x128``, ``regfile_128x64``, ``regfile_64x64``) with the LEF's pin
+names, and the project writes its own behavioural models of all three, since
+the kit's regfile models have the wrong ports. A read returns its data on the
+macro output after the clock edge that took it. Macro inputs come straight
+from registers and macro outputs go straight into a register with no logic in
+front. The 256x128 macro's clock to output is 218 ps, 240 ps with a 10 %
+derate, which leaves about 420 ps of the 709 ps period, after uncertainty and
+setup, for the wire to the register. That register therefore sits in the
+channel beside the macro pins. The macros' Liberty is a typical-only view, so
+every figure that rests on it is an estimate.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - name
+     - kind
+     - value
+   * - ``clk``
+     - core clock, west edge
+     - 709 ps, setup uncertainty 21 ps, hold 8 ps
+   * - ``pclk``
+     - APB clock, north edge
+     - 5 ns, asynchronous to ``clk``
+   * - ``rst_n``
+     - core reset, active low
+     - three-stage synchronizer on ``clk``, assertion and release synchronous
+   * - ``presetn``
+     - APB reset, active low
+     - three-stage synchronizer on ``pclk``, assertion and release synchronous
+   * - ``func``
+     - functional mode
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - scan shift, eight chains
+     - ``test_mode`` = 1, ``scan_en`` = 1, ``clk`` and ``pclk`` from the
+       tester at 100 MHz in phase
+
+Every register with a reset uses a synchronous reset from its domain's
+synchronizer, because the kit's scan flops have no asynchronous reset, and the
+synchronizer flops have none either. Every register of a domain therefore
+enters and leaves reset on the same edge. Datapath registers that are always
+written before they are used have no reset. Every clock-gate enable is ORed
+with its domain's synchronized reset, so a gated register still sees its
+reset. With ``test_mode`` high the synchronizers are bypassed and both resets
+come straight from their pins, under the tester's control. What each reset
+does at the ports, and its minimum length of 20 ns, are specified in *chest
+ports and registers*.
+
+Start and done cross between the domains as four-phase request and
+acknowledge pairs with two-stage synchronizers. The core's busy level and its
+reset cross into ``pclk`` through two-stage synchronizers. The configuration
+and the done results cross as held data, stable from before the request rises
+until it is acknowledged. Every crossing path has a ``set_max_delay`` of one
+core period, so held data settles within one core cycle, ahead of the
+synchronized request, which takes at least two. The core samples the
+configuration within five core cycles (3.5 ns) of the request's rise, less
+than one ``pclk`` period, so no ``pclk`` edge after the request can reach the
+sampled values.
+
+The core's busy level is high from taking a start until the core sees the
+done acknowledged. The APB side records a done when it sees the request,
+provided its start handshake is idle and it does not see the core in reset,
+and it holds the acknowledge until it sees both the request and the core's
+busy level low. BUSY is the APB side's own busy flag, ORed with the
+synchronized core busy level while no done acknowledge is high. BUSY
+therefore falls in the cycle in which DONE is set, and after an APB reset has
+cleared the busy flag, the core's level keeps BUSY high until the running
+NDP's done is recorded. The core raises a done request only once its start
+acknowledge has fallen.
+
+Two rules keep the handshakes whole across a core reset. The core takes a
+start request only after it has seen the request line low once since its
+reset ended, so a request still high from before the reset is never taken.
+The done results (ERROR, DISCARDS, NDP_CYCLES, LANE_CYCLES) are held in
+registers without reset, so a done request that the APB side catches just as
+a core reset begins still carries intact results. The core also raises a done
+request only while it sees the previous acknowledge low.
+
+Clock gates (ICGx2_ASAP7_75t_R behind the ``clock_gate`` wrapper) sit in front
+of every unit and every register bank with an enable. Their test enable is
+``scan_en``, so shift reaches every flop.
+
+Scan
+~~~~
+
+Eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, hold every flop of both
+domains. They are stitched by location after the first global placement and
+balanced to within one flop. At about 13,000 flops (the plan's 12,000 and the
+two copies of the sign table) that is about 1,600 flops a chain, or 16 us of
+shift per load at 100 MHz. A chain may pass from one domain to the other,
+because both clocks come from the tester in phase in shift, and the shift
+mode's hold check covers that step. Macros are not in the chains.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 1.6:1 rectangle standing on its short edge, so the west and
+east edges are the long ones. We size it from the cell area at 62 %
+utilization, counting macros, as the floorplan tool does:
+
+::
+
+   core area = (cell area + macro area) / 0.62
+   die       = core + 2.16 um (eight rows) on every side,  height = 1.6 x width
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - planned
+     - trial
+   * - synthesized cells
+     - 103,000
+     - to be measured at the first synthesis
+   * - cell area (0.122 um2 a cell)
+     - 12,540 um2
+     - to be measured at the first synthesis
+   * - macro area
+     - 7,116 um2
+     - 7,116 um2
+   * - core area
+     - 31,710 um2
+     - from the measured cell area
+   * - core, width x height
+     - 140.0 x 226.5 um
+     - from the measured cell area
+   * - die, width x height
+     - 144.3 x 230.9 um
+     - from the measured cell area
+   * - standard-cell density outside the macros
+     - 51 %
+     - from the measured cell area
+   * - worst setup slack at SS, trial placement
+     - above -35 ps (5 % of the period)
+     - to be measured at the trial placement
+   * - global-route overflow, trial placement
+     - 0
+     - to be measured at the trial placement
+   * - SLVT share of cells
+     - at most 32 %
+     - to be measured at the trial placement
+
+The outline is fixed at RTL freeze from the measured cell area and joins the
+specification's limits then.
+
+Placement
+~~~~~~~~~
+
+The four buffer macros form a 2 x 2 array in the middle of the width, flush
+with the south core edge. Macros 0 and 2 form the west column and 1 and 3 the
+east column, with macros 0 and 1 in the upper row. The west column is
+mirrored, so every buffer macro faces its pins into a central vertical
+channel, where the four port multiplexers, their registers and the despread
+unit sit. The channel is a quarter of the core width (at least 20 um), 33.6 um
+at the planned outline, which puts despread and the ports (35,000 cells,
+4,260 um2) at about 67 % density over the array's height. A corridor of
+21.6 um (80 rows, at least the 20 um it needs) between the two rows carries
+the clock trunk and the input and output beats east and west, so the tree
+does not detour around the array. The array is 2 x 84 + 21.6 = 189.6 um high,
+which leaves a strip of about 37 um above it, and 2 x 16.72 + 33.6 = 67 um
+wide, which leaves about 36 um on each side. Every macro has a 2.16 um halo.
+
+The capture's packing and the readout's beat assembly sit in the channel, so
+only a 64-bit beat crosses the west column and a 256-bit beat the east column,
+both in the corridor. Lane 0 lies west of the array beside the capture unit,
+and lane 1 and the readout east of it, so each lane sits next to the column
+that holds its streams. Each lane's three regfile macros stand in a column
+beside that buffer column, from the upper row upwards, so the corridor stays
+open, with their pins facing the lane's logic. Each lane reaches one buffer
+macro at a time over one 128-bit read bus and one 128-bit write bus. These
+buses cross their macro column on M6, between the M6 straps, because M1 to M4
+are blocked over the macros. The APB registers, the synchronizers and the
+sequencer lie in the strip above the array, next to the north pins, and the
+lanes may spill into the strip's ends. Macros stay upright, since their pins
+are horizontal M4 stubs on one edge. Signal and clock routing uses M1 to M7.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - edge
+     - pins
+     - count
+   * - west
+     - ``clk``, ``rst_n`` and ``s_axis_*``
+     - 71
+   * - east
+     - ``m_axis_*``
+     - 259
+   * - north
+     - APB, ``irq``, ``pclk``, ``presetn``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 98
+   * - south
+     - none
+     - 0
+
+West and east pins are on M4 and north pins on M5. The ``clk`` pin sits at the
+corridor's height, where the trunk starts. The 259 east wires take about 35 %
+of the corridor's 745 M4 and M6 tracks.
+
+
+Clock tree
+----------
+
+The tree starts at the west pin and runs east along the corridor, with LVT
+buffers and wires estimated on M5 and M6, and branches north and south into
+the lanes, the channel and the strip. The macros' clock pins are on the
+register tree, not on a tree of their own. The targets are an insertion delay
+of at most 380 ps and a skew of at most 60 ps over every register and macro
+clock pin, because the receive FFT and the report engine run on this clock
+and their port budgets assume balanced trees. A project script measures both
+on every routed run.
+
+The longest path runs about 280 um from the pin to the north-east corner. As
+an estimate for the plan, that needs about six trunk stages and four levels of
+branching, gating and leaf buffers, at about 30 ps each at SS, some 300 ps
+against the 380 ps limit. The corridor exists so the tree need not detour
+around the array.
+
+The ``pclk`` tree is small and local to the strip. In shift both clocks run at
+100 MHz from the tester.
+
+
+Power grid
+----------
+
+The block's grid ends on M7. M8 and M9 carry the SoC's grid, whose M8 straps
+land on the block's M7 straps, the block's supply pins. The static drop is
+analysed with ideal sources at those landings, at the M8 pitch given in the
+integration notes, and the limit is 3 % per rail, 18.9 mV at 0.63 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 16 26 34
+
+   * - layer
+     - direction
+     - width
+     - pitch of a VDD and VSS pair
+     - where
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.27 um, every row
+     - rails on the standard-cell rows
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um, 2.7 um over the regfiles
+     - whole core, and over every macro to its M4 supply stripes
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um, 10.8 um over the buffer columns
+     - whole core, buffer macro columns included
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - whole core, supply pins
+
+For planning we take 25 mW for the logic, an estimate until the workload gives
+activity, over the 24,600 um2 outside the macros. That is 1.6 uA/um2 at
+0.63 V, and we size the grid for 5 uA/um2, three times that, to cover the
+despread channel. The buffer macros draw 4.5 uA/um2 at their 4 mW and the
+regfiles up to 13.6 uA/um2 at their 2 mW. A strap fed at both ends drops
+R' i' L^2 / 8 at its middle, with i' the current it collects per um, R' its
+resistance per um from the kit's layer resistances and L the feed spacing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - segment
+     - feed spacing
+     - drop, estimate
+   * - M1 and M2 rails to M5
+     - 5.4 um
+     - 0.1 mV
+   * - M5 to M6
+     - 5.4 um
+     - 0.4 mV
+   * - M6 to M7
+     - 10.8 um
+     - 0.5 mV
+   * - M7 to the M8 landings
+     - 20 um
+     - 2.0 mV
+   * - total
+     -
+     - about 3 mV of 18.9 mV
+   * - M5 to M6 over a buffer macro
+     - 10.8 um
+     - 1.4 mV
+   * - M5 to M6 over a regfile, M5 at 2.7 um
+     - 5.4 um
+     - 0.5 mV
+
+The M6 straps cross the buffer columns at a regular pitch of 10.8 um, twice
+the core pitch. Without them a lower buffer macro would draw its supply
+through its M5 straps alone, fed from the corridor at one end, 84 um away.
+Such a strap drops R' i' L^2 / 2, about 330 mV at the macro's density, 17
+times the limit. The gaps between the M6 straps over a buffer column hold
+about 156 tracks each, about 1,100 over one macro, and a lane's buses need
+about 270 of them.
+
+The sign-off run's IR analysis, with the workload's activity and 4 mW per
+256x128 macro and 2 mW per two-clock macro, confirms or replaces these
+figures.
+
+
+Size
+----
+
+Complex products use three real multipliers each, the DFT engines use
+constant multipliers for their W16 and W32 factors, and one set of four W512
+rotators in each lane serves F1 and I1. The control figure includes the
+512-bit LTF sign table on both sides of the crossing. Area is at the plan's
+0.122 um2 a cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - unit
+     - planned cells
+     - area, um2
+   * - capture and common phase
+     - 6,000
+     - 730
+   * - buffer ports
+     - 3,000
+     - 370
+   * - despread (16 complex rotators, 16 complex accumulators)
+     - 32,000
+     - 3,900
+   * - denoise lane (4 W512 rotators, one 16-point and two 32-point engines,
+       116 samples of pipeline storage), each
+     - 26,000
+     - 3,170
+   * - readout
+     - 5,000
+     - 610
+   * - control, APB and synchronizers
+     - 5,000
+     - 610
+   * - total with LANES = 2
+     - 103,000
+     - 12,540
+
+The requirement's size is about 80,000 cells with ten macros, and only
+LANES = 2 gives ten macros. LANES stays 2 unless its synthesized count exceeds
+110,000, the sign-off capacity of this machine, in which case it becomes 1.
+The first synthesis counts cells unit by unit, the planned size is then
+corrected to the measured count, and the outline follows it.
+
+
+Verification
+------------
+
+The specification and the model come before the RTL, and the testbench is
+written from the specification alone, independently of the RTL.
+
+Model
+~~~~~
+
+``model/chest_model`` implements every rule of this document. Its tests,
+``tests/test_model.py``, check the primitives and the phase table against
+their definitions, the DFT engines and the lane against floating point, and
+the review's cases, among them the flat channel at the pilots and the two
+taps at delays 0 and 3. ``scripts/gen_cases.py`` draws the
+bench cases from a transmitted NDP through a known channel, with a random LTF
+sign table, a cyclic shift per stream, a common phase per symbol, the P
+mapping, the single-stream pilot mapping and noise, quantized to 16 bits, and
+writes them to ``tests/cases/<case>/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - file
+     - content
+   * - count.hex
+     - one line, the number of NDPs in the case
+   * - ndp.hex
+     - 32 lines of 8 hex digits per NDP: LTF_COUNT, CSD0 to CSD3, WINDOW,
+       LTF_SIGN0 to LTF_SIGN15 (register formats), the number of input beats,
+       the number of output beats (512), then eight zero lines
+   * - in.hex
+     - one line per input beat, 17 hex digits,
+       ``{1'b0, tlast, tuser[1:0], tdata[63:0]}``, NDPs in order
+   * - out.hex
+     - one line per expected output beat, 65 hex digits,
+       ``{3'b0, tlast, tdata[255:0]}``, NDPs in order
+
+The cases are ltf1, ltf2, ltf4, window (length 1, length 512 and a wrapping
+start), twotap (taps at delays 0 and 3, short window), flat (a flat channel
+of 1 on four streams), streams (a different channel on each stream) and
+workload (six back-to-back NDPs of random configuration).
+
+Testbench
+~~~~~~~~~
+
+The self-checking top-level testbench in ``tb/`` compares every output beat
+with the case's expected beat and checks every register read. Its runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - what it checks
+   * - test=workload
+     - the workload case back to back with ``m_axis_tready`` held high,
+       printing ``FIGURE ndp_cycles N`` (worst NDP) and
+       ``FIGURE lane_cycles N`` (from LANE_CYCLES), held to 6,200 and 1,200
+   * - test=ltf
+     - cases ltf1, ltf2 and ltf4, unused streams zero
+   * - test=window
+     - case window
+   * - test=twotap
+     - case twotap, both taps kept
+   * - test=pilots
+     - cases flat and streams, every pilot tone compared
+   * - test=backpressure
+     - random gaps in ``s_axis_tvalid`` and long and random stalls of
+       ``m_axis_tready``, data unchanged
+   * - test=format
+     - extra symbols, a wrong symbol index, early and missing ``tlast``, a
+       truncated NDP (the kept beat), a one-beat packet, each followed by a
+       correct NDP, with ERROR and DISCARDS checked
+   * - test=apb
+     - reset values, every register, every ``pslverr`` refusal, START while
+       the core is in reset, a write clearing PENDING swept across the
+       recording of a done
+   * - test=resets
+     - from a random start state, each reset alone and both together at
+       20 ns, in mid-traffic and in
+       every phase of an NDP, a core reset swept over every cycle of the start
+       and done handshakes, a core reset during long backpressure, an APB reset
+       during a running NDP, and an access or beat in the first cycle after
+       each reset ends
+
+Unit benches in ``tests/unit/`` check each unit against the model's
+intermediate results (capture image, phases, despread image, lane output).
+
+Other simulations
+~~~~~~~~~~~~~~~~~
+
+A four-state reset simulation starts from all-unknown state with
+``m_axis_tready`` low, applies both resets at their minimum length, and
+checks that no control output (``s_axis_tready``, ``m_axis_tvalid``,
+``m_axis_tlast``, ``pready``, ``pslverr``, ``irq``) is unknown after reset. A
+scan shift simulation shifts a pattern through every chain of the netlist.
+
+Sign-off
+~~~~~~~~
+
+Sign-off is ``signoff run signoff/chest.toml`` with the modes ``func`` and
+``shift`` at the kit's corners. It runs the testbench on the RTL and the
+netlists, coverage and mutants, equivalence, clock-domain crossings, timing,
+the electrical checks, the layout checks and the static IR drop. Project
+scripts cover the rest: the clock tree's insertion delay and skew over every
+register and macro clock pin, the despread loop's worst slack, the SLVT share
+(at most 32 % of cells), the scan shift simulation, the four-state reset
+simulation, and a floorplan check in CI of utilization, keep-outs, pin sides,
+macro orientation, chains and routing layers. Each script is seen to fail once
+on a bad input. The run table and the records of decisive runs are in
+``runs/``.
