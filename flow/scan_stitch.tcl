@@ -1,0 +1,509 @@
+# Scan stitching by location, with lockup latches and a scan enable tree
+namespace eval scan {
+  variable enable_port scan_en
+  variable input_port scan_in
+  variable output_port scan_out
+  variable tie_name scan_tie_low
+  variable lockup_cell DLLx1_ASAP7_75t_R
+  variable buffer_cell BUFx4_ASAP7_75t_R
+  variable buffer_fanout 32
+  variable synchronizer_patterns {*u_sync_*/* *u_reset_*/*}
+  variable chain_file $::env(BUILD_DIR)/scan/chains.txt
+}
+
+proc scan::plain {name} { string map {\\ {}} $name }
+
+proc scan::center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc scan::signal_pins {inst direction} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq $direction} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# A cell of one input and one output that holds no state: buffer, inverter or delay cell
+proc scan::is_repeater {inst} {
+  set master [$inst getMaster]
+  expr {![$master isSequential] && ![$master isBlock] &&
+        [llength [signal_pins $inst INPUT]] == 1 && [llength [signal_pins $inst OUTPUT]] == 1}
+}
+
+proc scan::driver {net} {
+  if {$net eq "NULL"} { return NULL }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc scan::port_net {block name} {
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $term connect $net
+  }
+  return $net
+}
+
+# Clock root of a flop: the port reached back through repeaters and clock gates
+proc scan::clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { break }
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      if {$inversions % 2} {
+        error "scan: [plain [$inst getName]] takes the falling edge of [[lindex $ports 0] getName]"
+      }
+      return [[lindex $ports 0] getName]
+    }
+    set source [driver $net]
+    if {$source eq "NULL"} { break }
+    set cell [$source getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[is_repeater $cell]} {
+      if {[string match INV* [[$cell getMaster] getName]]} { incr inversions }
+      set net [[lindex [signal_pins $cell INPUT] 0] getNet]
+    } else {
+      break
+    }
+  }
+  error "scan: the clock of [plain [$inst getName]] comes from no port"
+}
+
+# The flop whose output reaches this flop's D through repeaters alone
+proc scan::data_source {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set source [driver $net]
+    if {$source eq "NULL"} { return NULL }
+    set cell [$source getInst]
+    if {[string match SDFH* [[$cell getMaster] getName]]} { return $cell }
+    if {![is_repeater $cell]} { return NULL }
+    set net [[lindex [signal_pins $cell INPUT] 0] getNet]
+  }
+  return NULL
+}
+
+# Synchronizers
+# The stages of each synchronizer stay together in stage order, so that every stage
+# but the last feeds only the next one, and no chain ends on a first stage. A unit is
+# a list of flops that the chain keeps in that order.
+proc scan::synchronizer_units {flops} {
+  variable synchronizer_patterns
+  set groups [dict create]
+  foreach inst $flops {
+    set name [plain [$inst getName]]
+    foreach pattern $synchronizer_patterns {
+      if {[string match $pattern $name]} {
+        dict lappend groups [string range $name 0 [expr {[string last / $name] - 1}]] $inst
+        break
+      }
+    }
+  }
+
+  set units {}
+  dict for {group members} $groups {
+    set next [dict create]
+    set has_previous [dict create]
+    foreach inst $members {
+      set source [data_source $inst]
+      if {$source ne "NULL" && $source in $members} {
+        if {[dict exists $next $source]} {
+          error "scan: synchronizer $group: [plain [$source getName]] feeds two stages"
+        }
+        dict set next $source $inst
+        dict set has_previous $inst 1
+      }
+    }
+    set covered 0
+    foreach inst $members {
+      if {[dict exists $has_previous $inst]} { continue }
+      set unit [list $inst]
+      while {[dict exists $next [lindex $unit end]]} {
+        lappend unit [dict get $next [lindex $unit end]]
+      }
+      incr covered [llength $unit]
+      if {[llength $unit] == 1} {
+        puts "scan stitch: warning: [plain $inst] matches a synchronizer name but feeds no stage, so it is stitched as an ordinary flop"
+        continue
+      }
+      lappend units $unit
+    }
+    if {$covered != [llength $members]} {
+      error "scan: synchronizer $group has stages in a loop"
+    }
+  }
+  return $units
+}
+
+# Position along a Hilbert curve of 2^order cells a side
+proc scan::hilbert {order x y} {
+  set side [expr {1 << $order}]
+  set distance 0
+  for {set step [expr {$side >> 1}]} {$step > 0} {set step [expr {$step >> 1}]} {
+    set rx [expr {($x & $step) > 0}]
+    set ry [expr {($y & $step) > 0}]
+    incr distance [expr {$step * $step * ((3 * $rx) ^ $ry)}]
+    if {!$ry} {
+      if {$rx} {
+        set x [expr {$side - 1 - $x}]
+        set y [expr {$side - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $distance
+}
+
+# Removes the cells whose only load was a net that lost its last load
+proc scan::remove_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { incr loads }
+    }
+    if {$loads} { return }
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set cell [$source getInst]
+    set master [[$cell getMaster] getName]
+    if {![string match TIE* $master] && ![is_repeater $cell]} {
+      error "scan: [$net getName] is driven by [plain [$cell getName]] ($master), not by a constant"
+    }
+    set input_net NULL
+    foreach iterm [signal_pins $cell INPUT] {
+      set input_net [$iterm getNet]
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+proc scan::stitch {} {
+  variable enable_port
+  variable input_port
+  variable output_port
+  variable tie_name
+  variable lockup_cell
+  variable buffer_cell
+  variable buffer_fanout
+  variable chain_file
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  # Scan flops
+  set tie_net [$block findNet $tie_name]
+  if {$tie_net eq "NULL"} {
+    error "scan: no net $tie_name: run the scan swap first"
+  }
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      if {[[$inst findITerm SI] getNet] ne $tie_net} {
+        error "scan: [plain [$inst getName]] is stitched already"
+      }
+      if {![$inst isPlaced]} {
+        error "scan: [plain [$inst getName]] is not placed"
+      }
+      lappend flops $inst
+    }
+  }
+  set flop_count [llength $flops]
+
+  set chain_count 0
+  while {[$block findBTerm "$input_port\[$chain_count\]"] ne "NULL"} { incr chain_count }
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {[$block findBTerm "$output_port\[$chain\]"] eq "NULL"} {
+      error "scan: $input_port\[$chain\] has no $output_port\[$chain\]"
+    }
+  }
+  if {$chain_count == 0 || $flop_count < $chain_count} {
+    error "scan: $flop_count scan flops for $chain_count chains"
+  }
+
+  # Units and their clock domains
+  set units [synchronizer_units $flops]
+  set stages 0
+  foreach unit $units { incr stages [llength $unit] }
+  puts "scan stitch: [llength $units] synchronizers of $stages flops keep their stages together"
+  set in_units [dict create]
+  foreach unit $units {
+    foreach inst $unit { dict set in_units $inst 1 }
+  }
+  set synchronizer [dict create]
+  foreach unit $units { dict set synchronizer $unit 1 }
+  foreach inst $flops {
+    if {![dict exists $in_units $inst]} { lappend units [list $inst] }
+  }
+  set domains [dict create]
+  foreach unit $units {
+    set roots {}
+    foreach inst $unit {
+      set root [clock_root $inst]
+      if {$root ni $roots} { lappend roots $root }
+    }
+    if {[llength $roots] != 1} {
+      error "scan: synchronizer [plain [[lindex $unit 0] getName]] spans the clocks $roots"
+    }
+    dict lappend domains [lindex $roots 0] $unit
+  }
+
+  # Order
+  # Each clock's flops run along a Hilbert curve over the core. The clock with the
+  # most flops fills the chains, and each other clock forms one block in the middle
+  # of a chain, counting down from the last, so that every scan port stays on the
+  # main clock and such a chain changes clock twice.
+  set core [$block getCoreArea]
+  set order 10
+  set cell_size [expr {max([$core dx], [$core dy]) / double(1 << $order) + 1e-9}]
+  set ordered [dict create]
+  set sizes {}
+  dict for {root members} $domains {
+    set keyed {}
+    set size 0
+    foreach unit $members {
+      lassign [center [lindex $unit 0]] x y
+      set column [expr {min((1 << $order) - 1, max(0, int(($x - [$core xMin]) / $cell_size)))}]
+      set row [expr {min((1 << $order) - 1, max(0, int(($y - [$core yMin]) / $cell_size)))}]
+      lappend keyed [list [hilbert $order $column $row] [plain [[lindex $unit 0] getName]] $unit]
+      incr size [llength $unit]
+    }
+    set units_in_order {}
+    foreach item [lsort -index 0 -integer [lsort -index 1 $keyed]] {
+      lappend units_in_order [list $root [lindex $item 2]]
+    }
+    dict set ordered $root $units_in_order
+    lappend sizes [list $root $size]
+  }
+  set roots [lmap item [lsort -index 1 -integer -decreasing [lsort -index 0 $sizes]] {lindex $item 0}]
+  set minors [lrange $roots 1 end]
+  if {[llength $minors] >= $chain_count} {
+    error "scan: [llength $roots] clocks for $chain_count chains"
+  }
+  set sequence [dict get $ordered [lindex $roots 0]]
+  for {set rank [expr {[llength $minors] - 1}]} {$rank >= 0} {incr rank -1} {
+    set root [lindex $minors $rank]
+    set chain [expr {$chain_count - 1 - $rank}]
+    set size [lindex [lsearch -index 0 -inline $sizes $root] 1]
+    set first [expr {round($chain * double($flop_count) / $chain_count)}]
+    set last [expr {round(($chain + 1) * double($flop_count) / $chain_count)}]
+    set offset [expr {$first + max(0, ($last - $first - $size) / 2)}]
+    set taken 0
+    set position 0
+    while {$position < [llength $sequence] && $taken < $offset} {
+      incr taken [llength [lindex $sequence $position 1]]
+      incr position
+    }
+    set sequence [linsert $sequence $position {*}[dict get $ordered $root]]
+  }
+
+  # Balanced cut
+  # Chains end only between units, so a synchronizer can make one a stage longer.
+  set chains {}
+  set position 0
+  set taken 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set target [expr {round(($chain + 1) * double($flop_count) / $chain_count)}]
+    set members {}
+    while {$position < [llength $sequence]} {
+      set size [llength [lindex $sequence $position 1]]
+      if {$chain < $chain_count - 1 && [llength $members] &&
+          abs($taken + $size - $target) > abs($taken - $target)} {
+        break
+      }
+      lappend members [lindex $sequence $position]
+      incr taken $size
+      incr position
+    }
+    lappend chains $members
+  }
+
+  # Segment starts
+  # No synchronizer follows a scan input or a lockup latch directly: the first flop
+  # of each segment of one clock is an ordinary one, taken from later in the segment.
+  set reordered {}
+  foreach members $chains {
+    set previous ""
+    for {set index 0} {$index < [llength $members]} {incr index} {
+      lassign [lindex $members $index] root unit
+      if {$root eq $previous} { continue }
+      set previous $root
+      if {![dict exists $synchronizer $unit]} { continue }
+      for {set later [expr {$index + 1}]} {$later < [llength $members]} {incr later} {
+        lassign [lindex $members $later] later_root later_unit
+        if {$later_root ne $root} { break }
+        if {![dict exists $synchronizer $later_unit]} {
+          set item [lindex $members $later]
+          set members [linsert [lreplace $members $later $later] $index $item]
+          break
+        }
+      }
+    }
+    lappend reordered $members
+  }
+  set chains $reordered
+
+  # Stitch
+  # SDFH has only QN, so every flop inverts the bit it passes on. The polarity of an
+  # element is 1 where it holds the complement of the bit that entered at the scan
+  # input; the lockup latch passes its input unchanged.
+  set lockup_master [$db findMaster $lockup_cell]
+  if {$lockup_master eq "NULL"} {
+    error "scan: no cell $lockup_cell"
+  }
+  file mkdir [file dirname $chain_file]
+  set out [open $chain_file w]
+  puts $out "# chain\tindex\tinstance\tpolarity\tclock\tkind"
+  set lockups 0
+  set enable_pins {}
+  set lengths {}
+  set wire 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set net [port_net $block "$input_port\[$chain\]"]
+    set polarity 0
+    set index 0
+    set previous_root ""
+    set previous_inst ""
+    set length 0
+    set segments {}
+    foreach item [lindex $chains $chain] {
+      lassign $item root unit
+      foreach inst $unit {
+        if {$previous_root ne "" && $root ne $previous_root} {
+          set latch_name "scan_lockup_$lockups"
+          set latch [odb::dbInst_create $block $lockup_master $latch_name]
+          lassign [center $previous_inst] x0 y0
+          lassign [center $inst] x1 y1
+          $latch setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+          $latch setPlacementStatus PLACED
+          [$latch findITerm D] connect $net
+          [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+          set net [odb::dbNet_create $block "${latch_name}_q"]
+          [$latch findITerm Q] connect $net
+          puts $out "$chain\t$index\t$latch_name\t$polarity\t$previous_root\tlockup"
+          incr index
+          incr lockups
+        }
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $net
+        if {$previous_inst ne ""} {
+          lassign [center $previous_inst] x0 y0
+          lassign [center $inst] x1 y1
+          incr wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+        set output [$inst findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block "scan_${chain}_$index"]
+          $output connect $net
+        }
+        set polarity [expr {1 - $polarity}]
+        puts $out "$chain\t$index\t[plain [$inst getName]]\t$polarity\t$root\tflop"
+        lappend enable_pins [$inst findITerm SE]
+        if {$root ne $previous_root} {
+          lappend segments $root 0
+        }
+        lset segments end [expr {[lindex $segments end] + 1}]
+        incr index
+        incr length
+        set previous_root $root
+        set previous_inst $inst
+      }
+    }
+
+    set output_term [$block findBTerm "$output_port\[$chain\]"]
+    set old_net [$output_term getNet]
+    if {$old_net ne "NULL"} {
+      $output_term disconnect
+      remove_dead_driver $old_net
+    }
+    $output_term connect $net
+    lappend lengths $length
+    if {[llength $segments] > 2} {
+      puts "scan stitch: chain $chain runs through [join [lmap {root count} $segments {list $count $root}] {, }] flops"
+    }
+  }
+  close $out
+
+  # Tie cell
+  set tie_loads 0
+  foreach iterm [$tie_net getITerms] {
+    if {![$iterm isOutputSignal]} { incr tie_loads }
+  }
+  if {$tie_loads} {
+    error "scan: $tie_loads scan inputs are still tied low"
+  }
+  odb::dbInst_destroy [$block findInst $tie_name]
+  odb::dbNet_destroy $tie_net
+
+  # Scan enable tree
+  # Neighbours in a chain are neighbours on the die, so runs of the chain order make
+  # compact leaf groups; each level groups the buffers of the level below in the same
+  # way, up to the port.
+  set buffer_master [$db findMaster $buffer_cell]
+  if {$buffer_master eq "NULL"} {
+    error "scan: no cell $buffer_cell"
+  }
+  set enable_net [port_net $block $enable_port]
+  set sinks $enable_pins
+  set level 0
+  set buffers 0
+  while {[llength $sinks] > $buffer_fanout} {
+    set inputs {}
+    for {set first 0} {$first < [llength $sinks]} {incr first $buffer_fanout} {
+      set group [lrange $sinks $first [expr {$first + $buffer_fanout - 1}]]
+      set name "scan_enable_${level}_[expr {$first / $buffer_fanout}]"
+      set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+      set net [odb::dbNet_create $block $name]
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [center [$iterm getInst]] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      [lindex [signal_pins $buffer OUTPUT] 0] connect $net
+      lappend inputs [lindex [signal_pins $buffer INPUT] 0]
+      incr buffers
+    }
+    set sinks $inputs
+    incr level
+  }
+  foreach iterm $sinks {
+    if {[$iterm getNet] ne $enable_net} {
+      $iterm disconnect
+      $iterm connect $enable_net
+    }
+  }
+
+  set dbu [$block getDefUnits]
+  puts "scan stitch: $flop_count flops in $chain_count chains of [lsort -integer -unique $lengths] flops ($lengths)"
+  puts "scan stitch: $lockups lockup latches, $buffers scan enable buffers in $level levels, [format %.1f [expr {double($wire) / $dbu}]] um of chain wire between flops"
+  puts "scan stitch: chain order in $chain_file"
+}
+
+scan::stitch
