@@ -1,0 +1,68 @@
+# Functional mode (ps, fF)
+
+# Clocks
+create_clock -name clk -period 709 [get_ports clk]
+create_clock -name pclk -period 5000 [get_ports pclk]
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Test controls
+# The SoC ties test_mode and scan_en low outside test, so the reset synchronizers are in
+# the path and every scan flop takes its functional input.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] chest_common.sdc]
+
+# Port budgets count from the registers' mean clock arrival once the tree is built.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set apb_clock [at_mean_arrival pclk]
+
+# West edge: receive FFT
+set west_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$core_clock -max 320 $west_inputs
+set_input_delay {*}$core_clock -min 0 $west_inputs
+set_output_delay {*}$core_clock -max 320 [get_ports s_axis_tready]
+set_output_delay {*}$core_clock -min 0 [get_ports s_axis_tready]
+
+# East edge: beamforming-report engine
+set east_outputs [get_ports {m_axis_tdata* m_axis_tlast m_axis_tvalid}]
+set_input_delay {*}$core_clock -max 285 [get_ports m_axis_tready]
+set_input_delay {*}$core_clock -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$core_clock -max 285 $east_outputs
+set_output_delay {*}$core_clock -min 0 $east_outputs
+
+# North edge: APB and the done interrupt
+set apb_inputs [get_ports {psel penable pwrite paddr* pwdata*}]
+set apb_outputs [get_ports {prdata* pready pslverr irq}]
+set_input_delay {*}$apb_clock -max 2500 $apb_inputs
+set_input_delay {*}$apb_clock -min 0 $apb_inputs
+set_output_delay {*}$apb_clock -max 2500 $apb_outputs
+set_output_delay {*}$apb_clock -min 0 $apb_outputs
+
+# North edge: scan data
+# The chains carry nothing in this mode, but their scan pins are still timed, so the
+# ports get half a core period as a bound.
+set_input_delay {*}$core_clock -max 354 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 354 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+
+# Resets
+# rst_n and presetn are asynchronous and each enters the first stage of its own
+# three-stage synchronizer. The wire to that stage is bounded by one core period,
+# and hold has no meaning against a pin with no clock.
+set_max_delay 709 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Crossings between clk and pclk
+# Start and done cross as four-phase handshakes through two-stage synchronizers, and
+# the configuration and results cross as data held stable for the whole handshake.
+# The clocks are asynchronous, so we bound each crossing path by one core period of
+# data delay, which keeps the held data ahead of its synchronized request, and drop
+# hold, which no edge pair defines.
+set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 709 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,0 +1,158 @@
+# Floorplan: outline, macros, pins and power grid
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN_TOP)
+read_sdc $::env(FUNC_SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc um {value} { expr {double($value) / $::dbu} }
+proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+
+# Outline
+# The core holds the synthesized cells and the macros at 62 % utilization. The die
+# is 1.6:1 and stands on its short edge, so the long west and east edges face the
+# receive FFT and the report engine.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization 0.62
+set aspect 1.6
+set margin 2.16
+set site ""
+foreach library [[ord::get_db] getLibs] {
+  if {$site eq ""} { set site [$library findSite asap7sc7p5t] }
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {(-1.2 * $margin + sqrt(1.44 * $margin * $margin + 4 * $aspect * $core_target)) / (2 * $aspect)}]
+set core_width [snap $core_width $site_width]
+set core_height [snap [expr {$aspect * ($core_width + 2 * $margin) - 2 * $margin}] $row_height]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um (%.3f:1), utilization %.1f %%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_height / $die_width}] \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+layout_settings
+
+# Macros by master and instance path
+# The database escapes the separators of flattened names, so paths are matched
+# without the backslashes.
+proc plain_name {inst} { string map {\\ {}} [$inst getName] }
+proc find_macros {master_name path_pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $path_pattern [plain_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [plain_name $a] [plain_name $b]}}} $found]
+}
+
+set buffer_macros [dict create]
+foreach inst [find_macros fakeram_256x128 u_buffer/*] {
+  regexp {\d+} [string range [plain_name $inst] [string length u_buffer/] end] bank
+  dict set buffer_macros $bank $inst
+}
+if {[lsort [dict keys $buffer_macros]] ne {0 1 2 3}} {
+  error "expected buffer macros 0 to 3 under u_buffer, found [dict keys $buffer_macros]"
+}
+
+set lane_macros [dict create]
+foreach master {fakeregfile_128x64 fakeregfile_64x64} {
+  foreach inst [find_macros $master *lane*] {
+    regexp {lane\D{0,2}(\d+)} [plain_name $inst] -> lane
+    dict lappend lane_macros $lane $inst
+  }
+}
+foreach lane {0 1} {
+  if {![dict exists $lane_macros $lane] || [llength [dict get $lane_macros $lane]] != 3} {
+    error "expected three regfiles in lane $lane"
+  }
+}
+
+# Corner-turn array
+# Four buffer macros in a 2 x 2 array, centred and flush with the south core edge.
+# Banks 0 and 2 form the west column and are mirrored, so every macro turns its pins
+# into the central channel where the port multiplexers and the despread unit sit. The
+# corridor between the rows carries the clock trunk and the input and output beats.
+# The channel takes a quarter of the core width: it holds the port multiplexers and
+# the despread unit, about a third of the cells, which spill over into the strip
+# above the array.
+set halo 2.16
+set corridor 21.6
+set channel [snap [expr {max(20.0, 0.24 * $core_width)}] [expr {2 * $site_width}]]
+set core_bottom $margin
+set middle [expr {$margin + [snap [expr {$core_width / 2}] $site_width]}]
+
+set bank_master [[dict get $buffer_macros 0] getMaster]
+set bank_width [um [$bank_master getWidth]]
+set bank_height [um [$bank_master getHeight]]
+set west_column [expr {$middle - $channel / 2 - $bank_width}]
+set east_column [expr {$middle + $channel / 2}]
+set lower_row $core_bottom
+set upper_row [expr {$core_bottom + $bank_height + $corridor}]
+
+foreach {bank x y orientation} [list \
+    0 $west_column $upper_row MY \
+    1 $east_column $upper_row R0 \
+    2 $west_column $lower_row MY \
+    3 $east_column $lower_row R0] {
+  place_macro -macro_name [[dict get $buffer_macros $bank] getName] -location [list $x $y] -orientation $orientation
+}
+
+# Lane stores
+# Each lane's three regfiles stand in a column beside the buffer column that holds
+# its streams, lane 0 west of banks 0 and 2 and lane 1 east of banks 1 and 3. The
+# column starts at the upper row, so the corridor stays open, and its pins face away
+# from the array, towards the lane logic. Neighbours are two halos apart, so no row
+# is left too short for a tap.
+foreach lane {0 1} orientation {R0 MY} {
+  set y $upper_row
+  foreach inst [dict get $lane_macros $lane] {
+    set master [$inst getMaster]
+    set width [um [$master getWidth]]
+    set x [expr {$lane == 0 ? $west_column - 2 * $halo - $width : $east_column + $bank_width + 2 * $halo}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set y [expr {$y + [um [$master getHeight]] + 2 * $halo}]
+  }
+}
+
+# Halos and rows
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  odb::dbBox_create $inst [expr {-$halo_dbu}] [expr {-$halo_dbu}] $halo_dbu $halo_dbu
+  puts [format "macro %-48s %-20s %4s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+
+# Pins
+# The clock pin sits on the west edge at the corridor's height, where the trunk
+# starts; the other pins follow the plan's sides.
+place_pin -pin_name clk -layer M4 -location [list 0 [expr {$lower_row + $bank_height + $corridor / 2}]] -force_to_die_boundary
+source [file join [file dirname [info script]] pins.tcl]
+
+# Power grid
+source [file join [file dirname [info script]] pdn.tcl]
+
+write_stage floorplan

@@ -1,0 +1,88 @@
+# Implementation flow stages, each into $(BUILD)/<stage>/
+
+DESIGN ?= chest
+BUILD ?= build
+FUNC_SDC ?= flow/constraints/chest_func.sdc
+SHIFT_SDC ?= flow/constraints/chest_shift.sdc
+COMMON_SDC ?= flow/constraints/chest_common.sdc
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+
+include tools/tools.mk
+
+FLOORPLAN_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+
+.PHONY: synth floorplan place check-floorplan FORCE
+
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/floorplan/$(DESIGN).def
+place: $(BUILD)/place/$(DESIGN).def $(BUILD)/place/floorplan_check.txt
+check-floorplan: $(BUILD)/place/floorplan_check.txt
+
+# Stage keys
+# Each stage depends on a key made from the hashes of its input files and the full
+# command that runs it. The key is only rewritten when it differs, so a stage runs
+# again when an input's content or a setting changes, not when a file is touched.
+# $(call stage_key,input files,command)
+define stage_key
+	@mkdir -p $(@D)
+	@test -n "$(strip $(1))" || { echo "$@: no input files"; exit 1; }
+	@{ printf '%s\n' '$(subst ','"'"',$(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs a stage with its log in the stage folder, and shows the log's end on failure.
+# $(call run_stage,stage,command)
+define run_stage
+	@mkdir -p $(BUILD)/$(1)
+	@echo "$(1): log in $(BUILD)/$(1)/log.txt"
+	@start=$$(date +%s); \
+	if $(2) > $(BUILD)/$(1)/log.txt 2>&1; then \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$(1)/runtime.txt; \
+	else \
+	  tail -40 $(BUILD)/$(1)/log.txt; echo "$(1) failed"; exit 1; \
+	fi
+endef
+
+# Synthesis
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synth.tcl $(MACRO_LIBS) $(MACRO_LEFS)
+
+$(BUILD)/synth/inputs.sha: FORCE
+	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL files: $(DESIGN_JSON) lists none"; exit 1; }
+	$(call stage_key,$(SYNTH_INPUTS),$(SYNTHESIS))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	$(call run_stage,synth,$(SYNTHESIS))
+	python3 scripts/count_cells.py $@ -o $(BUILD)/synth/units.txt
+	@cat $(BUILD)/synth/units.txt
+
+# Floorplan: outline, macros, pins, power grid
+FLOORPLAN_INPUTS = $(BUILD)/synth/$(DESIGN).v $(FUNC_SDC) $(COMMON_SDC) \
+	flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
+	$(call stage_key,$(FLOORPLAN_INPUTS),$(LAYOUT) flow/floorplan.tcl)
+
+$(BUILD)/floorplan/$(DESIGN).def: $(BUILD)/floorplan/inputs.sha
+	$(call run_stage,floorplan,$(LAYOUT) flow/floorplan.tcl)
+	@grep '^outline:' $(BUILD)/floorplan/log.txt
+
+# Placement: taps, global placement, repair, detailed placement
+PLACE_INPUTS = $(BUILD)/floorplan/$(DESIGN).def $(FUNC_SDC) $(COMMON_SDC) \
+	flow/setup.tcl flow/place.tcl flow/pins.tcl
+
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).def FORCE
+	$(call stage_key,$(PLACE_INPUTS),$(LAYOUT) flow/place.tcl)
+
+$(BUILD)/place/$(DESIGN).def: $(BUILD)/place/inputs.sha
+	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
+	python3 scripts/count_cells.py $(BUILD)/place/$(DESIGN).v -o $(BUILD)/place/units.txt
+	@cat $(BUILD)/place/summary.txt
+
+$(BUILD)/place/floorplan_check.txt: $(BUILD)/place/$(DESIGN).def scripts/check_floorplan.py flow/setup.tcl flow/pdn.tcl
+	python3 scripts/check_floorplan.py $< $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) --flow flow > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+FORCE:

@@ -1,0 +1,49 @@
+# Placement: taps, timing-driven global placement, repair and legalization
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(BUILD_DIR)/floorplan/$::env(DESIGN_TOP).odb
+read_sdc $::env(FUNC_SDC)
+layout_settings
+
+# Taps
+# Taps every 25 um keep each cell within the kit's 30 um of a tap on both wells.
+# Row pieces under 14 um beside a macro would get none, so they go.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2.16 -halo_width_y 2.16 -row_min_width 14
+global_connect
+
+# Pins by a first placement
+# A quick placement that ignores the pins lets the pins follow their logic along
+# their sides; the clock pin stays where the floorplan fixed it.
+set density 0.68
+global_placement -skip_io -density $density
+source [file join [file dirname [info script]] pins.tcl]
+
+# Timing-driven placement, both corners loaded
+global_placement -timing_driven -density $density
+
+# Port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Setup repair before the tree, with ideal clocks
+repair_timing -setup
+
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+file mkdir $::env(BUILD_DIR)/place
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(BUILD_DIR)/place/setup.txt
+report_checks -path_delay min -group_path_count 5 > $::env(BUILD_DIR)/place/hold.txt
+report_tns > $::env(BUILD_DIR)/place/summary.txt
+report_wns >> $::env(BUILD_DIR)/place/summary.txt
+report_worst_slack -max >> $::env(BUILD_DIR)/place/summary.txt
+report_worst_slack -min >> $::env(BUILD_DIR)/place/summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(BUILD_DIR)/place/summary.txt
+report_design_area >> $::env(BUILD_DIR)/place/summary.txt
+write_verilog $::env(BUILD_DIR)/place/$::env(DESIGN_TOP).v
+
+write_stage place
