@@ -1,0 +1,212 @@
+Project checks
+==============
+
+Sign-off judges most of the specification's targets, but a few lie outside
+what it measures. We hold those with short scripts of our own, which run
+beside sign-off on the same layout and sources. Each script prints its
+figures and exits with 1 when a figure misses its limit. It also exits with 1
+when it cannot run, for example on a missing or cut-short file, a line that it
+cannot read, a crash of the tool or a time-out, so a check that did not run
+never reads as a pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 14 18
+
+   * - script
+     - measures
+     - limit
+     - input
+   * - ``scripts/clock_report.tcl``
+     - insertion delay and skew of ``clk`` and ``pclk`` at every register and
+       macro clock pin, at the slow and the fast corner
+     - 380 ps, 60 ps
+     - layout, functional SDC, parasitics
+   * - ``scripts/loop_report.tcl``
+     - worst setup and hold slack at the despread accumulator registers
+       (``u_despread/acc_*``), at both corners
+     - 0 ps
+     - layout, functional SDC, parasitics
+   * - ``scripts/vt_share.py``
+     - share of SLVT cells among all cells
+     - 32 %
+     - DEF or flat netlist
+   * - ``scripts/reset_xcheck.py``
+     - four-state reset simulation from an all-unknown state
+     - no unknown control output
+     - RTL of ``design.json``, or a netlist
+   * - ``scripts/ir_sources.py``
+     - power sources for the static drop analysis at the SoC's M8 landings
+     - at least one M7 strap for each supply
+     - DEF with the power grid
+
+The command lines live in ``tools/tools.mk`` (``TIMING_REPORT`` for the two
+timing reports and ``SIMULATOR`` for the simulation), and ``make checks`` runs
+all five on the routed layout.
+
+
+Clock tree
+----------
+
+The clock report reads the layout with the flow's views of both corners and
+the functional constraints, propagates the clocks, and takes the early and
+late arrival of the rising edge at every register and macro clock pin,
+counted from the clock port. The insertion delay is the latest late arrival.
+The skew is taken between the middles of each pin's early and late arrival,
+latest minus earliest, so the spread between the early and late derates is
+not counted as skew. Clock gates are no sinks, since their outputs carry the
+clock on. The report also fails when a sink sees neither clock or when a macro
+gets no clock, because then the figures would leave those pins out.
+
+Macro clock pins are counted on purpose. Sign-off's own clock figures cover
+the registers of one level and leave out the macros, whose clock pins hang on
+the register tree in this design.
+
+
+Despread loop
+-------------
+
+The loop report finds the accumulator registers by name among all registers,
+with the pattern ``^u_despread[/.]acc_``, which matches both the flat names of
+synthesis (``u_despread/acc_i[0][0][0][3]$_DFF_P_``) and hierarchical ones.
+``LOOP_REGISTERS`` takes another pattern, and the report fails when nothing
+matches. For setup and hold at each corner it prints the worst path into the
+registers' data pins and the worst path that starts at one of them, which is
+the loop itself. Any negative slack fails.
+
+
+Timing report settings
+----------------------
+
+Both timing reports take their arguments from the environment, beside the
+flow's own variables (``PLATFORM_DIR``, ``MACRO_NAMES``, ``LAYOUT_VT`` and the
+cell lists).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - variable
+     - meaning
+   * - ``LAYOUT_FILE``
+     - DEF or database to time
+   * - ``FUNC_SDC``
+     - functional constraints
+   * - ``EXTRACTED_SPEF``
+     - extract the routed wires into this file and time with it
+   * - ``SPEF_FILES``
+     - one SPEF for every corner, or pairs of corner (``slow``, ``fast``) and
+       file, such as the ones that sign-off extracts
+   * - ``IDEAL_CLOCKS``
+     - 1 for a placement before the clock tree (loop report only)
+
+With neither SPEF variable the wires are estimated from the placement, which
+serves before routing only. The two layout tools estimate clock wires
+differently, by up to 27 ps of insertion delay on a placed trial, while on
+extracted wires they agreed within 4 ps. Only figures on extracted wires
+count.
+
+
+SLVT share
+----------
+
+The share counts instances of cells whose names end in ``_ASAP7_75t_SL``
+against all instances, macros included, and leaves taps, fill and decap cells
+out. A DEF must end with ``END DESIGN`` and declare as many components as it
+holds, and a netlist must be flat and end with ``endmodule``.
+
+
+Reset simulation
+----------------
+
+The harness ``tests/reset_xcheck/reset_xcheck_tb.sv`` drives the block's
+ports only, so the same harness serves the RTL and a netlist. Every register
+and memory starts unknown. Both clocks run from time zero, ``m_axis_tready``,
+``s_axis_tvalid``, ``psel``, ``test_mode`` and ``scan_en`` are held low, and
+every data input is left unknown. After a lead-in of 12 ns, in which the
+unknown state runs free, both resets are asserted together for exactly 20 ns,
+their minimum length, and released together. An APB read of ID and a write to
+an unmapped address follow from the first ``pclk`` cycle after the release,
+and the run goes on for 250 ns.
+
+The harness checks at the midpoint of every clock cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - while
+     - check
+   * - the core is in reset
+     - ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` are low
+   * - the APB side is in reset
+     - ``pready``, ``pslverr``, ``prdata`` and ``irq`` are low
+   * - the core is out of reset
+     - ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` are known
+   * - the APB side is out of reset
+     - ``pready``, ``pslverr`` and ``irq`` are known, and each access
+       completes within 20 cycles
+   * - both are out of reset
+     - ``scan_out`` is known
+
+A domain counts as in reset from the fourth rising edge of its clock after
+its reset pin falls until the fourth after it rises, which is when its
+registers enter and leave reset behind the three-stage synchronizer.
+
+``scripts/reset_xcheck.py`` takes the RTL files from ``design.json``'s
+``files``, the macro models from its ``macros`` (a name stands for
+``rtl/macros/NAME.v``), and the kit's models for the cells that the RTL
+instantiates by name. With ``--netlist`` it simulates a netlist instead, with
+the kit's models of every threshold voltage that it uses. The simulator
+command comes from ``--simulator`` or ``SIMULATOR``, with ``{files}`` for the
+file list and ``{top}`` for the harness module. The run fails on any failed
+check, on a run that ends before the harness's end line, and on a simulator
+that exits with an error.
+
+
+IR-drop sources
+---------------
+
+The block's supply pins are its vertical M7 straps, and the SoC's horizontal
+M8 straps land on them. ``scripts/ir_sources.py`` reads the M7 straps of every
+supply net from the DEF's special nets and puts a source at every crossing
+with an M8 strap of the same net. Each net's M8 straps run at the pitch that
+the integration notes state (20 um), and the two nets alternate, with VDD a
+quarter pitch above the die's bottom edge and VSS three quarters. The script
+prints the lines ``sources.VDD = [["M7", x, y], ...]`` and ``sources.VSS``
+for the ``[power]`` table of the sign-off configuration. With ``--check`` it
+fails when that configuration's sources differ from the layout's landings, so
+a change of the grid or the outline cannot leave stale sources behind. It
+fails when a supply has no M7 strap or when the notes state no pitch.
+
+
+Seen to fail
+------------
+
+Each check was run once on an input made bad on purpose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - script
+     - bad input
+     - outcome
+   * - clock report
+     - a placement before the clock tree, a tree with one macro's leaf buffer
+       swapped for a delay cell, and one with a macro's clock pin cut off
+     - insertion and skew misses, 1 of 10 macros without a clock
+   * - loop report
+     - an older trial placement whose loop inputs miss setup, and a pattern
+       that matches no register
+     - -21 ps setup slack, no register found
+   * - SLVT share
+     - a placement with every RVT cell renamed to SLVT, and a DEF cut short
+     - 65.8 %, cut short
+   * - reset simulation
+     - RTL whose readout clock gate lacks the reset in its enable (review
+       case R4)
+     - ``m_axis_tvalid`` and ``m_axis_tlast`` unknown in reset
+   * - IR-drop sources
+     - a DEF without M7 straps, and a configuration without sources
+     - no straps, sources differ

@@ -1,0 +1,67 @@
+# Layout, functional constraints and parasitics for the project's own timing reports
+source [file join [file dirname [info script]] .. flow setup.tcl]
+
+foreach name {LAYOUT_FILE FUNC_SDC} {
+  if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
+    error "$name must name a file"
+  }
+}
+
+# Layout
+set layout $::env(LAYOUT_FILE)
+if {[file extension $layout] eq ".odb"} {
+  read_db $layout
+} else {
+  read_def $layout
+}
+
+read_sdc $::env(FUNC_SDC)
+layout_settings
+
+# Clocks
+# A placement before the tree is timed with ideal clocks (IDEAL_CLOCKS=1), since its
+# clock nets are still one unbuffered net each.
+set ideal_clocks [expr {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS) eq "1"}]
+if {!$ideal_clocks} {
+  set_propagated_clock [all_clocks]
+}
+
+# Parasitics
+# SPEF_FILES holds one file for every corner, or pairs of corner and file.
+# EXTRACTED_SPEF has the routed wires extracted into that file, which is then read
+# back, since only one of the two tools hands its extraction to the timer directly.
+# With neither, the wires are estimated from the placement.
+set spef_files [expr {[info exists ::env(SPEF_FILES)] ? $::env(SPEF_FILES) : ""}]
+set extracted_spef [expr {[info exists ::env(EXTRACTED_SPEF)] ? $::env(EXTRACTED_SPEF) : ""}]
+if {$extracted_spef ne ""} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $extracted_spef
+  read_spef $extracted_spef
+  set parasitics "extracted into $extracted_spef"
+} elseif {[llength $spef_files] == 0} {
+  estimate_parasitics -placement
+  set parasitics "estimated from the placement"
+} elseif {[llength $spef_files] == 1} {
+  read_spef [lindex $spef_files 0]
+  set parasitics "read from [lindex $spef_files 0]"
+} elseif {[llength $spef_files] % 2 == 0} {
+  foreach {corner spef} $spef_files {
+    read_spef -corner $corner $spef
+  }
+  set parasitics "read from $spef_files"
+} else {
+  error "SPEF_FILES must hold one file or pairs of corner and file, not '$spef_files'"
+}
+
+# Corners
+# The timer returns scene objects in one tool and plain names in the other.
+set corners {}
+foreach scene [sta::scenes] {
+  if {[catch {$scene name} name]} {
+    set name $scene
+  }
+  lappend corners $name
+}
+
+set units_per_ps [sta::time_sta_ui 1e-12]
+puts "layout $layout, parasitics $parasitics, clocks [expr {$ideal_clocks ? "ideal" : "propagated"}], corners $corners"
