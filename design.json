@@ -22,6 +22,7 @@
     "rtl/buffer.sv",
     "rtl/capture.sv",
     "rtl/phase.sv",
+    "rtl/derotate.sv",
     "rtl/despread.sv",
     "rtl/dft8_combine.sv",
     "rtl/sdf_butterfly.sv",

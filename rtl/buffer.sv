@@ -1,7 +1,8 @@
 // Corner-turn buffer: four single-port macros and their port multiplexers.
 // The sequencer's owner code picks capture, despread, lanes or readout for
 // every macro, through one-hot selects registered here so that each select
-// drives one macro's pins only. Lane L reaches the macros of its streams
+// drives one macro's pins only. During capture the derotation unit takes
+// the macros it reports active. Lane L reaches the macros of its streams
 // (macro m belongs to lane m mod LANES) and reads back the macro it last read.
 module buffer #(
     parameter int LANES = 2
@@ -15,6 +16,13 @@ module buffer #(
     input  logic [3:0]              capture_we,
     input  logic [3:0][7:0]         capture_addr,
     input  logic [3:0][127:0]       capture_wdata,
+
+    // derotation, during capture
+    input  logic [3:0]              derotate_active,
+    input  logic [3:0]              derotate_ce,
+    input  logic [3:0]              derotate_we,
+    input  logic [3:0][7:0]         derotate_addr,
+    input  logic [3:0][127:0]       derotate_wdata,
 
     // despread
     input  logic [3:0]              despread_ce,
@@ -39,6 +47,7 @@ module buffer #(
 );
 
     logic [3:0]             select_capture;
+    logic [3:0]             select_derotate;
     logic [3:0]             select_despread;
     logic [3:0]             select_lanes;
     logic [3:0]             select_readout;
@@ -50,11 +59,13 @@ module buffer #(
     always_ff @(posedge clk) begin
         if (rst) begin
             select_capture  <= 4'b1111;
+            select_derotate <= 4'b0000;
             select_despread <= 4'b0000;
             select_lanes    <= 4'b0000;
             select_readout  <= 4'b0000;
         end else begin
-            select_capture  <= {4{owner == 2'd0}};
+            select_capture  <= {4{owner == 2'd0}} & ~derotate_active;
+            select_derotate <= {4{owner == 2'd0}} & derotate_active;
             select_despread <= {4{owner == 2'd1}};
             select_lanes    <= {4{owner == 2'd2}};
             select_readout  <= {4{owner == 2'd3}};
@@ -74,20 +85,24 @@ module buffer #(
         assign lane_hit = select_lanes[m] && (lane_select[LANE] == 2'(m));
 
         assign chip_enable = (select_capture[m] && capture_ce[m])
+                          || (select_derotate[m] && derotate_ce[m])
                           || (select_despread[m] && despread_ce[m])
                           || (lane_hit && lane_ce[LANE])
                           || (select_readout[m] && readout_ce[m]);
 
         assign write_enable = (select_capture[m] && capture_we[m])
+                           || (select_derotate[m] && derotate_we[m])
                            || (select_despread[m] && despread_we[m])
                            || (lane_hit && lane_we[LANE]);
 
         assign address = ({8{select_capture[m]}} & capture_addr[m])
+                       | ({8{select_derotate[m]}} & derotate_addr[m])
                        | ({8{select_despread[m]}} & despread_addr[m])
                        | ({8{select_lanes[m]}} & lane_addr[LANE])
                        | ({8{select_readout[m]}} & readout_addr[m]);
 
         assign write_data = ({128{select_capture[m]}} & capture_wdata[m])
+                          | ({128{select_derotate[m]}} & derotate_wdata[m])
                           | ({128{select_despread[m]}} & despread_wdata[m])
                           | ({128{select_lanes[m]}} & lane_wdata[LANE]);
 

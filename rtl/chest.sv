@@ -1,6 +1,6 @@
 // Sounding NDP channel estimator, top level
 module chest #(
-    parameter int LANES = 2
+    parameter int LANES = 1
 ) (
     // core clock and input stream
     input  logic         clk,
@@ -128,6 +128,7 @@ module chest #(
     logic                   last_tone;
     logic                   phase_start;
     logic                   phase_done;
+    logic                   derotate_done;
     logic                   despread_start;
     logic                   despread_done;
     logic                   lane_start;
@@ -180,6 +181,7 @@ module chest #(
         .last_tone            (last_tone),
         .phase_start          (phase_start),
         .phase_done           (phase_done),
+        .derotate_done        (derotate_done),
         .despread_start       (despread_start),
         .despread_done        (despread_done),
         .lane_start           (lane_start),
@@ -252,6 +254,11 @@ module chest #(
     logic [3:0]              despread_we;
     logic [3:0][7:0]         despread_addr;
     logic [3:0][127:0]       despread_wdata;
+    logic [3:0]              derotate_active;
+    logic [3:0]              derotate_ce;
+    logic [3:0]              derotate_we;
+    logic [3:0][7:0]         derotate_addr;
+    logic [3:0][127:0]       derotate_wdata;
     logic [LANES-1:0][1:0]   lane_select;
     logic [LANES-1:0]        lane_ce;
     logic [LANES-1:0]        lane_we;
@@ -272,6 +279,11 @@ module chest #(
         .capture_we     (capture_we),
         .capture_addr   (capture_addr),
         .capture_wdata  (capture_wdata),
+        .derotate_active (derotate_active),
+        .derotate_ce    (derotate_ce),
+        .derotate_we    (derotate_we),
+        .derotate_addr  (derotate_addr),
+        .derotate_wdata (derotate_wdata),
         .despread_ce    (despread_ce),
         .despread_we    (despread_we),
         .despread_addr  (despread_addr),
@@ -326,6 +338,7 @@ module chest #(
 
     // Common phase
     logic [3:0][9:0] theta;
+    logic [3:0]      theta_valid;
 
     phase u_phase (
         .clk           (phase_clk),
@@ -339,7 +352,27 @@ module chest #(
         .sym_end       (sym_end),
         .sym_end_index (sym_end_index),
         .theta         (theta),
+        .theta_valid   (theta_valid),
         .done          (phase_done)
+    );
+
+    // Derotation in place
+    // Symbol n turns in its own macro as soon as its phase is known, while
+    // later symbols are still being captured; it shares the phase clock.
+    derotate u_derotate (
+        .clk         (phase_clk),
+        .rst         (rst),
+        .start       (phase_start),
+        .ltf_count   (ltf_count),
+        .theta       (theta),
+        .theta_valid (theta_valid),
+        .mem_ce      (derotate_ce),
+        .mem_we      (derotate_we),
+        .mem_addr    (derotate_addr),
+        .mem_wdata   (derotate_wdata),
+        .mem_rdata   (buffer_rdata),
+        .active      (derotate_active),
+        .done        (derotate_done)
     );
 
     // Despread
@@ -348,7 +381,6 @@ module chest #(
         .rst       (rst),
         .start     (despread_start),
         .ltf_count (ltf_count),
-        .theta     (theta),
         .csd       (csd),
         .mem_ce    (despread_ce),
         .mem_we    (despread_we),

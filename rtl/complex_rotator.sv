@@ -2,7 +2,8 @@
 // rounded by 2^(SHIFT + extra_shift) and saturated to 16 bits
 module complex_rotator #(
     parameter int WIDTH = 16,
-    parameter int SHIFT = 15
+    parameter int SHIFT = 15,
+    parameter int MAX_EXTRA_SHIFT = 0
 ) (
     input  logic                    clk,
     input  logic                    rst,
@@ -11,7 +12,7 @@ module complex_rotator #(
     input  logic signed [WIDTH-1:0] in_q,
     input  logic signed [15:0]      cosine,
     input  logic signed [15:0]      sine,
-    input  logic [1:0]              extra_shift,  // 0 to 2
+    input  logic [1:0]              extra_shift,
     output logic                    out_valid,
     output logic signed [15:0]      out_i,
     output logic signed [15:0]      out_q
@@ -20,29 +21,45 @@ module complex_rotator #(
     // Cycles from sample and coefficient to result
     localparam int LATENCY = 4;
 
-    logic [25:0][2:0] digits;
+    logic [LATENCY-1:0] valid_pipe;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            valid_pipe <= '0;
+        end else begin
+            valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
+        end
+    end
+
+    assign out_valid = valid_pipe[LATENCY-1];
+
+    logic [7:0][2:0] cos_digits;
+    logic [8:0][2:0] difference_digits;
+    logic [8:0][2:0] total_digits;
 
     rotator_digits u_digits (
-        .clk    (clk),
-        .cosine (cosine),
-        .sine   (sine),
-        .digits (digits)
+        .clk               (clk),
+        .cosine            (cosine),
+        .sine              (sine),
+        .cos_digits        (cos_digits),
+        .difference_digits (difference_digits),
+        .total_digits      (total_digits)
     );
 
     rotator_core #(
-        .WIDTH (WIDTH),
-        .SHIFT (SHIFT)
+        .WIDTH           (WIDTH),
+        .SHIFT           (SHIFT),
+        .MAX_EXTRA_SHIFT (MAX_EXTRA_SHIFT)
     ) u_core (
-        .clk         (clk),
-        .rst         (rst),
-        .in_valid    (in_valid),
-        .in_i        (in_i),
-        .in_q        (in_q),
-        .digits      (digits),
-        .extra_shift (extra_shift),
-        .out_valid   (out_valid),
-        .out_i       (out_i),
-        .out_q       (out_q)
+        .clk               (clk),
+        .in_i              (in_i),
+        .in_q              (in_q),
+        .extra_shift       (extra_shift),
+        .cos_digits        (cos_digits),
+        .difference_digits (difference_digits),
+        .total_digits      (total_digits),
+        .out_i             (out_i),
+        .out_q             (out_q)
     );
 
 endmodule

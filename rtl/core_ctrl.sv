@@ -47,6 +47,7 @@ module core_ctrl #(
     input  logic                   last_tone,
     output logic                   phase_start,
     input  logic                   phase_done,
+    input  logic                   derotate_done,
 
     // despread, lanes, readout
     output logic                   despread_start,
@@ -96,6 +97,7 @@ module core_ctrl #(
     logic             done_ack_seen;
     logic             send_done;
     logic             phase_seen;
+    logic             derotate_seen;
     logic [LANES-1:0] lanes_seen;
     logic             format_failed;
     logic             stage_active;
@@ -158,10 +160,14 @@ module core_ctrl #(
     always_ff @(posedge clk) begin
         if (rst || take_start) begin
             phase_seen    <= 1'b0;
+            derotate_seen <= 1'b0;
             format_failed <= 1'b0;
         end else begin
             if (phase_done) begin
                 phase_seen <= 1'b1;
+            end
+            if (derotate_done) begin
+                derotate_seen <= 1'b1;
             end
             if (format_error && (state == CAPTURE)) begin
                 format_failed <= 1'b1;
@@ -203,7 +209,7 @@ module core_ctrl #(
                     end
                 end
                 PHASE: begin
-                    if (phase_seen) begin
+                    if (phase_seen && derotate_seen) begin
                         state        <= DESPREAD;
                         launch       <= 1'b1;
                         buffer_owner <= OWNER_DESPREAD;

@@ -1,18 +1,18 @@
 // Despread and cyclic-shift removal over the four buffer macros.
 //
 // Each word address is read from every used macro in one cycle and the next
-// cycle is left for a write. Eight derotators take symbols 0 and 1 of the two
-// tones and chains in the first cycle and symbols 2 and 3 in the second, and
-// sixteen accumulators add two signed samples a cycle into their own
-// register. Eight ramp rotators then remove each stream's cyclic shift and
-// rescale by 1/LTF count, pilot tones are filled from their neighbours, and
-// each 4-tone group is written back in place in the stream layout.
+// cycle is left for a write. The symbols are already derotated in place, so
+// sixteen accumulators take symbols 0 and 1 of the two tones and chains
+// straight from the read words in the first cycle and symbols 2 and 3 in the
+// second, two signed samples a cycle into their own register. Eight ramp
+// rotators then remove each stream's cyclic shift and rescale by 1/LTF count,
+// pilot tones are filled from their neighbours, and each 4-tone group is
+// written back in place in the stream layout.
 module despread (
     input  logic              clk,
     input  logic              rst,
     input  logic              start,
     input  logic [2:0]        ltf_count,
-    input  logic [3:0][9:0]   theta,
     input  logic [3:0][9:0]   csd,
     output logic [3:0]        mem_ce,
     output logic [3:0]        mem_we,
@@ -28,10 +28,9 @@ module despread (
 
     // Schedule in cycles after start. Reads go out on even counts and writes
     // on odd counts, so the write load must fall on an even count.
-    localparam int COEF_LOAD = ROM_LATENCY;
     localparam int READ_FIRST = 2;
-    localparam int DEROTATE_FIRST = READ_FIRST + 2;
-    localparam int RAMP_FIRST = DEROTATE_FIRST + ROTATOR_LATENCY + 2;
+    localparam int ACCUMULATE_FIRST = READ_FIRST + 2;
+    localparam int RAMP_FIRST = ACCUMULATE_FIRST + 2;
     localparam int RAMP_PHASE_ZERO = RAMP_FIRST - ROM_LATENCY;
     localparam int FILL_FIRST = RAMP_FIRST + ROTATOR_LATENCY + 1;
     localparam int WRITE_LOAD_FIRST = FILL_FIRST + 3;
@@ -95,19 +94,26 @@ module despread (
     assign odd = count[0];
 
     // Copies of the cycle parity, one for each group of readers, so that no
-    // select reaches its rotator inputs or accumulators through a deep buffer
-    // tree. Synthesis must keep these registers apart.
-    logic [1:0]       coef_odd;
-    logic [7:0]       sample_odd;
-    logic [7:0]       ramp_odd;
-    logic             hold_total [4][2][2][2];
-    logic             negate_0 [4][2][2][2];
-    logic             negate_1 [4][2][2][2];
+    // select reaches its accumulators or rotator inputs through a deep buffer
+    // tree. Synthesis must keep these registers apart. A sample of an unused
+    // symbol is selected by neither copy and enters as zero.
+    logic [1:0][1:0][1:0] take_first;
+    logic [1:0][1:0][1:0] take_second;
+    logic [7:0]           ramp_odd;
+    logic                 hold_total [4][2][2][2];
+    logic                 negate_0 [4][2][2][2];
+    logic                 negate_1 [4][2][2][2];
 
     always_ff @(posedge clk) begin
-        coef_odd <= {2{count_next[0]}};
-        sample_odd <= {8{count_next[0]}};
         ramp_odd <= {8{count_next[0]}};
+        for (int l = 0; l < 2; l++) begin
+            for (int t = 0; t < 2; t++) begin
+                for (int c = 0; c < 2; c++) begin
+                    take_first[l][t][c] <= !count_next[0] && used[l];
+                    take_second[l][t][c] <= count_next[0] && used[l+2];
+                end
+            end
+        end
         for (int s = 0; s < 4; s++) begin
             for (int t = 0; t < 2; t++) begin
                 for (int c = 0; c < 2; c++) begin
@@ -148,90 +154,29 @@ module despread (
         end
     end
 
-    // Read words, macro outputs straight into registers. Symbols 2 and 3 wait
-    // one more cycle for the derotators.
+    // Read words, macro outputs straight into registers. A word is loaded in
+    // the odd cycle after its read and held for the two cycles of its symbols.
     logic [3:0][127:0] read_word;
-    logic [1:0][127:0] late_word;
 
     always_ff @(posedge clk) begin
-        read_word <= mem_rdata;
-        late_word <= read_word[3:2];
-    end
-
-    // Phase tables: derotation phases first, then the tone ramps
-    logic [3:0][9:0]          rom_phase;
-    logic signed [15:0]       rom_cos [4];
-    logic signed [15:0]       rom_sin [4];
-    logic signed [15:0]       derotate_cos [4];
-    logic signed [15:0]       derotate_sin [4];
-
-    for (genvar s = 0; s < 4; s++) begin : g_rom
-        always_ff @(posedge clk) begin
-            if (launch) begin
-                rom_phase[s] <= theta[s];
-            end else if (count == 10'(RAMP_PHASE_ZERO - 1)) begin
-                rom_phase[s] <= '0;
-            end else begin
-                rom_phase[s] <= rom_phase[s] + step[s];
-            end
-        end
-
-        phase_rom u_rom (
-            .clk    (clk),
-            .phase  (rom_phase[s]),
-            .cosine (rom_cos[s]),
-            .sine   (rom_sin[s])
-        );
-
-        always_ff @(posedge clk) begin
-            if (busy && count == 10'(COEF_LOAD)) begin
-                derotate_cos[s] <= rom_cos[s];
-                derotate_sin[s] <= rom_sin[s];
-            end
+        if (busy && odd) begin
+            read_word <= mem_rdata;
         end
     end
 
-    // Derotators: slot l takes symbol l on even counts and l + 2 on odd ones
-    logic signed [15:0] derotated_i [2][2][2];
-    logic signed [15:0] derotated_q [2][2][2];
+    // Symbol samples: slot l takes symbol l on even counts and l + 2 on odd ones
+    logic signed [15:0] sample_i [2][2][2];
+    logic signed [15:0] sample_q [2][2][2];
 
     for (genvar l = 0; l < 2; l++) begin : g_slot
-        logic signed [15:0] slot_cos;
-        logic signed [15:0] slot_sin;
-
-        assign slot_cos = coef_odd[l] ? derotate_cos[l+2] : derotate_cos[l];
-        assign slot_sin = coef_odd[l] ? derotate_sin[l+2] : derotate_sin[l];
-
         for (genvar t = 0; t < 2; t++) begin : g_tone
             for (genvar c = 0; c < 2; c++) begin : g_chain
-                logic               select;
-                logic               symbol_used;
-                logic [31:0]        sample;
-                logic signed [15:0] sample_i;
-                logic signed [15:0] sample_q;
+                logic [31:0] sample;
 
-                assign select = sample_odd[4*l+2*t+c];
-                assign symbol_used = select ? used[l+2] : used[l];
-                assign sample = select ? late_word[l][64*t+32*c +: 32] : read_word[l][64*t+32*c +: 32];
-                assign sample_i = symbol_used ? sample[15:0] : 16'sd0;
-                assign sample_q = symbol_used ? sample[31:16] : 16'sd0;
-
-                complex_rotator #(
-                    .WIDTH (16),
-                    .SHIFT (15)
-                ) u_derotator (
-                    .clk         (clk),
-                    .rst         (rst),
-                    .in_valid    (1'b0),
-                    .in_i        (sample_i),
-                    .in_q        (sample_q),
-                    .cosine      (slot_cos),
-                    .sine        (slot_sin),
-                    .extra_shift (2'd0),
-                    .out_valid   (),
-                    .out_i       (derotated_i[l][t][c]),
-                    .out_q       (derotated_q[l][t][c])
-                );
+                assign sample = ({32{take_first[l][t][c]}} & read_word[l][64*t+32*c +: 32])
+                              | ({32{take_second[l][t][c]}} & read_word[l+2][64*t+32*c +: 32]);
+                assign sample_i[l][t][c] = sample[15:0];
+                assign sample_q[l][t][c] = sample[31:16];
             end
         end
     end
@@ -250,9 +195,9 @@ module despread (
                 ) u_real (
                     .total    (acc_i[s][t][c]),
                     .hold     (hold_total[s][t][c][0]),
-                    .sample_0 (derotated_i[0][t][c]),
+                    .sample_0 (sample_i[0][t][c]),
                     .negate_0 (negate_0[s][t][c][0]),
-                    .sample_1 (derotated_i[1][t][c]),
+                    .sample_1 (sample_i[1][t][c]),
                     .negate_1 (negate_1[s][t][c][0]),
                     .next     (acc_next_i[s][t][c])
                 );
@@ -262,9 +207,9 @@ module despread (
                 ) u_imag (
                     .total    (acc_q[s][t][c]),
                     .hold     (hold_total[s][t][c][1]),
-                    .sample_0 (derotated_q[0][t][c]),
+                    .sample_0 (sample_q[0][t][c]),
                     .negate_0 (negate_0[s][t][c][1]),
-                    .sample_1 (derotated_q[1][t][c]),
+                    .sample_1 (sample_q[1][t][c]),
                     .negate_1 (negate_1[s][t][c][1]),
                     .next     (acc_next_q[s][t][c])
                 );
@@ -277,13 +222,49 @@ module despread (
         acc_q <= acc_next_q;
     end
 
-    // Ramp rotators: tone 2a from the accumulator, tone 2a + 1 a cycle later
+    // Ramp phase of each stream, zero at tone 0 and one step a tone
+    logic [3:0][9:0]    rom_phase;
+    logic signed [15:0] rom_cos [4];
+    logic signed [15:0] rom_sin [4];
+
+    for (genvar s = 0; s < 4; s++) begin : g_rom
+        always_ff @(posedge clk) begin
+            if (count == 10'(RAMP_PHASE_ZERO - 1)) begin
+                rom_phase[s] <= '0;
+            end else begin
+                rom_phase[s] <= rom_phase[s] + step[s];
+            end
+        end
+
+        phase_rom u_rom (
+            .clk    (clk),
+            .phase  (rom_phase[s]),
+            .cosine (rom_cos[s]),
+            .sine   (rom_sin[s])
+        );
+    end
+
+    // Ramp rotators: tone 2a from the accumulator, tone 2a + 1 a cycle later.
+    // The two chains of a stream share its digits.
     logic signed [ACC_WIDTH-1:0] ramp_hold_i [4][2];
     logic signed [ACC_WIDTH-1:0] ramp_hold_q [4][2];
     logic signed [15:0]          ramp_i [4][2];
     logic signed [15:0]          ramp_q [4][2];
 
     for (genvar s = 0; s < 4; s++) begin : g_ramp
+        logic [7:0][2:0] cos_digits;
+        logic [8:0][2:0] difference_digits;
+        logic [8:0][2:0] total_digits;
+
+        rotator_digits u_digits (
+            .clk               (clk),
+            .cosine            (rom_cos[s]),
+            .sine              (rom_sin[s]),
+            .cos_digits        (cos_digits),
+            .difference_digits (difference_digits),
+            .total_digits      (total_digits)
+        );
+
         for (genvar c = 0; c < 2; c++) begin : g_chain
             logic signed [ACC_WIDTH-1:0] ramp_in_i;
             logic signed [ACC_WIDTH-1:0] ramp_in_q;
@@ -296,21 +277,20 @@ module despread (
             assign ramp_in_i = ramp_odd[2*s+c] ? ramp_hold_i[s][c] : acc_i[s][0][c];
             assign ramp_in_q = ramp_odd[2*s+c] ? ramp_hold_q[s][c] : acc_q[s][0][c];
 
-            complex_rotator #(
-                .WIDTH (ACC_WIDTH),
-                .SHIFT (15)
+            rotator_core #(
+                .WIDTH           (ACC_WIDTH),
+                .SHIFT           (15),
+                .MAX_EXTRA_SHIFT (2)
             ) u_ramp (
-                .clk         (clk),
-                .rst         (rst),
-                .in_valid    (1'b0),
-                .in_i        (ramp_in_i),
-                .in_q        (ramp_in_q),
-                .cosine      (rom_cos[s]),
-                .sine        (rom_sin[s]),
-                .extra_shift (scale_shift),
-                .out_valid   (),
-                .out_i       (ramp_i[s][c]),
-                .out_q       (ramp_q[s][c])
+                .clk               (clk),
+                .in_i              (ramp_in_i),
+                .in_q              (ramp_in_q),
+                .extra_shift       (scale_shift),
+                .cos_digits        (cos_digits),
+                .difference_digits (difference_digits),
+                .total_digits      (total_digits),
+                .out_i             (ramp_i[s][c]),
+                .out_q             (ramp_q[s][c])
             );
         end
     end

@@ -5,7 +5,8 @@
 // tones are at least 20 tones apart, so a pair always finishes before the
 // next one arrives. Once the last product of a symbol is in, a vectoring
 // CORDIC of 14 iterations, one a cycle, turns the correlation into the
-// derotation phase.
+// derotation phase. theta_valid[n] rises when theta_n is final, and symbol 0,
+// the reference, counts as valid from start.
 module phase (
     input  logic             clk,
     input  logic             rst,
@@ -20,6 +21,7 @@ module phase (
     input  logic [1:0]       sym_end_index,
 
     output logic [3:0][9:0]  theta,
+    output logic [3:0]       theta_valid,
     output logic             done
 );
 
@@ -298,8 +300,22 @@ module phase (
     // Derotation phase, -((angle + 32) >> 6) modulo 1024
     logic [9:0]      phase_out;
     logic [3:1][9:0] theta_q;
+    logic [3:0]      valid_q;
 
     assign phase_out = ~angle[15:6] + {9'd0, ~angle[5]};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            valid_q <= '0;
+        end else if (start) begin
+            valid_q <= 4'b0001;
+        end else begin
+            for (int n = 1; n < 4; n++) begin
+                if (rounding && cordic_index == 2'(n))
+                    valid_q[n] <= 1'b1;
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst || start) begin
@@ -316,5 +332,6 @@ module phase (
     end
 
     assign theta = {theta_q, 10'd0};
+    assign theta_valid = valid_q;
 
 endmodule

@@ -354,6 +354,41 @@ def test_common_phase_estimate():
         assert abs(((-thetas[n]) - ideal + 512) % 1024 - 512) <= 1.0
 
 
+def test_symbol_zero_is_not_rotated():
+    # A rotation by phase 0 is not a copy (32767 becomes 32766), so symbol 0
+    # must pass unchanged, extremes included.
+    rng = random.Random(12)
+    captured = [[random_samples(rng, N) for _ in range(2)] for _ in range(4)]
+    captured[0][0][7] = (32767, -32768)
+    thetas = [0, 5, 300, 1000]
+    derotated = despread.despread_trace(captured, 4, thetas, [0, 0, 0, 0])["derotated"]
+    assert derotated[0] == captured[0]
+    assert derotated[0][0][7] == (32767, -32768)
+    for n in range(1, 4):
+        assert derotated[n] == [[arith.rot(y, thetas[n], 15) for y in chain] for chain in captured[n]]
+
+
+def test_derotation_in_place_image():
+    rng = random.Random(13)
+    captured = [[random_samples(rng, N) for _ in range(2)] for _ in range(2)]
+    image = capture.capture_image(captured)
+    for theta in (0, 1, 255, 256, 700):
+        words = despread.derotate_words(image[1], theta)
+        expected = capture.capture_image([despread.derotate_symbol(captured[1], theta)])[0]
+        assert words == expected
+    assert despread.derotate_words(image[1], 256)[0] != image[1][0]
+
+
+def test_block_trace_derotated_image():
+    rng = np.random.default_rng(36)
+    ndp = stimulus.make_ndp(rng, 4, flat_taps(4), [0, 64, 32, 96], noise=1.0)
+    trace = block.run_ndp_trace(ndp.config, ndp.beats)
+    image = trace["derotated_image"]
+    assert len(image) == 4 and image[0] == trace["capture_image"][0]
+    derotated = despread.derotate(trace["captured"], 4, trace["phase"]["theta"])
+    assert image == capture.capture_image(derotated)
+
+
 def test_pilot_fill_rule():
     ramped = [(7 * k - 1700, 1000 - 3 * k) for k in range(N)]
     ramped[12] = (32767, 32767)

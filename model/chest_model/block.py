@@ -58,6 +58,9 @@ def run_ndp_trace(config, beats):
     captured = capture.capture(symbols, config.sign_table)
     phases = phase.phase_trace(captured, count)
     spread = despread.despread_trace(captured, count, phases["theta"], config.csd)
+    image = capture.capture_image(captured)
+    derotated_image = [image[0]] + [despread.derotate_words(image[n], phases["theta"][n])
+                                    for n in range(1, count)]
 
     lanes = []
     for s in range(count):
@@ -67,8 +70,9 @@ def run_ndp_trace(config, beats):
 
     return {
         "captured": captured,
-        "capture_image": capture.capture_image(captured),
+        "capture_image": image,
         "phase": phases,
+        "derotated_image": derotated_image,
         "despread": spread,
         "despread_image": capture.stream_image(spread["out"]),
         "lanes": lanes,

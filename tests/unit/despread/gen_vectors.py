@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Vectors for the despread and arithmetic unit benches, from the model."""
+"""Vectors for the derotate, despread and arithmetic unit benches, from the model."""
 
 import argparse
 import random
@@ -26,30 +26,57 @@ def write_words(path, words):
     path.write_text("".join(f"{word:032x}\n" for word in words))
 
 
-def despread_case(folder, ltf_count, seed, corrupt):
-    """Buffer image before and after, configuration, for one LTF count."""
-    rng = random.Random(seed)
+def random_symbols(rng, count):
     heavy = rng.random() < 0.5
-    captured = [[[random_sample(rng, heavy) for _ in range(N)] for _ in range(CHAINS)]
-                for _ in range(ltf_count)]
-    thetas = [rng.randrange(1024) for _ in range(MAX_STREAMS)]
-    csd = [rng.randrange(1024) for _ in range(MAX_STREAMS)]
+    return [[[random_sample(rng, heavy) for _ in range(N)] for _ in range(CHAINS)] for _ in range(count)]
 
-    before = capture.capture_image(captured)
-    before += [[rng.getrandbits(128) for _ in range(ADDRESSES)] for _ in range(MAX_STREAMS - ltf_count)]
-    streams = despread.despread(captured, ltf_count, thetas, csd)
-    after = capture.stream_image(streams) + before[ltf_count:]
 
-    # A corrupted case changes one captured word after the model has run, so
-    # the bench must report a mismatch.
-    if corrupt:
-        before[0][37] ^= 1 << 20
-
+def write_images(folder, before, after):
     folder.mkdir(parents=True, exist_ok=True)
     for n in range(MAX_STREAMS):
         write_words(folder / f"before{n}.hex", before[n])
         write_words(folder / f"after{n}.hex", after[n])
-    config = [ltf_count] + thetas + csd
+
+
+def despread_case(folder, ltf_count, seed, corrupt):
+    """Derotated buffer image before, stream image after, configuration."""
+    rng = random.Random(seed)
+    derotated = random_symbols(rng, ltf_count)
+    csd = [rng.randrange(1024) for _ in range(MAX_STREAMS)]
+
+    before = capture.capture_image(derotated)
+    before += [[rng.getrandbits(128) for _ in range(ADDRESSES)] for _ in range(MAX_STREAMS - ltf_count)]
+    streams = despread.despread_derotated_trace(derotated, ltf_count, csd)["out"]
+    after = capture.stream_image(streams) + before[ltf_count:]
+
+    # A corrupted case changes one buffer word after the model has run, so
+    # the bench must report a mismatch.
+    if corrupt:
+        before[0][37] ^= 1 << 20
+
+    write_images(folder, before, after)
+    config = [ltf_count] + csd
+    (folder / "config.hex").write_text("".join(f"{value:03x}\n" for value in config))
+
+
+def derotate_case(folder, ltf_count, seed, corrupt):
+    """Captured buffer image before and after derotation in place, phases."""
+    rng = random.Random(seed)
+    before = [[rng.getrandbits(128) for _ in range(ADDRESSES)] for _ in range(MAX_STREAMS)]
+    for n in range(MAX_STREAMS):
+        if rng.random() < 0.3:
+            heavy_words = capture.capture_image(random_symbols(rng, 1))[0]
+            before[n] = heavy_words
+    thetas = [0] + [rng.randrange(1024) for _ in range(MAX_STREAMS - 1)]
+    after = [list(words) for words in before]
+    for n in range(1, ltf_count):
+        after[n] = despread.derotate_words(before[n], thetas[n])
+
+    if corrupt:
+        before[ltf_count - 1][200] ^= 1 << 77
+
+    write_images(folder, before, after)
+    config = [ltf_count] + thetas
     (folder / "config.hex").write_text("".join(f"{value:03x}\n" for value in config))
 
 
@@ -64,9 +91,9 @@ def arith_case(folder, seed, count, corrupt):
     (folder / "table.hex").write_text("".join(lines))
 
     lines = []
-    for _ in range(count):
+    for index in range(count):
         phi = rng.randrange(1024)
-        extra = rng.randrange(3)
+        extra = 3 * index // count
         if rng.random() < 0.1:
             x = (rng.choice((-262144, 262143, -131072, 131072)), rng.choice((-262144, 262143, 0)))
         else:
@@ -86,14 +113,16 @@ def arith_case(folder, seed, count, corrupt):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=("despread", "arith"))
+    parser.add_argument("kind", choices=("derotate", "despread", "arith"))
     parser.add_argument("folder", type=Path)
     parser.add_argument("--ltf", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=20000)
     parser.add_argument("--corrupt", action="store_true")
     args = parser.parse_args()
-    if args.kind == "despread":
+    if args.kind == "derotate":
+        derotate_case(args.folder, args.ltf, args.seed, args.corrupt)
+    elif args.kind == "despread":
         despread_case(args.folder, args.ltf, args.seed, args.corrupt)
     else:
         arith_case(args.folder, args.seed, args.count, args.corrupt)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Despread unit benches in Verilator; usage: run.sh [build folder]
+# Derotate, despread and arithmetic unit benches in Verilator; usage: run.sh [build folder]
 set -euo pipefail
 
 here="$(cd "$(dirname "$0")" && pwd)"
@@ -16,13 +16,21 @@ arith_sources=(
     "$rtl/rotator_core.sv"
     "$rtl/complex_rotator.sv"
 )
+memory_sources=(
+    "$rtl/macros/fakeram_256x128.v"
+    "$rtl/ram_256x128.sv"
+)
 despread_sources=(
     "${arith_sources[@]}"
     "$rtl/compressor_3to2.sv"
     "$rtl/accumulate_pair.sv"
     "$rtl/despread.sv"
-    "$rtl/macros/fakeram_256x128.v"
-    "$rtl/ram_256x128.sv"
+    "${memory_sources[@]}"
+)
+derotate_sources=(
+    "${arith_sources[@]}"
+    "$rtl/derotate.sv"
+    "${memory_sources[@]}"
 )
 
 build_bench() {
@@ -59,6 +67,7 @@ run_bench() {
 
 build_bench tb_arith "$here/tb_arith.sv" "${arith_sources[@]}"
 build_bench tb_despread "$here/tb_despread.sv" "${despread_sources[@]}"
+build_bench tb_derotate "$here/tb_derotate.sv" "${derotate_sources[@]}"
 
 rotations=20000
 python3 "$here/gen_vectors.py" arith "$build/arith" --seed 3 --count "$rotations"
@@ -72,14 +81,24 @@ for ltf in 1 2 4; do
     done
 done
 
-# A corrupted expected rotation and a corrupted captured word must be caught
+for ltf in 1 2 4; do
+    for seed in 1 2 3; do
+        case_name="derotate_ltf${ltf}_seed${seed}"
+        python3 "$here/gen_vectors.py" derotate "$build/$case_name" --ltf "$ltf" --seed "$((ltf * 10 + seed))"
+        run_bench "$case_name" "$build/tb_derotate/tb_derotate" pass +case="$build/$case_name" +seed="$seed"
+    done
+done
+
+# A corrupted expected rotation and corrupted buffer words must be caught
 python3 "$here/gen_vectors.py" arith "$build/arith_corrupt" --seed 3 --count "$rotations" --corrupt
 run_bench arith_corrupt "$build/tb_arith/tb_arith" fail +case="$build/arith_corrupt" +rotations="$rotations"
 python3 "$here/gen_vectors.py" despread "$build/corrupt" --ltf 4 --seed 5 --corrupt
 run_bench corrupt "$build/tb_despread/tb_despread" fail +case="$build/corrupt"
+python3 "$here/gen_vectors.py" derotate "$build/derotate_corrupt" --ltf 4 --seed 5 --corrupt
+run_bench derotate_corrupt "$build/tb_derotate/tb_derotate" fail +case="$build/derotate_corrupt" +seed=5
 
 if [[ $failures -ne 0 ]]; then
-    echo "FAIL $failures despread unit runs"
+    echo "FAIL $failures derotate, despread and arithmetic unit runs"
     exit 1
 fi
-echo "PASS despread unit benches"
+echo "PASS derotate, despread and arithmetic unit benches"

@@ -5,6 +5,7 @@ module tb_arith;
 
     localparam int MAX_ROTATIONS = 100000;
     localparam int ROM_LATENCY = 2;
+    localparam int ROTATOR_LATENCY = 4;
 
     logic clk = 1'b0;
     logic rst;
@@ -35,8 +36,9 @@ module tb_arith;
     logic signed [15:0]       narrow_q;
 
     complex_rotator #(
-        .WIDTH (19),
-        .SHIFT (15)
+        .WIDTH           (19),
+        .SHIFT           (15),
+        .MAX_EXTRA_SHIFT (2)
     ) u_wide (
         .clk         (clk),
         .rst         (rst),
@@ -202,22 +204,34 @@ module tb_arith;
             end
         end
 
-        // Rotations: phase first, samples when the table output is ready
-        for (int i = 0; i < rotations + ROM_LATENCY; i++) begin
-            @(negedge clk);
-            if (i < rotations) begin
-                phase = rotation_words[8*i][9:0];
+        // Rotations in blocks of one extra shift, which is a setting: the
+        // rotator drains before it changes. Within a block the phase goes
+        // first and the sample follows when the table output is ready.
+        for (int first = 0; first < rotations;) begin
+            int last;
+            last = first;
+            while (last < rotations && rotation_words[8*last+1] == rotation_words[8*first+1]) begin
+                last++;
             end
-            if (i >= ROM_LATENCY) begin
-                int j;
-                j = i - ROM_LATENCY;
-                in_valid = 1'b1;
-                extra_shift = rotation_words[8*j+1][1:0];
-                in_i = rotation_words[8*j+2][18:0];
-                in_q = rotation_words[8*j+3][18:0];
+            in_valid = 1'b0;
+            repeat (ROTATOR_LATENCY) @(negedge clk);
+            extra_shift = rotation_words[8*first+1][1:0];
+            for (int i = first; i < last + ROM_LATENCY; i++) begin
+                if (i < last) begin
+                    phase = rotation_words[8*i][9:0];
+                end
+                in_valid = 1'b0;
+                if (i >= first + ROM_LATENCY) begin
+                    int j;
+                    j = i - ROM_LATENCY;
+                    in_valid = 1'b1;
+                    in_i = rotation_words[8*j+2][18:0];
+                    in_q = rotation_words[8*j+3][18:0];
+                end
+                @(negedge clk);
             end
+            first = last;
         end
-        @(negedge clk);
         in_valid = 1'b0;
         repeat (10) @(negedge clk);
 

@@ -10,7 +10,6 @@ module tb_despread;
     logic              start;
     logic              done;
     logic [2:0]        ltf_count;
-    logic [3:0][9:0]   theta;
     logic [3:0][9:0]   csd;
     logic [3:0]        mem_ce;
     logic [3:0]        mem_we;
@@ -25,7 +24,6 @@ module tb_despread;
         .rst       (rst),
         .start     (start),
         .ltf_count (ltf_count),
-        .theta     (theta),
         .csd       (csd),
         .mem_ce    (mem_ce),
         .mem_we    (mem_we),
@@ -37,7 +35,7 @@ module tb_despread;
 
     string        folder;
     logic [127:0] expected [4][256];
-    logic [11:0]  config_words [9];
+    logic [11:0]  config_words [5];
     int           errors = 0;
     int           streams;
     int           reads [4];
@@ -143,8 +141,7 @@ module tb_despread;
         ltf_count = config_words[0][2:0];
         streams = int'(ltf_count);
         for (int s = 0; s < 4; s++) begin
-            theta[s] = config_words[1+s][9:0];
-            csd[s] = config_words[5+s][9:0];
+            csd[s] = config_words[1+s][9:0];
         end
 
         // Inputs change on the falling edge
@@ -162,7 +159,6 @@ module tb_despread;
         @(negedge clk);
         start = 1'b0;
         ltf_count = 3'($urandom);
-        theta = {$urandom, $urandom};
         csd = {$urandom, $urandom};
 
         cycles = 0;

@@ -26,6 +26,7 @@ module tb_phase;
     logic             sym_end;
     logic [1:0]       sym_end_index;
     logic [3:0][9:0]  theta;
+    logic [3:0]       theta_valid;
     logic             done;
 
     phase dut (
@@ -40,6 +41,7 @@ module tb_phase;
         .sym_end       (sym_end),
         .sym_end_index (sym_end_index),
         .theta         (theta),
+        .theta_valid   (theta_valid),
         .done          (done)
     );
 
@@ -54,6 +56,26 @@ module tb_phase;
         cycle <= cycle + 1;
         if (done && !expect_done)
             early_dones <= early_dones + 1;
+    end
+
+    // A phase that is marked valid stays put until the next start
+    logic [3:0][9:0] held_theta;
+    logic [3:0]      held_valid;
+    int              valid_errors = 0;
+
+    always_ff @(posedge clk) begin
+        if (rst || start) begin
+            held_valid <= '0;
+        end else begin
+            for (int n = 0; n < 4; n++) begin
+                if (held_valid[n] && (!theta_valid[n] || theta[n] !== held_theta[n]))
+                    valid_errors <= valid_errors + 1;
+                if (theta_valid[n] && !held_valid[n]) begin
+                    held_valid[n] <= 1'b1;
+                    held_theta[n] <= theta[n];
+                end
+            end
+        end
     end
 
     task automatic fail(input string text);
@@ -116,6 +138,8 @@ module tb_phase;
             wait_cycles(1);
             start = 1'b0;
             expect_done = 1'b0;
+            if (theta_valid !== 4'b0001)
+                fail($sformatf("NDP %0d: theta_valid %b after start", i, theta_valid));
             wait_cycles($urandom_range(12));
 
             for (int n = 0; n < ltf; n++) begin
@@ -154,6 +178,8 @@ module tb_phase;
                     max_latency = latency;
                 if (early_dones != dones_before)
                     fail($sformatf("NDP %0d: done before the last symbol", i));
+                if (theta_valid !== 4'((1 << ltf) - 1))
+                    fail($sformatf("NDP %0d (ltf %0d): theta_valid %b at done", i, ltf, theta_valid));
                 if ({theta[3], theta[2], theta[1]} !== expected || theta[0] !== 10'd0)
                     fail($sformatf("NDP %0d (ltf %0d): theta %0d %0d %0d, model %0d %0d %0d", i, ltf,
                                    theta[1], theta[2], theta[3], expected[9:0], expected[19:10],
@@ -164,6 +190,8 @@ module tb_phase;
                 break;
         end
 
+        if (valid_errors != 0)
+            fail($sformatf("%0d cycles with a valid phase that changed or lost its valid bit", valid_errors));
         if (errors == 0)
             $display("PASS tb_phase: %0d NDPs, %0d phases, done at most %0d cycles after the last symbol end",
                      ndp_count, pair_at / 16, max_latency);

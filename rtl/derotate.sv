@@ -1,0 +1,231 @@
+// In-place derotation of the captured LTF symbols 1 to L - 1.
+//
+// Symbol n is rotated by theta_n as soon as its phase is final and the unit is
+// free, so all but the last symbol are done while capture still runs. We read
+// one word of macro n every two cycles, pass its four samples through two
+// rotators in two cycles, and write the rotated word back to the same address
+// nine cycles after its read. Symbol 0 is the reference and is never touched.
+module derotate (
+    input  logic              clk,
+    input  logic              rst,
+    input  logic              start,
+    input  logic [2:0]        ltf_count,
+    input  logic [3:0][9:0]   theta,
+    input  logic [3:0]        theta_valid,
+    output logic [3:0]        mem_ce,
+    output logic [3:0]        mem_we,
+    output logic [3:0][7:0]   mem_addr,
+    output logic [3:0][127:0] mem_wdata,
+    input  logic [3:0][127:0] mem_rdata,
+    output logic [3:0]        active,
+    output logic              done
+);
+
+    localparam int ROTATOR_LATENCY = 4;
+
+    // Schedule in cycles after a symbol begins. The phase table and the digit
+    // register need three cycles, and the first read waits two cycles after
+    // active rises so that a registered owner select is in place.
+    localparam int READ_FIRST = 2;
+    localparam int SAMPLE_FIRST = READ_FIRST + 3;
+    localparam int RESULT_FIRST = SAMPLE_FIRST + ROTATOR_LATENCY;
+    localparam int WRITE_FIRST = RESULT_FIRST + 2;
+    localparam int READ_LAST = READ_FIRST + 2 * 255;
+    localparam int WRITE_LAST = WRITE_FIRST + 2 * 255;
+    localparam int LAST_STEP = WRITE_LAST + 1;
+
+    // Symbol sequence
+    logic [2:0] symbols;
+    logic [1:0] symbol;
+    logic [3:1] symbol_select;
+    logic       waiting;
+    logic       running;
+    logic [9:0] step;
+    logic       begin_symbol;
+    logic       finish_symbol;
+    logic       more_symbols;
+
+    // start must come with the phase unit's start, which clears the valid bits
+    // on the same edge, so that no bit of the last run is taken.
+    assign begin_symbol = waiting && theta_valid[symbol];
+    assign finish_symbol = running && step == 10'(LAST_STEP);
+    assign more_symbols = 3'(symbol) + 3'd1 < symbols;
+
+    // Macro 0 holds the reference symbol, so its port bits are constant zero
+    logic [3:1] working;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            waiting <= 1'b0;
+            running <= 1'b0;
+            working <= '0;
+            done <= 1'b0;
+        end else if (start) begin
+            waiting <= ltf_count > 3'd1;
+            running <= 1'b0;
+            working <= '0;
+            done <= ltf_count <= 3'd1;
+        end else begin
+            done <= finish_symbol && !more_symbols;
+            if (begin_symbol) begin
+                waiting <= 1'b0;
+                running <= 1'b1;
+                working <= symbol_select;
+            end else if (finish_symbol) begin
+                waiting <= more_symbols;
+                running <= 1'b0;
+                working <= '0;
+            end
+        end
+    end
+
+    assign active = {working, 1'b0};
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            symbols <= ltf_count;
+            symbol <= 2'd1;
+        end else if (finish_symbol && more_symbols) begin
+            symbol <= symbol + 2'd1;
+        end
+    end
+
+    always_comb begin
+        for (int m = 1; m < 4; m++) begin
+            symbol_select[m] = symbol == 2'(m);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (begin_symbol) begin
+            step <= '0;
+        end else if (running) begin
+            step <= step + 10'd1;
+        end
+    end
+
+    // Coefficient of the symbol, held while it runs
+    logic [9:0]         phase;
+    logic signed [15:0] cosine;
+    logic signed [15:0] sine;
+    logic [7:0][2:0]    cos_digits;
+    logic [8:0][2:0]    difference_digits;
+    logic [8:0][2:0]    total_digits;
+
+    always_ff @(posedge clk) begin
+        if (begin_symbol) begin
+            phase <= theta[symbol];
+        end
+    end
+
+    phase_rom u_rom (
+        .clk    (clk),
+        .phase  (phase),
+        .cosine (cosine),
+        .sine   (sine)
+    );
+
+    rotator_digits u_digits (
+        .clk               (clk),
+        .cosine            (cosine),
+        .sine              (sine),
+        .cos_digits        (cos_digits),
+        .difference_digits (difference_digits),
+        .total_digits      (total_digits)
+    );
+
+    // Buffer port: reads on even steps, writes on odd steps
+    logic       read_command;
+    logic       write_command;
+    logic [7:0] read_address;
+    logic [7:0] write_address;
+    logic [7:0] address;
+
+    assign read_command = running && !step[0] && step >= 10'(READ_FIRST) && step <= 10'(READ_LAST);
+    assign write_command = running && step[0] && step >= 10'(WRITE_FIRST) && step <= 10'(WRITE_LAST);
+    assign read_address = 8'(step[9:1] - 9'(READ_FIRST / 2));
+    assign write_address = 8'(step[9:1] - 9'(WRITE_FIRST / 2));
+
+    logic [3:1] chip_enable;
+    logic [3:1] write_enable;
+
+    always_ff @(posedge clk) begin
+        if (rst || start) begin
+            chip_enable <= '0;
+            write_enable <= '0;
+        end else begin
+            chip_enable <= (read_command || write_command) ? symbol_select : 3'b000;
+            write_enable <= write_command ? symbol_select : 3'b000;
+        end
+    end
+
+    assign mem_ce = {chip_enable, 1'b0};
+    assign mem_we = {write_enable, 1'b0};
+
+    always_ff @(posedge clk) begin
+        address <= read_command ? read_address : write_address;
+    end
+
+    // Read words, macro outputs straight into registers, loaded in the cycle
+    // after the macro's read
+    logic [3:1]         read_pending;
+    logic [3:1][127:0]  read_word;
+    logic [127:0]       selected_word;
+    logic [1:0][31:0]   samples;
+
+    always_ff @(posedge clk) begin
+        for (int m = 1; m < 4; m++) begin
+            read_pending[m] <= chip_enable[m] && !write_enable[m];
+            if (read_pending[m]) begin
+                read_word[m] <= mem_rdata[m];
+            end
+        end
+    end
+
+    always_comb begin
+        selected_word = '0;
+        for (int m = 1; m < 4; m++) begin
+            selected_word = selected_word | ({128{working[m]}} & read_word[m]);
+        end
+    end
+
+    // Tone 2a on odd steps, tone 2a + 1 on even steps; rotator c takes chain c
+    assign samples = step[0] ? selected_word[63:0] : selected_word[127:64];
+
+    logic [1:0][15:0] rotated_i;
+    logic [1:0][15:0] rotated_q;
+
+    for (genvar c = 0; c < 2; c++) begin : g_rotator
+        rotator_core #(
+            .WIDTH (16),
+            .SHIFT (15)
+        ) u_core (
+            .clk               (clk),
+            .in_i              (samples[c][15:0]),
+            .in_q              (samples[c][31:16]),
+            .extra_shift       (2'd0),
+            .cos_digits        (cos_digits),
+            .difference_digits (difference_digits),
+            .total_digits      (total_digits),
+            .out_i             (rotated_i[c]),
+            .out_q             (rotated_q[c])
+        );
+    end
+
+    // Write word: tone 2a held one cycle, loaded with tone 2a + 1 on even steps
+    logic [63:0]  first_tone;
+    logic [127:0] write_word;
+
+    always_ff @(posedge clk) begin
+        first_tone <= {rotated_q[1], rotated_i[1], rotated_q[0], rotated_i[0]};
+        if (!step[0]) begin
+            write_word <= {rotated_q[1], rotated_i[1], rotated_q[0], rotated_i[0], first_tone};
+        end
+    end
+
+    for (genvar m = 0; m < 4; m++) begin : g_port
+        assign mem_addr[m] = address;
+        assign mem_wdata[m] = write_word;
+    end
+
+endmodule
