@@ -11,39 +11,49 @@ never reads as a pass.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 46 14 18
+   :widths: 22 16 36 12 14
 
    * - script
+     - run with
      - measures
      - limit
      - input
    * - ``scripts/clock_report.tcl``
+     - ``make clock-report``
      - insertion delay and skew of ``clk`` and ``pclk`` at every register and
        macro clock pin, at the slow and the fast corner
      - 380 ps, 60 ps
      - layout, functional SDC, parasitics
    * - ``scripts/loop_report.tcl``
+     - ``make loop-report``
      - worst setup and hold slack at the despread accumulator registers
        (``u_despread/acc_*``), at both corners
      - 0 ps
      - layout, functional SDC, parasitics
    * - ``scripts/vt_share.py``
+     - ``make vt-share``
      - share of SLVT cells among all cells
      - 32 %
      - DEF or flat netlist
-   * - ``scripts/reset_xcheck.py``
-     - four-state reset simulation from an all-unknown state
-     - no unknown control output
-     - RTL of ``design.json``, or a netlist
    * - ``scripts/ir_sources.py``
+     - ``make ir-sources``
      - power sources for the static drop analysis at the SoC's M8 landings
      - at least one M7 strap for each supply
      - DEF with the power grid
+   * - ``scripts/reset_xcheck.py``
+     - ``make reset-xcheck``
+     - four-state reset simulation from an all-unknown state
+     - no unknown control output
+     - RTL of ``design.json``, or a netlist
+   * - ``scripts/scan_shift_check.py``
+     - ``make scan-check``
+     - shift simulation through every scan chain
+     - no wrong scan output bit
+     - routed netlist, chain file
 
-The command lines live in ``tools/tools.mk`` (``TIMING_REPORT`` for the two
-timing reports and ``SIMULATOR`` for the simulation), and ``make checks`` runs
-all five on the routed layout.
-
+The layout checks run on the routed layout, the reset simulation on the RTL
+and the scan check on the routed netlist. Every target takes its tool command
+lines from ``tools/tools.mk``.
 
 Clock tree
 ----------
@@ -180,6 +190,26 @@ a change of the grid or the outline cannot leave stale sources behind. It
 fails when a supply has no M7 strap or when the notes state no pitch.
 
 
+Scan shift
+----------
+
+``scripts/scan_shift_check.py`` reads the netlist and the chain file that the
+stitching step writes. It first checks the structure. Every scan flop of the
+netlist must be in exactly one chain, every flop must have a scan input, the
+scan ports must have one bit for each chain, and the polarities in the chain
+file must agree with themselves. Every flop inverts, because the kit's scan
+flop has only an inverted output, and a lockup latch passes its bit on
+unchanged. The script then simulates the netlist in shift, with the kit's cell
+models and the project's macro models, ``test_mode`` and ``scan_en`` high.
+Each chain takes all zeros, then all ones, each long enough to fill the
+longest chain, and then random bits. The harness compares every scan output
+bit with the bit that the chain file predicts, and dumps the state of every
+flop at the end. For a failing chain the script names the first wrong output
+cycle and the first flop off its predicted state, which locates the break. It
+fails on a simulation that ends before the harness's end line, and on a
+simulator that is missing, exits with an error or runs out of time.
+
+
 Seen to fail
 ------------
 
@@ -210,3 +240,7 @@ Each check was run once on an input made bad on purpose.
    * - IR-drop sources
      - a DEF without M7 straps, and a configuration without sources
      - no straps, sources differ
+   * - scan shift
+     - a stitched netlist in which one element of chain 3 takes its scan
+       input from an earlier element of the same chain
+     - 41 wrong scan output bits, all on chain 3

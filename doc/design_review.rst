@@ -3,9 +3,11 @@ chest design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it, and fixed as below. A second review of the fixed
-plan gave the cases S1 to S6. Bench runs are named by their plusargs, model
-tests are in ``tests/test_model.py``, and trial synthesis and placement are
-recorded in ``runs/``.
+plan gave the cases S1 to S6. Rows A1 to A3 are the architecture changes made
+after the first trial synthesis, each with the measured size that forced it.
+Bench runs are named by their plusargs, model tests are functions in
+``tests/test_model.py``, unit benches are folders in ``tests/unit/``, and
+trial synthesis and placement are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -24,14 +26,16 @@ recorded in ``runs/``.
      - After the ramp, every pilot of every stream and chain is replaced by
        the rounded mean of tones p - 1 and p + 1.
      - test=pilots (flat channel, and a different channel on each stream with
-       every pilot compared), model test with a flat channel
+       every pilot compared), ``test_r1_flat_channel_four_streams``,
+       ``test_pilot_fill_rule``
    * - R2
      - The transform to taps used the forward kernel, so tap index m held
        delay -m. With LTF count 1, taps at delays 0 and 3 and the window
        [0, 16), delay 3 lands at index 509 and is removed.
      - medium
      - Tones to taps with the inverse kernel, back with the forward kernel.
-     - test=twotap, model tests of the lane
+     - test=twotap, ``test_r2_two_taps_short_window``,
+       ``test_taps_are_delays``
    * - R3
      - The NDP sum counted the denoise once. Each of two lanes takes two
        stream pairs, 1,900 cycles, so an NDP takes about 2,980 cycles, not
@@ -40,7 +44,7 @@ recorded in ``runs/``.
      - Budget corrected, and the specification says that three lanes do not
        shorten an NDP.
      - test=workload (FIGURE ndp_cycles and lane_cycles), compared with the
-       plan in its run record
+       budget in the specification
    * - R4
      - A register behind a clock gate never sees its synchronous reset. With
        ``m_axis_tready`` low, ``m_axis_tvalid`` high and a 20 ns core reset,
@@ -49,6 +53,7 @@ recorded in ``runs/``.
      - Every clock-gate enable is ORed with its domain's synchronized reset.
      - test=resets (core reset during long backpressure and in every phase),
        four-state reset simulation with ``m_axis_tready`` low
+       (``scripts/reset_xcheck.py``)
    * - R5
      - The input could not re-align after an error or a reset. With LTF
        count 2 while the FFT sends four symbols, the next start sees index 2
@@ -68,7 +73,7 @@ recorded in ``runs/``.
        start in flight, ends with ERROR core reset, DONE, PENDING and the
        interrupt (completed by S4).
      - test=resets (core reset swept over every cycle of both handshakes,
-       APB access in the first cycle after the reset)
+       APB access in the first cycle after the reset), ``tests/unit/ctrl``
    * - R7
      - The size limit of 160,000 cells lets the check pass up to 240,000
        synthesized cells, above the 110,000 that sign-off fits here.
@@ -76,7 +81,7 @@ recorded in ``runs/``.
      - None. The limit is a ceiling at twice the estimate, since synthesis
        settings alone move the count by half. LANES = 2 is kept only up to
        110,000 synthesized cells, and the count is reported against 80,000.
-     - trial synthesis with a count per unit, in ``runs/``
+     - run T1 (count per unit), run T2 (whole block)
    * - R8
      - Insertion delay (380 ps) and skew (60 ps) are not in the limits, so a
        uniformly late tree passes every port budget.
@@ -84,8 +89,8 @@ recorded in ``runs/``.
      - None in the limits, because sign-off's clock figures leave out the
        macro clock pins. A project script measures both over every register
        and macro clock pin, and each stays pending until met.
-     - clock-tree report script on every routed run, seen to fail once on a
-       bad tree
+     - ``scripts/clock_report.tcl`` on every routed run, seen to fail once on
+       a bad tree
    * - R9
      - The cell budgets were below what the rates need. 16 complex rotators in
        despread and at least 9 complex multipliers and 116 samples of storage
@@ -95,8 +100,7 @@ recorded in ``runs/``.
      - Despread 32,000 and 26,000 a lane, with three-multiplier products,
        constant W16 and W32 multipliers and shared W512 rotators. LANES = 2
        unless over 110,000, and the outline from the measured size.
-     - trial synthesis of each unit before the outline is sized, in
-       ``runs/``
+     - run T1, and rows A1 to A3 for what followed
    * - R10
      - A 10 um corridor holds 364 M4 and M6 tracks against 470 wires west and
        up to 786 east, and the lane buses had no stated path across the
@@ -105,8 +109,8 @@ recorded in ``runs/``.
      - Corridor of at least 20 um, packing and beat assembly in the channel,
        lane buses across the macro columns on M6 (between the M6 straps since
        S2).
-     - congestion map and layout picture of the trial placement in its run
-       record, floorplan check in CI
+     - ``scripts/check_floorplan.py`` in CI on every placement, routing in
+       run T2
    * - S1
      - The known LTF value of each tone was never removed, so on every tone
        whose value is -1 the channel entered the transform with the wrong sign
@@ -114,14 +118,16 @@ recorded in ``runs/``.
      - high
      - A programmable LTF sign table, applied at capture. The bench stimulus
        is generated from a transmitted NDP through a known channel.
-     - model tests, every bench case
+     - ``test_sign_removal_and_capture_layout``,
+       ``test_wrong_sign_table_gives_large_error``, every bench case
    * - S2
      - With no M6 straps over the buffer macros, the lower macros drew their
        supply through M5 alone from 84 um away and could not meet 3 % IR drop.
      - medium
      - M6 straps across the macro columns at a regular pitch, with the lane
        buses routed between them.
-     - IR drop analysis in the sign-off run, to come
+     - static IR analysis of the sign-off run, with sources from
+       ``scripts/ir_sources.py``, not run yet
    * - S3
      - After an APB reset alone, BUSY read 0 while the old NDP still ran, so a
        new START could be accepted during it.
@@ -129,7 +135,7 @@ recorded in ``runs/``.
      - The core's busy level is synchronized into ``pclk`` and ORed into
        BUSY, and ``pready`` stays low for four ``pclk`` cycles after
        ``presetn`` is released.
-     - test=resets
+     - test=resets, ``tests/unit/ctrl``
    * - S4
      - A start that met a core reset was dropped without any completion, so
        software waited for a done that never came.
@@ -137,14 +143,14 @@ recorded in ``runs/``.
      - Every accepted start that a core reset drops ends with ERROR core
        reset, done pending and the interrupt. START is refused while the APB
        side sees the core in reset.
-     - test=resets, test=apb
+     - test=resets, test=apb, ``tests/unit/ctrl``
    * - S5
      - With asynchronous assertion, a reset could reach the registers of one
        domain on different edges and leave them in inconsistent states.
      - high
      - Assertion and release both synchronous in each domain, through three
        stages, with a minimum length of 20 ns.
-     - test=resets, four-state reset simulation
+     - test=resets, four-state reset simulation (``scripts/reset_xcheck.py``)
    * - S6
      - After a truncated NDP, the beat that disagreed was the first beat of
        the next good NDP, and discarding it lost that NDP as well.
@@ -152,3 +158,35 @@ recorded in ``runs/``.
      - A disagreeing beat that itself starts an NDP stays in the input stage
        and starts the next armed capture.
      - test=format
+   * - A1
+     - Run T1 gave 72,643 cells for despread against the 32,000 planned, and
+       177,810 for the block. Despread's 16 complex rotators took about
+       62,000 of them, eight of those for the derotation of every symbol.
+     - high
+     - Derotation in place. Symbol 0 is the reference and is not rotated.
+       ``u_derotate`` rotates symbols 1 to L - 1 in their own macros with two
+       rotators as soon as each phase is valid, mostly during capture, and
+       despread accumulates straight from the buffer. Despread is about
+       44,700 cells and derotation 7,600 by unit synthesis.
+     - run T1, ``tests/unit/despread`` (derotation and despread images),
+       ``test_symbol_zero_is_not_rotated``,
+       ``test_derotation_in_place_image``, the bench's FIGURE ndp_cycles
+   * - A2
+     - Run T1 gave 45,325 cells for each lane against the 26,000 planned. A
+       lane had one 16-point and two 32-point engines.
+     - high
+     - One four-sample engine serves all transforms in four passes a vector
+       (F1, F2, I1, I2), with the window between F2 and I1 and the same
+       arithmetic. A vector takes 558 cycles and a stream pair 1,117. The
+       lane is about 39,800 cells by unit synthesis.
+     - ``tests/unit/lane`` (engine and lane against the model), the bench's
+       FIGURE lane_cycles (1,117 of 1,200)
+   * - A3
+     - After A1 and A2, despread, derotation and two lanes alone still come to
+       about 131,900 cells, over the 110,000 that sign-off fits.
+     - high
+     - ``LANES`` = 1 by the plan's rule, so the block has seven macros (four
+       256x128 and the lane's three regfiles). One lane takes all four stream
+       pairs, and an NDP of LTF count 4 measures 6,087 cycles of the 6,200
+       allowed, a margin of 113 cycles that stays a known risk.
+     - run T1, run T2 (whole-block count), the bench's FIGURE ndp_cycles

@@ -11,3 +11,4 @@ block at 1.41 GHz.
    interface
    integration
    design_review
+   checks

@@ -5,8 +5,12 @@ The SoC places four ``chest`` instances, one for each 80 MHz subblock of a
 320 MHz channel. Each abuts its receive FFT on the west edge and feeds the
 beamforming-report engine on the east edge, and all three run on the core
 clock. The APB, the interrupt and the scan ports are on the north edge. The
-south edge has no pins. The figures marked as planned will follow the first
-synthesis and placement.
+south edge has no pins.
+
+The block has one denoise lane and seven SRAM macros, the four 256x128 macros
+of the corner-turn buffer and the lane's one 128x64 and two 64x64 two-clock
+macros. The outline follows the synthesized cell area, and its figures and
+the whole block's cell count are recorded with run T2 in ``runs/``.
 
 
 Ports by edge
@@ -125,16 +129,17 @@ at those landings, so the block's drop of at most 3 % per rail is measured
 from the landings to the cells. The drop in the SoC's grid above the landings
 adds to it and must fit the SoC's own share of the chip's budget.
 
-For the SoC's planning the macros draw 28 mW (4 mW for each of the four
-256x128 macros and 2 mW for each of the six two-clock macros), and the logic
+For the SoC's planning the macros draw 22 mW (4 mW for each of the four
+256x128 macros and 2 mW for each of the three two-clock macros), and the logic
 an estimated 25 mW at 0.63 V, until the workload's activity gives a figure.
 
 
 Scan
 ----
 
-Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, about 1,600
-flops each (planned), and hold every flop of both clock domains. Shift runs at
+Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` and hold every
+flop of both clock domains. They are balanced to within a flop or two, and
+their length on the routed netlist is recorded with run T2. Shift runs at
 100 MHz with ``test_mode`` and ``scan_en`` high and both clocks from the
 tester in phase. The macros are not in the chains.
 
@@ -142,27 +147,39 @@ tester in phase. The macros are not in the chains.
 Hand-off views
 --------------
 
-The Makefile builds these from the routed database:
+``make final`` builds the layout views from the routed database into
+``build/final/``. The constraints are the project's own sources.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 18 42 40
 
    * - view
      - content
+     - file
    * - GDS
      - the layout, cells and macros merged
+     - ``build/final/chest.gds``
+   * - DEF
+     - the routed layout
+     - ``build/final/chest.def``
+   * - netlist
+     - the routed Verilog netlist with scan, and a copy without taps and fill
+     - ``build/final/chest.v``, ``build/final/chest_logic.v``
+   * - SPEF
+     - the block's extracted parasitics
+     - ``build/final/chest.spef``
+   * - SDC
+     - the constraints of the functional and the shift mode
+     - ``flow/constraints/chest_func.sdc``, ``chest_shift.sdc`` and
+       ``chest_common.sdc``
    * - LEF
      - outline, pins and obstructions of the block
+     - not built yet
    * - Liberty, SS and FF
      - the block's timing at SS, 0.63 V, 100 C and at FF, with the clock
        insertion delay
-   * - netlist
-     - the routed Verilog netlist with scan
-   * - SPEF
-     - the block's extracted parasitics
-   * - SDC
-     - the constraints of the functional and the shift mode
+     - not built yet
 
 The NDP cycle count from the sustained workload comes with them. Every timing
 figure that involves the macros rests on their typical-only Liberty and is an

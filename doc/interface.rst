@@ -296,8 +296,8 @@ Registers
      - read only
    * - 0x2C
      - ID
-     - [31:4] 0x4348_010, [3:0] LANES
-     - 0x4348_0102
+     - [31:4] 0x4348_010, [3:0] LANES (1)
+     - 0x4348_0101
      - read only
    * - 0x40 + 4i, i = 0 .. 15
      - LTF_SIGN0 to LTF_SIGN15
@@ -308,12 +308,23 @@ Registers
 Every other address (0x30 to 0x3C and 0x80 to 0xFC) is unmapped.
 
 BUSY is high from an accepted START until its done is recorded, and falls in
-the cycle in which DONE is set. After an APB reset the core's busy level, seen
-through a synchronizer, keeps BUSY high until the running NDP's done is
-recorded, so a START is never accepted between the end of an NDP and the
-record of its done. An accepted START clears DONE and ERROR, and a recorded
-done sets DONE. ERROR, DISCARDS, NDP_CYCLES and LANE_CYCLES otherwise keep the
-values of the last recorded done until the next one replaces them.
+the cycle in which DONE is set. It combines the APB side's busy flag, which an
+accepted START sets and a recorded done or core-reset outcome clears, with the
+core's busy level and reset as the APB side sees them through synchronizers:
+
+::
+
+   BUSY = busy_flag OR (core busy level AND NOT core reset seen AND NOT done acknowledge)
+
+The core's busy level stays high until the core sees its done acknowledged,
+and the APB side holds the acknowledge until it sees both the done request and
+the core's busy level low, so the acknowledge masks the level from the cycle
+in which the done is recorded. After an APB reset the core's busy level keeps
+BUSY high until the running NDP's done is recorded, so a START is never
+accepted between the end of an NDP and the record of its done. An accepted
+START clears DONE and ERROR, and a recorded done sets DONE. ERROR, DISCARDS,
+NDP_CYCLES and LANE_CYCLES otherwise keep the values of the last recorded done
+until the next one replaces them.
 
 NDP_CYCLES is the number of ``clk`` cycles from the transfer of the capture's
 last beat to the transfer of the last output beat, the difference of the two
@@ -377,9 +388,12 @@ NDP_CYCLES and LANE_CYCLES. The APB side records it by setting DONE and
 PENDING, loading the results and clearing BUSY. A core reset during an NDP
 gives the third outcome, ERROR 2 (see Resets).
 
-The APB side records a done only once its start handshake is idle and while
-it does not see the core in reset, so a START after DONE always finds both
-handshakes idle.
+The APB side records a done only once its start handshake is idle, which
+means that its start request is low and it sees the start acknowledge low. It then raises the done acknowledge
+and holds it until it sees both the done request and the core's busy level
+low. The core takes a new start request only after it has seen the done
+acknowledge fall, so a START accepted right after DONE waits in the start
+handshake until the done handshake has finished.
 
 
 Resets
@@ -428,8 +442,10 @@ running readout stops, and ``m_axis_tvalid`` falls without a ``tlast`` beat.
 The APB registers keep their values, including the configuration. When the
 APB side sees the core in reset and an NDP is busy (a START accepted and not
 yet done), it records ERROR = 2, DONE and PENDING, raises ``irq`` if ENABLE
-is set, clears BUSY and drops its start request. START is refused while the
-APB side sees the core in reset.
+is set, clears BUSY and drops its start request. If a done request is seen
+in the same ``pclk`` cycle, both are taken: DISCARDS, NDP_CYCLES and
+LANE_CYCLES are loaded from the done and ERROR reads 2. START is refused while
+the APB side sees the core in reset.
 
 A beat with symbol index 0 counts as an NDP start after a core reset even
 inside an NDP that the FFT began before the reset. If software starts again
@@ -476,7 +492,8 @@ Where requests meet
    * - START while the APB side sees the core in reset
      - refused.
    * - START in the cycle after DONE is set
-     - accepted, because BUSY fell with DONE and both handshakes are idle.
+     - accepted, because BUSY fell with DONE. The core takes the start once
+       it has seen the done acknowledge fall.
    * - ``m_axis_tready`` low during the last beats
      - the done waits for the last beat's transfer, so BUSY stays high and
        NDP_CYCLES includes the stall. A stall that never ends keeps the block

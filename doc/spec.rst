@@ -10,60 +10,73 @@ into spatial streams, removes each stream's cyclic shift, denoises every
 stream in the delay domain and streams out one 2x4 channel matrix per tone to
 the beamforming-report engine.
 
-The block is one flat level named ``chest`` on ASAP7, closed at 1.41 GHz
-(709 ps) at SS, 0.63 V, 100 C. It has about 100,000 cells and ten SRAM macros
-with two denoise lanes. Its ports, registers and protocols are specified in
-the companion document *chest ports and registers*. Every result is bit-exact
-against the Python model in ``model/``, which follows the rules below.
+The block is one flat level named ``chest`` on ASAP7, timed at 1.41 GHz
+(709 ps) at SS, 0.63 V, 100 C. It has one denoise lane and seven SRAM macros,
+four 256x128 macros for the corner-turn buffer and the lane's three register
+files. Its ports, registers and protocols are specified in the companion
+document *chest ports and registers*. Every result is bit-exact against the
+Python model in ``model/``, which follows the rules below.
 
 
 Data flow
 ---------
 
-An NDP goes through five phases in order. Each phase needs every tone of the
-one before it, so the phases of one NDP never overlap.
+Capture, despread, denoise and readout run in this order, because each of
+them needs every tone of the one before it. The common phase and the
+derotation of a symbol need only that symbol and symbol 0, so they run during
+capture as soon as the symbol's pilots are in. Only the last symbol's phase and
+derotation lie between the end of capture and despread.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 52 20
+   :widths: 14 16 50 20
 
    * - phase
      - unit
      - work
-     - cycles (LTF count 4, two lanes)
+     - cycles (LTF count 4)
    * - capture
      - ``u_capture``
      - removes the LTF sign, packs two tones into a 128-bit word, writes
-       symbol n into buffer macro n and accumulates the pilot correlation
+       symbol n into buffer macro n and reads symbol 0's pilots back from
+       macro 0
      - input rate, one tone a cycle at most
    * - common phase
      - ``u_phase``
-     - vectoring CORDIC on each symbol's pilot correlation
-     - about 20 after the last tone
+     - pilot correlation and vectoring CORDIC for each symbol n >= 1
+     - about 20 after the symbol's last tone
+   * - derotation
+     - ``u_derotate``
+     - rotates symbols 1 to L - 1 in place in their own macros, one word
+       every two cycles
+     - about 524 a symbol, the last one after capture
    * - despread
      - ``u_despread``
-     - derotates, applies P, removes the cyclic shift, rescales and fills the
-       pilot tones, one word address every two cycles
-     - about 540
+     - applies P, removes the cyclic shift, rescales and fills the pilot
+       tones, one word address every two cycles
+     - about 527
    * - denoise
-     - ``u_lane[LANES]``
+     - ``u_lane[0].u_unit``
      - each stream pair through a transform to taps, the tap window and the
        transform back
-     - about 950 a stream pair, 1,900 a lane
+     - 1,117 a stream pair, 4,468 for four
    * - readout
      - ``u_readout``
      - one tone's 2x4 matrix a beat
-     - about 520
+     - about 518
 
 A stream pair is the two receive-chain responses of one spatial stream. After
-despread it fills exactly one buffer macro. Stream s goes to lane
-s mod LANES, so with two lanes lane 0 takes streams 0 and 2 and lane 1 takes
-streams 1 and 3. Three lanes would not shorten an NDP of four streams,
-because one lane would still take two.
+despread it fills exactly one buffer macro. The block has one lane
+(``LANES`` = 1), which takes the streams in increasing order, chain 0 and then
+chain 1 of each. ``LANES`` stays a parameter of the top level. With more lanes
+stream s goes to lane s mod ``LANES``, and three lanes would not shorten an
+NDP of four streams, because one lane would still take two. The section on
+size explains why we build one lane.
 
-The sequencer in ``u_ctrl`` starts each phase when the one before it is done
-and hands the buffer to the phase's unit. The lanes run side by side, and each
-works through its streams in increasing order.
+The sequencer in ``u_ctrl`` arms capture and starts the common phase and the
+derotation unit with it. When capture, phase and derotation are all done, it
+starts despread, then the lane, then readout, and hands the buffer to each in
+turn.
 
 
 Tone grid and standards
@@ -179,7 +192,8 @@ Rotation
 The hardware uses three multipliers, k1 = C (xI + xQ), k2 = xI (S - C) and
 k3 = xQ (C + S), with I = k1 - k3 and Q = k1 + k2. This is the same integer.
 Note that a rotation by phase 0 is not a copy, because 1.0 is 32767. For
-example rot((32767, 0), 0, 15) = (32766, 0).
+example rot((32767, 0), 0, 15) = (32766, 0). Symbol 0, the reference, is
+therefore not rotated at all.
 
 Transform factors
 ~~~~~~~~~~~~~~~~~
@@ -204,8 +218,8 @@ This is every rescale in the block. Sums marked exact are not rescaled.
    * - capture, LTF sign
      - neg16 on I and Q where the sign bit is 1
      - 16 bits
-   * - despread, derotation
-     - rot(y, theta_n, 15)
+   * - derotation, symbols 1 to L - 1
+     - rot(y, theta_n, 15), written back in place
      - 16 bits
    * - despread, P sum
      - exact sum of up to four samples
@@ -258,9 +272,10 @@ address a of macro n, tone 2a in bits [63:0] and tone 2a + 1 in bits
 [127:64], each half in the input beat's format. A macro takes one write every
 two beats, so capture never stalls the input.
 
-For symbols n >= 1 the unit also accumulates the pilot correlation. When
-pilot p of symbol n arrives, it reads address p >> 1 of macro 0, which is idle
-while symbols 1 to 3 are written, and multiplies:
+For symbols n >= 1 the unit also collects the pilots. When pilot p of
+symbol n arrives, it reads address p >> 1 of macro 0, which nothing writes
+while symbols 1 to 3 arrive, and hands both chains' samples of symbol 0 and
+symbol n to ``u_phase``, which accumulates
 
 ::
 
@@ -268,7 +283,8 @@ while symbols 1 to 3 are written, and multiplies:
 
 The sum is exact. Each product component is at most 2^31 in magnitude and
 there are 32 of them, so a component fits 38 bits signed. Pilots are at least
-20 tones apart, so one complex multiplier serves both chains in turn.
+20 tones apart, so one pipelined 16 x 16 multiplier takes the eight real
+products of a pilot pair in eight cycles.
 
 
 Common phase
@@ -299,9 +315,35 @@ A[i]   8192  4836  2555  1297  651  326  163  81   41   20   10   5    3    1
 
 X grows by the CORDIC gain of about 1.65, so 41-bit X and Y never overflow,
 and z fits 17 bits signed. One iteration a cycle gives theta_n about 20 cycles
-after the symbol's last tone. Symbol 0 is the reference, with theta_0 = 0, and
-symbols n >= L are unused. The unit hands theta_0 to theta_3 to despread,
-which looks up each coefficient once per NDP.
+after the symbol's last tone, and the unit raises ``theta_valid[n]`` with it.
+Symbol 0 is the reference and counts as valid from the start. Symbols n >= L
+are unused.
+
+
+Derotation in place
+-------------------
+
+Symbol 0 is not rotated, so d_0 = y_0 exactly. Every later symbol is rotated
+in its own macro and written back in the capture layout:
+
+::
+
+   d_n[k, c] = rot(y_n[k, c], theta_n, 15)         n = 1 .. L - 1
+
+``u_derotate`` starts on symbol n as soon as ``theta_valid[n]`` is set and it
+has finished symbol n - 1. It looks up the symbol's coefficient once, reads one
+word of macro n every two cycles and passes its four samples through two
+complex rotators, one for each chain, tone 2a in one cycle and tone 2a + 1 in
+the next. It writes the rotated word back to the same address nine cycles after
+the read, in the cycles between the reads. A symbol takes 256 reads and 256
+writes, about 524 cycles.
+
+Symbols 1 to L - 2 are derotated while later symbols are captured. Capture
+then writes macro n + 1 and reads macro 0, so macro n is free. The last
+symbol is derotated after capture. At the full input rate a symbol's 524
+cycles are a little longer than the next symbol's 512 beats, so a symbol can
+wait a few cycles after its phase is valid until the unit has finished the one
+before.
 
 
 Despread and cyclic-shift removal
@@ -311,12 +353,12 @@ For every tone k, chain c and stream s < L:
 
 ::
 
-   d_n    = rot(y_n[k, c], theta_n, 15)            n < L, symbol 0 included
    A_s    = sum over n < L of P[s][n] d_n          exact, 19 bits signed
    rho    = (k CSD_s) & 1023
    v_s    = rot(A_s, rho, 15 + log2 L)             the 1/L is folded into the shift
 
-Pilot tones cannot be despread, since they carry only row 0 of P. With L = 4
+The derotated samples d_n come straight from the buffer. Pilot tones cannot be
+despread, since they carry only row 0 of P. With L = 4
 and a flat channel of 1 on every stream, a pilot would come out as
 [4, 0, 0, 0] instead of [1, 1, 1, 1]. So after the ramp every pilot p of
 every stream and chain is replaced by the mean of its neighbours, which are
@@ -329,23 +371,24 @@ never pilots:
 Schedule
 ~~~~~~~~
 
-The unit works on groups of four tones, two word addresses of every used
-macro. In each group of four cycles it reads addresses 2j and 2j + 1 and then
-writes addresses 2i and 2i + 1 of an earlier group i < j, so a single-port
-macro never reads and writes in one cycle. A word holds two tones of four
-symbols and two chains. Eight complex derotators take symbols 0 and 1 in the
-first cycle of a word and symbols 2 and 3 in the second. Each of the 16
-complex accumulators (4 streams, 2 tones, 2 chains) therefore takes two
-symbol samples a cycle, and eight complex rotators apply the ramp to the
-16 sums of a word in its two cycles. The ramp phase advances by CSD_s from one
-tone to the next, so it needs no multiplier. With L = 1 or 2 only the used
-macros are read and written, and the schedule is the same.
+The unit works through the 256 word addresses in order, two cycles each. It
+reads an address from every used macro in one cycle and leaves the next cycle
+for a write, so a single-port macro never reads and writes in one cycle. The
+words of one address hold two tones of four symbols and two chains. Each of
+the 16 complex accumulators (4 streams, 2 tones, 2 chains) takes symbols 0
+and 1 straight from the read registers in the first cycle of an address and
+symbols 2 and 3 in the second, two samples a cycle. Eight ramp rotators, one
+for each stream and chain, take tone 2a in one cycle and tone 2a + 1 in the
+next. The ramp phase advances by CSD_s from one tone to the next, so it needs
+no multiplier, and the two chains of a stream share its coefficient. With
+L = 1 or 2 only the used macros are read and written, and the schedule is the
+same.
 
 The pilot fill needs tone p + 1, which for pilots 79, 167, 379 and 399 lies in
-the next group. The output staging therefore holds one group of results until
-the next group is ramped. The writes lag the reads by this staging and the
-pipeline, about seven groups, and the last groups are written after the last
-read, which gives the 540 cycles of the table above.
+the next group. The output staging therefore holds a group's tones until the
+next tone is ramped. The writes trail the reads by seven word addresses, and
+the last groups are written after the last read, which gives the 527 cycles of
+the table above.
 
 Accumulator loop
 ~~~~~~~~~~~~~~~~
@@ -427,7 +470,7 @@ Passes
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 22 22
+   :widths: 10 46 22 22
 
    * - pass
      - arithmetic
@@ -437,25 +480,48 @@ Passes
      - for each k2: a = DFT16(X[32 k1 + k2] over k1, +1, 15 + 4),
        A[n1][k2] = rot(a[n1], (2 n1 k2) & 1023, 15)
      - stream macro, 16 words of one k2 group (tone stride 32)
-     - lane store
-   * - F2 + I1
-     - for each n1: h[n2] = DFT32(A[n1][k2] over k2, +1, 15 + 5), window,
-       b = DFT32(h' over n2, -1, 15),
+     - lane store, quads
+   * - F2
+     - for each n1: h[n2] = DFT32(A[n1][k2] over k2, +1, 15 + 5), then the
+       window, which gives h'
+     - lane store, row n1
+     - the same row, in place
+   * - I1
+     - for each n1: b = DFT32(h' over n2, -1, 15),
        B[n1][k2] = rot(b[k2], (-2 n1 k2) & 1023, 15)
-     - lane store, one column n1
-     - the same column, in place
+     - lane store, row n1
+     - the same row, in place
    * - I2
      - for each k2: Y[32 k1 + k2] = DFT16(B[n1][k2] over n1, -1, 15)[k1]
-     - lane store
+     - lane store, column groups
      - stream macro, stream layout
 
-Each pass moves four samples a cycle, so it takes 128 cycles plus its
-pipeline. The lane writes Y back to macro s in the stream layout, in place of
-X. A lane holds one 16-point engine, used with sigma = +1 in F1 and -1 in I2,
-two 32-point engines in series for F2 and I1, and one set of four W512
-rotators that serves F1 and I1. The passes of one vector cannot overlap,
-because F1 and I2 share the stream macro's single port and the lane store
-holds one vector.
+The lane writes Y back to macro s in the stream layout, in place of X.
+
+One engine does all four passes. It has four sample paths, and path b takes
+the inputs 4a + b of a transform, one a cycle. A 32-point transform runs a
+serial 8-point DFT over a on every path, multiplies path b by its W32 factor
+and takes a 4-point DFT across the paths, which gives four outputs a cycle. In
+the 16-point mode the four paths carry four interleaved transforms, one for
+each k2 of a stream word. The kernel sign and the rescale travel with each
+sample, so transforms of either direction follow each other without a gap. A
+change from 32-point to 16-point transforms needs a gap of 3 cycles, and the
+other way round 11.
+The latency is 19 cycles for a 16-point transform and 17 for a 32-point one.
+Transposers of 4 x 4 blocks in front of and behind the engine turn stream
+words and quads into the engine's path order and back. Four W512 rotators,
+each with its own phase table, apply the twiddles of F1 and I1 on the way to
+the lane store. The window zeroes the taps at the engine's output in F2, so F2
+and I1 are two passes of the engine with the window between them, and the
+arithmetic is exactly that of the definitions above.
+
+Each pass moves four samples a cycle for 128 cycles. Within a vector the
+passes start at cycles 0 (F1), 141 (F2), 269 (I1) and 402 (I2), and the next
+vector's F1 starts at cycle 558. F2 waits for the engine's change of size after
+F1's last input, I1 follows F2 back to back, and I2 starts as soon as it can
+read each column group after I1 has written it. The next F1 waits for I2's
+last write, because both use the stream macro's single port. Every read,
+write and select of a pass sits at a fixed offset from the pass start.
 
 Window
 ~~~~~~
@@ -472,36 +538,36 @@ Lane store
 
 The lane store is one 128x64 and two 64x64 two-clock macros, 16 kbit, exactly
 one vector of 512 samples at 32 bits. Both ports of each macro are on
-``clk``. We keep it as 256 words of two samples. Word (n1, m), m = 0 to 15,
-holds the sample at (n1, 2m) in bits [31:0] and (n1, 2m + 1) in bits [63:32].
+``clk``. We keep it as 128 quads of four samples, quad q = 8 n1 + g holding
+four samples of row n1. Samples 0 and 1 of a quad are in the 128x64 file at
+address q, and samples 2 and 3 in one of the two 64x64 files, the first for
+n1 < 8 and the second for n1 >= 8, at address q mod 64.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 30 40
 
-   * - words
+   * - samples of quad q = 8 n1 + g
      - macro
      - address
-   * - n1 + m even
+   * - 0 and 1
      - 128x64
-     - 8 n1 + (m >> 1)
-   * - n1 + m odd, n1 < 8
+     - q
+   * - 2 and 3, n1 < 8
      - first 64x64
-     - 8 n1 + (m >> 1)
-   * - n1 + m odd, n1 >= 8
+     - q
+   * - 2 and 3, n1 >= 8
      - second 64x64
-     - 8 (n1 - 8) + (m >> 1)
+     - q - 64
 
-Every pass moves the word pair (n1, 2i) and (n1, 2i + 1) in one cycle, and the
-pair always lies in two different macros, so each macro's read and write port
-moves at most one word a cycle. F1 works through the k2 groups g = 0 to 7
-(k2 = 4g to 4g + 3). For group g it reads stream addresses 16 k1 + 2g + c for
-k1 = 0 to 15 and writes word pairs (n1, 2g) and (n1, 2g + 1) for n1 = 0 to 15.
-F2 + I1 reads and writes the 16 words of column n1, eight cycles a column, and
-I2 reads the same pairs as F1 wrote them and writes stream addresses
-16 k1 + 2g + c. The write of a column trails its read by the pipeline, so no
-pass reads and writes one address in the same cycle.
-
+A pass reads at most one quad and writes at most one quad a cycle, so each
+macro's read port and write port move at most one word a cycle. F1 works
+through the k2 groups g = 0 to 7 (k2 = 4g to 4g + 3). For group g it reads
+stream addresses 16 k1 + 2g + c for k1 = 0 to 15 and writes quads (n1, g) for
+n1 = 0 to 15. F2 and I1 read the eight quads of row n1 in eight cycles and write
+them back in place. I2 reads column group g, quads (n1, g) for n1 = 0 to 15,
+one a cycle, and writes stream addresses 16 k1 + 2g + c. The requests are
+registered in front of the macros and the read data behind them.
 
 Readout
 -------
@@ -544,11 +610,18 @@ exactly four symbols of 512 tones and two chains at 32 bits a sample.
      - 2j + c, j = 0 .. 127
      - tone 4j + t of chain c in [32t + 31 : 32t], I low
 
-The lanes write their results over the stream layout, so readout sees the
-same layout. The buffer's port multiplexers give each macro to one owner at a
-time, selected by the sequencer: capture (which also reads macro 0 for the
-pilots), despread, the lanes and readout. Lane L drives one macro at a time,
-the one of the stream it is working on.
+Derotation writes its results back in the capture layout, and the lane
+writes its results over the stream layout, so readout sees the same layout.
+
+The buffer's port multiplexers give each macro to one owner at a time. The
+sequencer's owner code selects capture, despread, the lane or readout. While
+the code selects capture, the buffer picks the owner of each macro on its own.
+A macro that the derotation unit reports active goes to that unit, and every
+other macro goes to capture, which also reads macro 0 for the pilots. The
+selects are registered, one-hot and one copy a macro, and follow the owner
+code by one cycle, so the sequencer starts a unit one cycle after it hands
+that unit the buffer. The lane drives one macro at a time, the one of the
+stream it is working on.
 
 
 Cycle budget
@@ -558,77 +631,85 @@ NDP
 ~~~
 
 The requirement is that an NDP completes within 6,200 cycles of its last
-input tone at two lanes, counted to the last output beat with the output
-always ready.
+input tone, counted to the last output beat with the output always ready. It
+is stated for two lanes, and we meet it with one. With LTF count 4 the
+one lane takes all four stream pairs:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 52 24 24
 
    * - step
      - data cycles
-     - planned, two lanes
-     - planned, one lane
+     - cycles, as built
    * - common phase of the last symbol
      - 14 iterations
      - 20
-     - 20
+   * - derotation of the last symbol, 256 words at two cycles
+     - 512
+     - 524
    * - despread, 256 addresses at two cycles
      - 512
-     - 540
-     - 540
-   * - denoise, two stream pairs a lane (four at one lane)
-     - 768 a pair
-     - 1,900
-     - 3,800
+     - 527
+   * - denoise, four stream pairs
+     - 4 x 1,024
+     - 4,468 (4 x 1,117)
    * - readout, 512 beats
      - 512
-     - 520
-     - 520
+     - about 518
    * - total
-     -
-     - 2,980
-     - 4,880
+     - 5,646
+     - about 6,057
 
-At two lanes the margin is 3,220 cycles, more than half the budget, and one
-lane would still fit with 1,320. With L = 2 each lane takes one stream pair
-and the total is about 2,030, and with L = 1 it is the same. NDP_CYCLES
-reports the measured figure.
+The bench's workload run measures 6,087 cycles for its worst NDP, which has LTF
+count 4 (``FIGURE ndp_cycles``, commit 8c786e0). The 30 cycles above the sum
+come from the handovers between the units and from the last derotation, which
+at the full input rate starts some cycles after its phase is valid. The margin is 113 cycles, 1.8 % of the
+budget, and it is a known risk. Every cycle added to the lane's vector costs
+eight cycles of an NDP, so 15 more cycles a vector would miss the budget. With
+L = 2 the lane takes two stream pairs and an NDP takes about 3,800 cycles.
+NDP_CYCLES reports the measured figure.
 
 Lane
 ~~~~
 
 A lane must denoise one stream pair in at most 1,200 cycles, 600 a vector.
-Three passes of 128 data cycles use 384, which leaves 216 cycles a vector for
-pipeline fill and pass changes, 72 a pass. The plan is about 475 a vector:
+Four passes of 128 data cycles use 512 a vector. The passes overlap where the
+engine and the stores allow it, and a vector takes 558 cycles:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 46 18 18 18
 
    * - pass
+     - start
      - data cycles
-     - pipeline, planned
-     - total
-   * - F1: read, DFT16 over 16 cycles, rotator, write
+     - first read to first write
+   * - F1: read stream words, DFT16, rotator, write quads
+     - 0
      - 128
-     - about 25
-     - 153
-   * - F2 + I1: read, two DFT32 over 8 cycles each, window, rotator, write
+     - 32
+   * - F2: read a row, DFT32, window, write the row
+     - 141
      - 128
-     - about 40
-     - 168
-   * - I2: read, DFT16 over 16 cycles, write
+     - 23
+   * - I1: read a row, DFT32, rotator, write the row
+     - 269
      - 128
-     - about 25
-     - 153
-   * - one vector
+     - 27
+   * - I2: read column groups, DFT16, write stream words
+     - 402
+     - 128
+     - 28
+   * - next vector
+     - 558
      -
      -
-     - about 475
 
+A stream pair is two vectors, 1,116 cycles, and LANE_CYCLES counts 1,117,
+because the last write of the pair shows one cycle later. The bench measures
+1,117 (``FIGURE lane_cycles``, commit 8c786e0), a margin of 83 cycles.
 LANE_CYCLES reports the longest stream pair of the last NDP.
-
 
 Memories
 --------
@@ -644,23 +725,26 @@ Memories
      - 4
      - corner-turn buffer, macro k holds symbol k, then stream k
    * - fakeregfile_128x64, two clocks, 8.36 x 33.6 um
-     - 1 a lane
-     - lane store, 256 samples
+     - 1
+     - lane store, samples 0 and 1 of every quad
    * - fakeregfile_64x64, two clocks, 8.36 x 28 um
-     - 2 a lane
-     - lane store, 128 samples each
+     - 2
+     - lane store, samples 2 and 3 of the quads of rows 0 to 7 and 8 to 15
 
-At two lanes there are ten macros, 7,116 um2 in all. Every macro sits behind a wrapper
+With one lane there are seven macros, 6,367 um2 in all. Two lanes would give
+the requirement's ten, 7,116 um2. Every macro sits behind a wrapper
 (``ram_256x128``, ``regfile_128x64``, ``regfile_64x64``) with the LEF's pin
 names, and the project writes its own behavioural models of all three, since
 the kit's regfile models have the wrong ports. A read returns its data on the
 macro output after the clock edge that took it. Macro inputs come straight
 from registers and macro outputs go straight into a register with no logic in
-front. The 256x128 macro's clock to output is 218 ps, 240 ps with a 10 %
-derate, which leaves about 420 ps of the 709 ps period, after uncertainty and
-setup, for the wire to the register. That register therefore sits in the
-channel beside the macro pins. The macros' Liberty is a typical-only view, so
-every figure that rests on it is an estimate.
+front. The one exception is the lane's read return, which passes one AND-OR
+level that selects the buffer macro the lane addressed. The 256x128 macro's
+clock to output is 218 ps, 240 ps with a 10 % derate, which leaves about 420
+ps of the 709 ps period, after uncertainty and setup, for the wire to the
+register. That register therefore sits in the channel beside the macro pins.
+The macros' Liberty is a typical-only view, so every figure that rests on it
+is an estimate.
 
 
 Clocks, resets and modes
@@ -715,16 +799,24 @@ configuration within five core cycles (3.5 ns) of the request's rise, less
 than one ``pclk`` period, so no ``pclk`` edge after the request can reach the
 sampled values.
 
-The core's busy level is high from taking a start until the core sees the
+The core's busy level is high from taking a start until the core sees its
 done acknowledged. The APB side records a done when it sees the request,
 provided its start handshake is idle and it does not see the core in reset,
 and it holds the acknowledge until it sees both the request and the core's
-busy level low. BUSY is the APB side's own busy flag, ORed with the
-synchronized core busy level while no done acknowledge is high. BUSY
-therefore falls in the cycle in which DONE is set, and after an APB reset has
-cleared the busy flag, the core's level keeps BUSY high until the running
-NDP's done is recorded. The core raises a done request only once its start
-acknowledge has fallen.
+busy level low. BUSY is
+
+::
+
+   BUSY = busy_flag OR (core busy level AND NOT core reset seen AND NOT done acknowledge)
+
+with the core's levels as the APB side sees them through the synchronizers.
+The acknowledge masks the core's level from the cycle in which the done is
+recorded until the level has fallen, so BUSY falls in the cycle in which DONE
+is set. After an APB reset has cleared the busy flag, the core's level keeps
+BUSY high until the running NDP's done is recorded. A format error can end an
+NDP before the start handshake has finished, so the start handshake counts as
+idle only once the APB side's start request is low and it sees the start
+acknowledge low.
 
 Two rules keep the handshakes whole across a core reset. The core takes a
 start request only after it has seen the request line low once since its
@@ -742,12 +834,15 @@ Scan
 ~~~~
 
 Eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, hold every flop of both
-domains. They are stitched by location after the first global placement and
-balanced to within one flop. At about 13,000 flops (the plan's 12,000 and the
-two copies of the sign table) that is about 1,600 flops a chain, or 16 us of
-shift per load at 100 MHz. A chain may pass from one domain to the other,
-because both clocks come from the tester in phase in shift, and the shift
-mode's hold check covers that step. Macros are not in the chains.
+domains. They are stitched by location after the first global placement,
+following a space-filling curve over the core, and balanced to within a flop
+or two, since the stages of a synchronizer stay together in order. The
+``pclk`` flops form one block in the middle of a chain, and a lockup latch
+follows the last flop before each change of clock, so every scan port stays
+on ``clk``. Both clocks come from the tester in phase in shift, and the shift
+mode's hold check covers the steps between domains. Macros are not in the
+chains. The flop count and the chain length of the routed netlist are recorded
+with run T2 in ``runs/``.
 
 
 Floorplan
@@ -770,41 +865,42 @@ utilization, counting macros, as the floorplan tool does:
    :widths: 40 30 30
 
    * - figure
-     - planned
-     - trial
+     - plan, two lanes
+     - as built, one lane
    * - synthesized cells
      - 103,000
-     - to be measured at the first synthesis
+     - see run T2
    * - cell area (0.122 um2 a cell)
      - 12,540 um2
-     - to be measured at the first synthesis
+     - see run T2
    * - macro area
-     - 7,116 um2
-     - 7,116 um2
+     - 7,116 um2, ten macros
+     - 6,367 um2, seven macros
    * - core area
      - 31,710 um2
-     - from the measured cell area
+     - from the cell area of run T2
    * - core, width x height
      - 140.0 x 226.5 um
-     - from the measured cell area
+     - from the cell area of run T2
    * - die, width x height
      - 144.3 x 230.9 um
-     - from the measured cell area
+     - from the cell area of run T2
    * - standard-cell density outside the macros
      - 51 %
-     - from the measured cell area
+     - from the cell area of run T2
    * - worst setup slack at SS, trial placement
      - above -35 ps (5 % of the period)
-     - to be measured at the trial placement
+     - see run T2
    * - global-route overflow, trial placement
      - 0
-     - to be measured at the trial placement
+     - see run T2
    * - SLVT share of cells
      - at most 32 %
-     - to be measured at the trial placement
+     - see run T2
 
-The outline is fixed at RTL freeze from the measured cell area and joins the
-specification's limits then.
+The floorplan script computes the outline from the synthesized cell area on
+every run. The outline is fixed at RTL freeze and joins the specification's
+limits then.
 
 Placement
 ~~~~~~~~~
@@ -815,27 +911,29 @@ east column, with macros 0 and 1 in the upper row. The west column is
 mirrored, so every buffer macro faces its pins into a central vertical
 channel, where the four port multiplexers, their registers and the despread
 unit sit. The channel is a quarter of the core width (at least 20 um), 33.6 um
-at the planned outline, which puts despread and the ports (35,000 cells,
-4,260 um2) at about 67 % density over the array's height. A corridor of
-21.6 um (80 rows, at least the 20 um it needs) between the two rows carries
-the clock trunk and the input and output beats east and west, so the tree
-does not detour around the array. The array is 2 x 84 + 21.6 = 189.6 um high,
-which leaves a strip of about 37 um above it, and 2 x 16.72 + 33.6 = 67 um
-wide, which leaves about 36 um on each side. Every macro has a 2.16 um halo.
+at the planned outline. Despread alone is about 44,700 cells by its unit
+synthesis estimate, 5,450 um2 or 86 % of the channel's area over the array's
+height at that outline, so despread and the ports spill into the strip above
+the array. A corridor of 21.6 um (80 rows, at least the 20 um it needs)
+between the two rows carries the clock trunk and the input and output beats
+east and west, so the tree does not detour around the array. The array is 2 x
+84 + 21.6 = 189.6 um high, which leaves a strip of about 37 um above it, and 2
+x 16.72 + 33.6 = 67 um wide, which leaves about 36 um on each side. Every
+macro has a 2.16 um halo.
 
 The capture's packing and the readout's beat assembly sit in the channel, so
 only a 64-bit beat crosses the west column and a 256-bit beat the east column,
-both in the corridor. Lane 0 lies west of the array beside the capture unit,
-and lane 1 and the readout east of it, so each lane sits next to the column
-that holds its streams. Each lane's three regfile macros stand in a column
-beside that buffer column, from the upper row upwards, so the corridor stays
-open, with their pins facing the lane's logic. Each lane reaches one buffer
-macro at a time over one 128-bit read bus and one 128-bit write bus. These
-buses cross their macro column on M6, between the M6 straps, because M1 to M4
-are blocked over the macros. The APB registers, the synchronizers and the
-sequencer lie in the strip above the array, next to the north pins, and the
-lanes may spill into the strip's ends. Macros stay upright, since their pins
-are horizontal M4 stubs on one edge. Signal and clock routing uses M1 to M7.
+both in the corridor. The lane lies west of the array beside the capture unit,
+and the readout east of it. The lane's three regfile macros stand in a column
+beside the west buffer column, from the upper row upwards, so the corridor
+stays open, with their pins facing the lane's logic. The lane reaches one
+buffer macro at a time, through the port multiplexers in the channel, over one
+128-bit read bus and one 128-bit write bus. These buses cross the west macro
+column on M6, between the M6 straps, because M1 to M4 are blocked over the
+macros. The APB registers, the synchronizers and the sequencer lie in the
+strip above the array, next to the north pins, and the lane may spill into the
+strip's west end. Macros stay upright, since their pins are horizontal M4
+stubs on one edge. Signal and clock routing uses M1 to M7.
 
 Pins
 ~~~~
@@ -871,7 +969,7 @@ Clock tree
 
 The tree starts at the west pin and runs east along the corridor, with LVT
 buffers and wires estimated on M5 and M6, and branches north and south into
-the lanes, the channel and the strip. The macros' clock pins are on the
+the lane, the channel and the strip. The macros' clock pins are on the
 register tree, not on a tree of their own. The targets are an insertion delay
 of at most 380 ps and a skew of at most 60 ps over every register and macro
 clock pin, because the receive FFT and the report engine run on this clock
@@ -927,7 +1025,7 @@ integration notes, and the limit is 3 % per rail, 18.9 mV at 0.63 V.
      - whole core, supply pins
 
 For planning we take 25 mW for the logic, an estimate until the workload gives
-activity, over the 24,600 um2 outside the macros. That is 1.6 uA/um2 at
+activity, over the 24,600 um2 outside the macros at the planned outline. That is 1.6 uA/um2 at
 0.63 V, and we size the grid for 5 uA/um2, three times that, to cover the
 despread channel. The buffer macros draw 4.5 uA/um2 at their 4 mW and the
 regfiles up to 13.6 uA/um2 at their 2 mW. A strap fed at both ends drops
@@ -968,7 +1066,7 @@ the core pitch. Without them a lower buffer macro would draw its supply
 through its M5 straps alone, fed from the corridor at one end, 84 um away.
 Such a strap drops R' i' L^2 / 2, about 330 mV at the macro's density, 17
 times the limit. The gaps between the M6 straps over a buffer column hold
-about 156 tracks each, about 1,100 over one macro, and a lane's buses need
+about 156 tracks each, about 1,100 over one macro, and the lane's buses need
 about 270 of them.
 
 The sign-off run's IR analysis, with the workload's activity and 4 mW per
@@ -979,48 +1077,69 @@ figures.
 Size
 ----
 
-Complex products use three real multipliers each, the DFT engines use
-constant multipliers for their W16 and W32 factors, and one set of four W512
-rotators in each lane serves F1 and I1. The control figure includes the
-512-bit LTF sign table on both sides of the crossing. Area is at the plan's
-0.122 um2 a cell.
+Complex products use three real multipliers each, the lane's engine uses
+constant multipliers for its W16 and W32 factors, and four W512 rotators serve
+F1 and I1. The control figure includes the 512-bit LTF sign table on both
+sides of the crossing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 20 20 20
 
    * - unit
      - planned cells
-     - area, um2
-   * - capture and common phase
-     - 6,000
-     - 730
+     - run T1, two lanes
+     - estimate, as built
+   * - capture
+     - 6,000 with the common phase
+     - 1,442
+     - as run T1
+   * - common phase
+     -
+     - 3,449
+     - as run T1
+   * - derotation (2 complex rotators)
+     -
+     - in despread
+     - 7,600
    * - buffer ports
      - 3,000
-     - 370
-   * - despread (16 complex rotators, 16 complex accumulators)
+     - not counted apart
+     - not counted apart
+   * - despread (8 complex rotators, 16 complex accumulators)
      - 32,000
-     - 3,900
-   * - denoise lane (4 W512 rotators, one 16-point and two 32-point engines,
-       116 samples of pipeline storage), each
+     - 72,643
+     - 44,700
+   * - denoise lane (one engine, 4 W512 rotators, 2 transposers), each
      - 26,000
-     - 3,170
+     - 45,325
+     - 39,800
    * - readout
      - 5,000
-     - 610
+     - 3,235
+     - as run T1
    * - control, APB and synchronizers
      - 5,000
-     - 610
-   * - total with LANES = 2
-     - 103,000
-     - 12,540
+     - 4,511
+     - as run T1
+   * - whole block
+     - 103,000 with two lanes
+     - 177,810
+     - see run T2
 
-The requirement's size is about 80,000 cells with ten macros, and only
-LANES = 2 gives ten macros. LANES stays 2 unless its synthesized count exceeds
-110,000, the sign-off capacity of this machine, in which case it becomes 1.
-The first synthesis counts cells unit by unit, the planned size is then
-corrected to the measured count, and the outline follows it.
+The figures in the last column are estimates from unit synthesis, each unit
+synthesized alone. Run T1 synthesized the whole block with two lanes and gave
+177,810 cells. In that run despread had 16 complex rotators, eight of them for
+the derotation, and each lane had one 16-point and two 32-point engines. We then moved the derotation
+into the in-place pass, let one engine serve all four passes of the lane and
+rebuilt the rotator with fewer registers.
 
+The plan keeps two lanes only up to 110,000 synthesized cells, the most that
+sign-off fits on this machine, and sets ``LANES`` to 1 above that. Despread,
+derotation and two lanes alone would come to about 131,900 cells, so
+``LANES`` is 1 and the block has seven macros. The requirement's size is about
+80,000 cells with ten macros, which only two lanes would give. Run T2 records
+the whole block's count, and the outline follows it.
 
 Verification
 ------------
@@ -1108,8 +1227,25 @@ with the case's expected beat and checks every register read. Its runs:
        during a running NDP, and an access or beat in the first cycle after
        each reset ends
 
-Unit benches in ``tests/unit/`` check each unit against the model's
-intermediate results (capture image, phases, despread image, lane output).
+Unit benches in ``tests/unit/`` check the units against the model's
+intermediate results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - folder
+     - units and results
+   * - ``front``
+     - capture image, phases and readout beats
+   * - ``despread``
+     - the rotator arithmetic, the derotated image and the despread image
+   * - ``lane``
+     - the transform engine in each kind of transform, and the lane's output
+       for each LTF count and the window's edge cases
+   * - ``ctrl``
+     - the APB registers, both crossings and the sequencer, with stub units
+       and a synchronizer model of random latency
 
 Other simulations
 ~~~~~~~~~~~~~~~~~
@@ -1129,8 +1265,8 @@ netlists, coverage and mutants, equivalence, clock-domain crossings, timing,
 the electrical checks, the layout checks and the static IR drop. Project
 scripts cover the rest: the clock tree's insertion delay and skew over every
 register and macro clock pin, the despread loop's worst slack, the SLVT share
-(at most 32 % of cells), the scan shift simulation, the four-state reset
-simulation, and a floorplan check in CI of utilization, keep-outs, pin sides,
-macro orientation, chains and routing layers. Each script is seen to fail once
-on a bad input. The run table and the records of decisive runs are in
-``runs/``.
+(at most 32 % of cells), the IR-drop sources, the scan shift simulation, the
+four-state reset simulation, and a floorplan check in CI of utilization,
+keep-outs, pin sides, macro orientation, chains and routing layers. Each has a
+make target and was seen to fail once on a bad input, as *Project checks*
+describes. The run table and the records of decisive runs are in ``runs/``.

@@ -26,3 +26,9 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { test_mode = 0, scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains, lockup latches and the clock gates' test enables are stitched after placement; functional mode holds test_mode and scan_en low"
