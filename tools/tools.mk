@@ -26,6 +26,28 @@ LAYOUT_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 HOLD_CELLS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 LAYOUT = env DESIGN_TOP='$(DESIGN)' PLATFORM_DIR='$(PLATFORM_DIR)' BUILD_DIR='$(BUILD)' \
-	NETLIST='$(BUILD)/synth/$(DESIGN).v' FUNC_SDC='$(FUNC_SDC)' MACRO_NAMES='$(MACRO_NAMES)' \
+	NETLIST='$(BUILD)/synth/$(DESIGN).v' FUNC_SDC='$(FUNC_SDC)' SHIFT_SDC='$(SHIFT_SDC)' MACRO_NAMES='$(MACRO_NAMES)' \
 	LAYOUT_VT='$(LAYOUT_VT)' LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' HOLD_CELLS='$(HOLD_CELLS)' \
 	laypnr -threads $(THREADS) -exit
+
+# Routed-result check: a fresh layout session on the routed database
+CHECK_ROUTE = env DESIGN_TOP='$(DESIGN)' PLATFORM_DIR='$(PLATFORM_DIR)' FUNC_SDC='$(FUNC_SDC)' SHIFT_SDC='$(SHIFT_SDC)' MACRO_NAMES='$(MACRO_NAMES)' \
+	LAYOUT_VT='$(LAYOUT_VT)' LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' HOLD_CELLS='$(HOLD_CELLS)' \
+	CHECK_DB='$(BUILD)/route/$(DESIGN).odb' CHECK_ITEMS='$(BUILD)/route/check_items.txt' \
+	laypnr -threads $(THREADS) -exit
+
+# Scan shift simulation of a netlist with the kit's cell models
+SCAN_SIMULATOR = poppy sim -nospecify --threads $(THREADS) -f {files} --top {top}
+
+# GDS: the DEF's wiring with the kit's cell layouts, by KLayout's Python module. The
+# macros have no layout in the kit and stay empty cells.
+PYTHON_EXE ?= /opt/eda/bin/python3
+GDS_ALLOW_EMPTY ?= fake(ram|regfile)_.*
+STREAM = $(PYTHON_EXE) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(foreach lef,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS),--lef $(lef)) \
+	$(foreach vt,$(LAYOUT_VT),--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	--allow-empty '$(GDS_ALLOW_EMPTY)'
+
+# Layout picture: OpenROAD draws without a display; laypnr draws nothing.
+PICTURE = env QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' LAYOUT_VT='$(LAYOUT_VT)' MACRO_NAMES='$(MACRO_NAMES)' \
+	openroad -exit -no_init
