@@ -3,6 +3,11 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_TOP)
+
+# Scan flops
+# The swap comes before the outline, so that the utilization counts the larger scan
+# flops.
+source [file join [file dirname [info script]] scan_swap.tcl]
 read_sdc $::env(FUNC_SDC)
 
 set block [ord::get_db_block]

@@ -13,12 +13,18 @@ include tools/tools.mk
 FLOORPLAN_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
-.PHONY: synth floorplan place check-floorplan FORCE
+.PHONY: synth floorplan place cts route final flow check-floorplan check-route scan-check FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).def
 place: $(BUILD)/place/$(DESIGN).def $(BUILD)/place/floorplan_check.txt
+cts: $(BUILD)/cts/$(DESIGN).def
+route: $(BUILD)/route/$(DESIGN).def
+final: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).png
+flow: final check-route
 check-floorplan: $(BUILD)/place/floorplan_check.txt
+check-route: $(BUILD)/route/check.txt
+scan-check: $(BUILD)/route/scan_check.txt
 
 # Stage keys
 # Each stage depends on a key made from the hashes of its input files and the full
@@ -59,7 +65,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 
 # Floorplan: outline, macros, pins, power grid
 FLOORPLAN_INPUTS = $(BUILD)/synth/$(DESIGN).v $(FUNC_SDC) $(COMMON_SDC) \
-	flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
+	flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
 	$(call stage_key,$(FLOORPLAN_INPUTS),$(LAYOUT) flow/floorplan.tcl)
@@ -68,9 +74,9 @@ $(BUILD)/floorplan/$(DESIGN).def: $(BUILD)/floorplan/inputs.sha
 	$(call run_stage,floorplan,$(LAYOUT) flow/floorplan.tcl)
 	@grep '^outline:' $(BUILD)/floorplan/log.txt
 
-# Placement: taps, global placement, repair, detailed placement
+# Placement: taps, global placement, scan chains, repair, detailed placement
 PLACE_INPUTS = $(BUILD)/floorplan/$(DESIGN).def $(FUNC_SDC) $(COMMON_SDC) \
-	flow/setup.tcl flow/place.tcl flow/pins.tcl
+	flow/setup.tcl flow/write_views.tcl flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).def FORCE
 	$(call stage_key,$(PLACE_INPUTS),$(LAYOUT) flow/place.tcl)
@@ -84,5 +90,69 @@ $(BUILD)/place/floorplan_check.txt: $(BUILD)/place/$(DESIGN).def scripts/check_f
 	python3 scripts/check_floorplan.py $< $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) --flow flow > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
+
+# Clock tree and repair at both corners
+CTS_INPUTS = $(BUILD)/place/$(DESIGN).def $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
+	flow/setup.tcl flow/write_views.tcl flow/cts.tcl
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).def FORCE
+	$(call stage_key,$(CTS_INPUTS),$(LAYOUT) flow/cts.tcl)
+
+$(BUILD)/cts/$(DESIGN).def: $(BUILD)/cts/inputs.sha
+	$(call run_stage,cts,$(LAYOUT) flow/cts.tcl)
+	@cat $(BUILD)/cts/summary.txt
+
+# Routing: global route, repair, detailed route, fill
+ROUTE_INPUTS = $(BUILD)/cts/$(DESIGN).def $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
+	flow/setup.tcl flow/write_views.tcl flow/route.tcl
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).def FORCE
+	$(call stage_key,$(ROUTE_INPUTS),$(LAYOUT) flow/route.tcl)
+
+$(BUILD)/route/$(DESIGN).def: $(BUILD)/route/inputs.sha
+	$(call run_stage,route,$(LAYOUT) flow/route.tcl)
+	python3 scripts/count_cells.py $(BUILD)/route/$(DESIGN)_logic.v -o $(BUILD)/route/units.txt
+	@cat $(BUILD)/route/summary.txt
+
+# Routed-result check against the list of open items
+PENDING = $(wildcard signoff/pending)
+CHECK_ROUTE_INPUTS = $(BUILD)/route/$(DESIGN).def $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) flow/setup.tcl \
+	scripts/check_route.tcl scripts/check_route.py $(PENDING)
+
+$(BUILD)/route/check.txt: $(CHECK_ROUTE_INPUTS)
+	@rm -f $@ $(BUILD)/route/check_items.txt
+	-$(CHECK_ROUTE) scripts/check_route.tcl > $(BUILD)/route/check_log.txt 2>&1
+	python3 scripts/check_route.py --items $(BUILD)/route/check_items.txt --log $(BUILD)/route/check_log.txt \
+	  $(if $(PENDING),--pending $(PENDING)) --design $(DESIGN) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# Shift simulation of every chain of the routed netlist
+$(BUILD)/route/scan_check.txt: $(BUILD)/route/$(DESIGN).def scripts/scan_shift_check.py tests/scan/scan_shift_tb.sv
+	python3 scripts/scan_shift_check.py --netlist $(BUILD)/route/$(DESIGN)_logic.v --chains $(BUILD)/scan/chains.txt \
+	  --models $(wildcard rtl/macros/*.v) --cells $(PLATFORM_DIR)/verilog/stdcell --simulator '$(SCAN_SIMULATOR)' \
+	  --work $(BUILD)/scan/check > $@.new 2>&1 || { tail -20 $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -3 $@
+
+# Final: extracted timing and views, GDS and the layout picture
+FINAL_INPUTS = $(BUILD)/route/$(DESIGN).def $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
+	flow/setup.tcl flow/write_views.tcl flow/final.tcl
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).def FORCE
+	$(call stage_key,$(FINAL_INPUTS),$(LAYOUT) flow/final.tcl)
+
+$(BUILD)/final/$(DESIGN).def: $(BUILD)/final/inputs.sha
+	$(call run_stage,final,$(LAYOUT) flow/final.tcl)
+	@cat $(BUILD)/final/summary.txt
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def scripts/stream_gds.py
+	$(STREAM) --def $< --top $(DESIGN) --output $@ > $(BUILD)/final/stream_log.txt 2>&1 || { cat $(BUILD)/final/stream_log.txt; rm -f $@; exit 1; }
+	@tail -1 $(BUILD)/final/stream_log.txt
+
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def scripts/layout_picture.tcl
+	@rm -f $@
+	env PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_HEIGHT=600 $(PICTURE) scripts/layout_picture.tcl > $(BUILD)/final/picture_log.txt 2>&1 || { tail -20 $(BUILD)/final/picture_log.txt; exit 1; }
+	@tail -1 $(BUILD)/final/picture_log.txt
 
 FORCE:

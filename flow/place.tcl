@@ -1,5 +1,6 @@
 # Placement: taps, timing-driven global placement, repair and legalization
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] write_views.tcl]
 
 read_db $::env(BUILD_DIR)/floorplan/$::env(DESIGN_TOP).odb
 read_sdc $::env(FUNC_SDC)
@@ -22,6 +23,9 @@ source [file join [file dirname [info script]] pins.tcl]
 # Timing-driven placement, both corners loaded
 global_placement -timing_driven -density $density
 
+# Scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports
@@ -35,15 +39,10 @@ check_placement -verbose
 
 # Reports
 estimate_parasitics -placement
-file mkdir $::env(BUILD_DIR)/place
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(BUILD_DIR)/place/setup.txt
-report_checks -path_delay min -group_path_count 5 > $::env(BUILD_DIR)/place/hold.txt
-report_tns > $::env(BUILD_DIR)/place/summary.txt
-report_wns >> $::env(BUILD_DIR)/place/summary.txt
-report_worst_slack -max >> $::env(BUILD_DIR)/place/summary.txt
-report_worst_slack -min >> $::env(BUILD_DIR)/place/summary.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(BUILD_DIR)/place/summary.txt
-report_design_area >> $::env(BUILD_DIR)/place/summary.txt
-write_verilog $::env(BUILD_DIR)/place/$::env(DESIGN_TOP).v
-
-write_stage place
+set folder [stage_folder place]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $folder/setup.txt
+report_checks -path_delay min -group_path_count 5 > $folder/hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/limits.txt
+write_verilog $folder/$::env(DESIGN_TOP).v
+write_summary place
+write_views place

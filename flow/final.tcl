@@ -1,0 +1,37 @@
+# Final views of the routed block, with timing on extracted wires at both corners
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] write_views.tcl]
+
+read_db $::env(BUILD_DIR)/route/$::env(DESIGN_TOP).odb
+read_modes
+layout_settings
+set folder [stage_folder final]
+
+# Views
+# The database and DEF come before extraction. The second netlist leaves out taps
+# and fill, for the equivalence check.
+write_views final
+write_verilog $folder/$::env(DESIGN_TOP).v
+write_verilog -remove_cells {TAPCELL* FILLER*} $folder/$::env(DESIGN_TOP)_logic.v
+
+# Parasitics
+set_extraction_rules_file $::platform/rcx_patterns.rules
+extract_parasitics
+write_spef $folder/$::env(DESIGN_TOP).spef
+read_spef $folder/$::env(DESIGN_TOP).spef
+
+# Reports
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $folder/setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $folder/hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/limits.txt
+report_wire_length -summary > $folder/wire_length.txt
+
+# Summary
+# Overflow and the router's count are the routing stage's; nothing is routed here.
+set routed [dict create]
+set summary [open $::env(BUILD_DIR)/route/summary.txt]
+foreach line [split [read $summary] \n] {
+  if {[llength $line] == 2} { dict set routed {*}$line }
+}
+close $summary
+write_summary final [dict filter $routed key overflow router_violations]
