@@ -86,8 +86,12 @@ foreach master {fakeregfile_128x64 fakeregfile_64x64} {
     dict lappend lane_macros $lane $inst
   }
 }
-foreach lane {0 1} {
-  if {![dict exists $lane_macros $lane] || [llength [dict get $lane_macros $lane]] != 3} {
+set lanes [lsort -integer [dict keys $lane_macros]]
+if {[llength $lanes] == 0 || [llength $lanes] > 2} {
+  error "expected one or two lanes of regfiles, found lanes {$lanes}"
+}
+foreach lane $lanes {
+  if {$lane > 1 || [llength [dict get $lane_macros $lane]] != 3} {
     error "expected three regfiles in lane $lane"
   }
 }
@@ -128,7 +132,8 @@ foreach {bank x y orientation} [list \
 # column starts at the upper row, so the corridor stays open, and its pins face away
 # from the array, towards the lane logic. Neighbours are two halos apart, so no row
 # is left too short for a tap.
-foreach lane {0 1} orientation {R0 MY} {
+foreach lane $lanes {
+  set orientation [expr {$lane == 0 ? "R0" : "MY"}]
   set y $upper_row
   foreach inst [dict get $lane_macros $lane] {
     set master [$inst getMaster]

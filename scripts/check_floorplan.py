@@ -161,7 +161,8 @@ def check(design, sizes, flow_dir):
     if sorted(banks) != [0, 1, 2, 3]:
         faults.append(f"expected buffer banks 0 to 3, found {sorted(banks)}")
         return faults
-    if any(len(macros) != 3 for macros in lanes.values()):
+    lanes = {lane: macros for lane, macros in lanes.items() if macros}
+    if not lanes or any(len(macros) != 3 for macros in lanes.values()):
         faults.append("expected three regfiles in each lane")
         return faults
     box = {bank: footprint(component, sizes, units) for bank, (name, component) in banks.items()}

@@ -52,7 +52,11 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 # Resets
 # rst_n and presetn are asynchronous and each enters the first stage of its own
 # three-stage synchronizer. The wire to that stage is bounded by one core period,
-# and hold has no meaning against a pin with no clock.
+# and hold has no meaning against a pin with no clock. Each pin gets a zero input
+# delay on its own domain's clock only so that the timer has a startpoint to bound;
+# the set_max_delay below replaces the clock's requirement.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_input_delay {*}$apb_clock 0 [get_ports presetn]
 set_max_delay 709 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
