@@ -62,6 +62,15 @@ foreach cell [get_cells -hierarchical *] {
 puts "clock gates in the source: [llength $wrapped_gates]"
 if {[llength $wrapped_gates]} { set_dont_touch $wrapped_gates }
 
+# The reset synchronizers' test bypass stays one cell, so case analysis on
+# test_mode cuts the reset pins off every register but the first stages.
+set bypass_cells {}
+foreach cell [get_cells -hierarchical *u_bypass] {
+  if {[string match AOI22x1_ASAP7_75t_* [get_property $cell ref_name]]} { lappend bypass_cells $cell }
+}
+if {[llength $bypass_cells] != 2} { error "expected two reset bypass cells, found [llength $bypass_cells]" }
+set_dont_touch $bypass_cells
+
 # Leakage
 # SLVT cells count a tenth larger than their RVT twins (4 % by default), which keeps
 # a netlist that meets its clock well under the 32 % SLVT cap and leaves room for

@@ -1,7 +1,7 @@
 # Tool invocations of the flow; flow/flow.mk includes this file.
 
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
-THREADS ?= 4
+THREADS ?= 8
 MACRO_NAMES ?= fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
 
 # Synthesis
@@ -51,3 +51,28 @@ STREAM = $(PYTHON_EXE) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap
 # Layout picture: OpenROAD draws without a display; laypnr draws nothing.
 PICTURE = env QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' LAYOUT_VT='$(LAYOUT_VT)' MACRO_NAMES='$(MACRO_NAMES)' \
 	openroad -exit -no_init
+
+# Equivalence of a netlist with the RTL
+# The check runs in functional mode: test_mode and scan_en are held at 0, and the
+# scan outputs are left out of both the reference and a copy of the netlist. The
+# run needs about half a minute; its own budget and the time-out behind it keep a
+# run that finds no answer under ten minutes.
+EQUIV_CLOCKS ?= clk pclk
+EQUIV_CONSTANTS ?= test_mode=0 scan_en=0
+EQUIV_REMOVED_PORTS ?= scan_out
+EQUIV_BUDGET_S ?= 480
+EQUIV_TIME_OUT_S ?= 570
+EQUIV_LIB_GROUPS ?= AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120 SEQ_220123
+EQUIV_LIBS = $(foreach vt,$(sort $(SYNTH_VT) $(LAYOUT_VT)),$(foreach group,$(EQUIV_LIB_GROUPS),\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst _,_$(vt)VT_SS_nldm_,$(group)).lib*))) $(MACRO_LIBS)
+
+EQUIV_REFERENCE = gatesyn ref --top $(DESIGN) --threads $(THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	$(addprefix --blackbox ,$(MACRO_NAMES)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS))
+
+EQUIV_JOB = python3 tools/equiv_job.py job --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	$(addprefix --clock ,$(EQUIV_CLOCKS)) $(addprefix --constant ,$(EQUIV_CONSTANTS)) \
+	$(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --threads $(THREADS) --budget $(EQUIV_BUDGET_S)
+
+EQUIV_CHECK = timeout -k 10 $(EQUIV_TIME_OUT_S) eqcheck --config job.yaml
+
+EQUIV_RESULT = python3 tools/equiv_job.py result
