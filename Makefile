@@ -6,7 +6,7 @@ export PYTHONPATH := $(CURDIR)/model
 
 include flow/flow.mk
 
-.PHONY: all ci test model-test unit-test bench early signoff clean
+.PHONY: all ci test model-test unit-test bench function early signoff clean
 
 all: flow
 
@@ -18,18 +18,28 @@ model-test:
 unit-test:
 	bash tests/unit/despread/run.sh $(BUILD)/unit/despread
 	$(PYTHON) tests/unit/front/run_front.py --work $(BUILD)/unit/front
+	bash tests/unit/lane/run.sh $(BUILD)/unit/lane
+	bash tests/unit/ctrl/run.sh $(BUILD)/unit/ctrl
 
 # Sign-off groups that need only the sources
 bench:
-	signoff run signoff/chest.toml --only lock,design,bench
+	signoff run signoff/chest.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/bench
+
+function:
+	signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
 
 # Constraints and taps on the placed design
 early: $(BUILD)/place/$(DESIGN).def
-	signoff run signoff/chest.toml --early $(BUILD)/place/$(DESIGN).def
+	signoff run signoff/chest.toml --early $(BUILD)/place/$(DESIGN).def -j 4 --out $(BUILD)/signoff/early
 
 test: model-test unit-test bench
 
-ci: test place early
+# Every step stops make on failure, so reaching the last line means all passed.
+CI_STEPS = model-test unit-test function route check-route early scan-check equiv
+
+ci:
+	$(MAKE) $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 signoff: flow
 	signoff run signoff/chest.toml

@@ -828,7 +828,9 @@ request only while it sees the previous acknowledge low.
 
 Clock gates (ICGx2_ASAP7_75t_R behind the ``clock_gate`` wrapper) sit in front
 of every unit and every register bank with an enable. Their test enable is
-``scan_en``, so shift reaches every flop.
+``test_mode``, so in test mode every clock runs and shift reaches every flop.
+The gates that synthesis infers get ``test_mode`` on their test enable when the
+scan flops are swapped in.
 
 Scan
 ~~~~

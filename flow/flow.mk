@@ -7,13 +7,15 @@ SHIFT_SDC ?= flow/constraints/chest_shift.sdc
 COMMON_SDC ?= flow/constraints/chest_common.sdc
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+EQUIV_NETLIST ?= $(BUILD)/route/$(DESIGN)_logic.v
+EQUIV_DIR ?= $(BUILD)/equiv
 
 include tools/tools.mk
 
 FLOORPLAN_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
-.PHONY: synth floorplan place cts route final flow check-floorplan check-route scan-check FORCE
+.PHONY: synth floorplan place cts route final flow check-floorplan check-route scan-check equiv FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).def
@@ -25,6 +27,7 @@ flow: final check-route
 check-floorplan: $(BUILD)/place/floorplan_check.txt
 check-route: $(BUILD)/route/check.txt
 scan-check: $(BUILD)/route/scan_check.txt
+equiv: $(EQUIV_DIR)/result.txt
 
 # Stage keys
 # Each stage depends on a key made from the hashes of its input files and the full
@@ -154,5 +157,24 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def scripts/layout_pictur
 	@rm -f $@
 	env PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_HEIGHT=600 $(PICTURE) scripts/layout_picture.tcl > $(BUILD)/final/picture_log.txt 2>&1 || { tail -20 $(BUILD)/final/picture_log.txt; exit 1; }
 	@tail -1 $(BUILD)/final/picture_log.txt
+
+# Equivalence of the routed netlist, scan stitched, with the RTL
+# The checker runs in the real folder behind the build link, with its inputs one
+# folder below, and the result is written only when it proves the two equal.
+EQUIV_INPUTS = $(EQUIV_NETLIST) $(BUILD)/synth/$(DESIGN).v $(RTL_FILES) tools/equiv_job.py tools/tools.mk
+
+$(BUILD)/route/$(DESIGN)_logic.v: $(BUILD)/route/$(DESIGN).def ;
+
+$(EQUIV_DIR)/result.txt: $(EQUIV_INPUTS)
+	@rm -rf $@ $(EQUIV_DIR)/in $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/report.json
+	@mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) \
+	  > $(EQUIV_DIR)/reference_log.txt 2>&1 || { tail -20 $(EQUIV_DIR)/reference_log.txt; exit 1; }
+	$(EQUIV_JOB) --folder $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) --stages $(BUILD)/synth/stages
+	@echo "equiv: log in $(EQUIV_DIR)/log.txt"
+	@start=$$(date +%s); \
+	( cd "$$(readlink -f $(EQUIV_DIR))" && $(EQUIV_CHECK) ) > $(EQUIV_DIR)/log.txt 2>&1; status=$$?; \
+	$(EQUIV_RESULT) --folder $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) --status $$status --seconds $$(( $$(date +%s) - start ))
+	@cat $@
 
 FORCE:

@@ -458,21 +458,34 @@ proc scan::stitch {} {
 
   # Scan enable tree
   # Neighbours in a chain are neighbours on the die, so runs of the chain order make
-  # compact leaf groups; each level groups the buffers of the level below in the same
-  # way, up to the port.
+  # compact leaf groups.
+  lassign [buffer_tree $block $enable_port $enable_pins scan_enable] buffers level
+
+  set dbu [$block getDefUnits]
+  puts "scan stitch: $flop_count flops in $chain_count chains of [lsort -integer -unique $lengths] flops ($lengths)"
+  puts "scan stitch: $lockups lockup latches, $buffers scan enable buffers in $level levels, [format %.1f [expr {double($wire) / $dbu}]] um of chain wire between flops"
+  puts "scan stitch: chain order in $chain_file"
+}
+
+# Buffer tree from a port to its loads, which come in placement order: each run
+# of loads becomes a leaf group, and each level groups the buffers of the level
+# below in the same way, up to the port. Returns the buffer count and depth.
+proc scan::buffer_tree {block port_name sinks prefix} {
+  variable buffer_cell
+  variable buffer_fanout
+  set db [ord::get_db]
   set buffer_master [$db findMaster $buffer_cell]
   if {$buffer_master eq "NULL"} {
     error "scan: no cell $buffer_cell"
   }
-  set enable_net [port_net $block $enable_port]
-  set sinks $enable_pins
+  set port_net [port_net $block $port_name]
   set level 0
   set buffers 0
   while {[llength $sinks] > $buffer_fanout} {
     set inputs {}
     for {set first 0} {$first < [llength $sinks]} {incr first $buffer_fanout} {
       set group [lrange $sinks $first [expr {$first + $buffer_fanout - 1}]]
-      set name "scan_enable_${level}_[expr {$first / $buffer_fanout}]"
+      set name "${prefix}_${level}_[expr {$first / $buffer_fanout}]"
       set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
       set net [odb::dbNet_create $block $name]
       set x 0
@@ -494,16 +507,36 @@ proc scan::stitch {} {
     incr level
   }
   foreach iterm $sinks {
-    if {[$iterm getNet] ne $enable_net} {
+    if {[$iterm getNet] ne $port_net} {
       $iterm disconnect
-      $iterm connect $enable_net
+      $iterm connect $port_net
     }
   }
+  return [list $buffers $level]
+}
 
-  set dbu [$block getDefUnits]
-  puts "scan stitch: $flop_count flops in $chain_count chains of [lsort -integer -unique $lengths] flops ($lengths)"
-  puts "scan stitch: $lockups lockup latches, $buffers scan enable buffers in $level levels, [format %.1f [expr {double($wire) / $dbu}]] um of chain wire between flops"
-  puts "scan stitch: chain order in $chain_file"
+# Test mode tree
+# test_mode is constant in every timed mode, so repair never buffers it, yet it
+# reaches every clock gate's test enable and the reset bypasses. Its loads are
+# ordered along a Hilbert curve over the die and get a tree like scan_en.
+proc scan::test_mode_tree {} {
+  set block [ord::get_db_block]
+  set net [port_net $block test_mode]
+  set die [$block getDieArea]
+  set order 6
+  set side [expr {1 << $order}]
+  set keyed {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    lassign [center [$iterm getInst]] x y
+    set column [expr {min($side - 1, ($x - [$die xMin]) * $side / max(1, [$die dx]))}]
+    set row [expr {min($side - 1, ($y - [$die yMin]) * $side / max(1, [$die dy]))}]
+    lappend keyed [list [hilbert $order $column $row] $iterm]
+  }
+  set sinks [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  lassign [buffer_tree $block test_mode $sinks test_mode_tree] buffers level
+  puts "scan stitch: [llength $sinks] test_mode loads, $buffers buffers in $level levels"
 }
 
 scan::stitch
+scan::test_mode_tree

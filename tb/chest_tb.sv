@@ -18,6 +18,10 @@ module chest_tb;
   localparam logic [31:0] WINDOW_DEFAULT = 32'h0200_0000;
   localparam logic [31:0] ID_BASE = 32'h4348_0100;
 
+  // The lane's schedule repeats every 558 cycles a vector, and the last write of a pair shows one cycle later.
+  localparam int VECTOR_CYCLES = 558;
+  localparam int LANE_PAIR_CYCLES = 2 * VECTOR_CYCLES + 1;
+
   // capacities
   localparam int IN_DEPTH = 49152;
   localparam int OUT_DEPTH = 12288;
@@ -54,6 +58,7 @@ module chest_tb;
   wire          pready;
   wire          pslverr;
   wire          irq;
+  logic         test_mode = 1'b0;
   wire  [7:0]   scan_out;
 
   chest dut (
@@ -79,7 +84,7 @@ module chest_tb;
     .pready        (pready),
     .pslverr       (pslverr),
     .irq           (irq),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (8'h00),
     .scan_out      (scan_out)
@@ -610,9 +615,11 @@ module chest_tb;
   end
 
   // The reset synchronizers take three edges each way, so we judge from the fifth edge in reset to the second after release.
+  // In test mode the reset comes straight from the pin, so we judge from the second edge until the release.
   initial forever begin
     @(negedge clk);
-    if ((rst_n === 1'b0 && core_low_edges >= 5) || (rst_n === 1'b1 && core_since_release <= 2 && core_last_low >= 5)) begin
+    if ((rst_n === 1'b0 && core_low_edges >= (test_mode ? 2 : 5))
+        || (rst_n === 1'b1 && !test_mode && core_since_release <= 2 && core_last_low >= 5)) begin
       if ((s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) && core_reported != core_reset_count) begin
         core_reported = core_reset_count;
         error($sformatf("core reset %0d: s_axis_tready %b, m_axis_tvalid %b, expected both low %0d edge(s) %s",
@@ -625,7 +632,8 @@ module chest_tb;
 
   initial forever begin
     @(negedge pclk);
-    if ((presetn === 1'b0 && apb_low_edges >= 4) || (presetn === 1'b1 && apb_since_release <= 2 && apb_last_low >= 4)) begin
+    if ((presetn === 1'b0 && apb_low_edges >= (test_mode ? 2 : 4))
+        || (presetn === 1'b1 && apb_since_release <= 2 && apb_last_low >= (test_mode ? 2 : 4))) begin
       if ((pready !== 1'b0 || irq !== 1'b0) && apb_reported != apb_reset_count) begin
         apb_reported = apb_reset_count;
         error($sformatf("APB reset %0d: pready %b, irq %b, expected both low %0d edge(s) %s",
@@ -837,16 +845,13 @@ module chest_tb;
   longint cycle_offset = 0;
   longint worst_ndp_cycles = 0;
   longint worst_lane_cycles = 0;
-  longint lane_by_ltf [5];
-  bit     lane_seen [5];
   int     ndps_checked = 0;
+  bit     keep_pending = 1'b0;
 
   task automatic check_cycles_body(input int tag);
     logic [31:0] ndp_cycles;
     logic [31:0] lane_cycles;
     longint measured;
-    int ltf;
-    ltf = ltf_of(tag_ndp[tag]);
     reg_read(REG_NDP_CYCLES, ndp_cycles);
     reg_read(REG_LANE_CYCLES, lane_cycles);
     if (tag_in_last[tag] < 0 || tag_out_last[tag] < 0) begin
@@ -862,12 +867,8 @@ module chest_tb;
     end else if (longint'(ndp_cycles) - measured != cycle_offset)
       error($sformatf("%s: NDP_CYCLES %0d, bench measured %0d, offset %0d differs from the earlier %0d",
                       tag_name(tag), ndp_cycles, measured, longint'(ndp_cycles) - measured, cycle_offset));
-    if (lane_cycles < 256 || lane_cycles >= ndp_cycles)
-      error($sformatf("%s: LANE_CYCLES %0d out of range (NDP_CYCLES %0d)", tag_name(tag), lane_cycles, ndp_cycles));
-    if (lane_seen[ltf] && longint'(lane_cycles) != lane_by_ltf[ltf])
-      error($sformatf("%s: LANE_CYCLES %0d differs from %0d of an earlier NDP with the same LTF count", tag_name(tag), lane_cycles, lane_by_ltf[ltf]));
-    lane_seen[ltf] = 1'b1;
-    lane_by_ltf[ltf] = longint'(lane_cycles);
+    if (lane_cycles != LANE_PAIR_CYCLES)
+      error($sformatf("%s: LANE_CYCLES %0d, expected %0d for every stream pair", tag_name(tag), lane_cycles, LANE_PAIR_CYCLES));
     if (measured > worst_ndp_cycles)
       worst_ndp_cycles = measured;
     if (longint'(lane_cycles) > worst_lane_cycles)
@@ -894,7 +895,8 @@ module chest_tb;
       check_cycles_body(tag);
     end
     reg_expect(REG_IRQ, {30'b0, irq_enabled, 1'b1});
-    clear_pending_body(what);
+    if (!keep_pending)
+      clear_pending_body(what);
   endtask
 
   task automatic run_ndp_body(input int ndp, input int discards_expected);
@@ -1488,12 +1490,52 @@ module chest_tb;
     wait_irq(tag_name(tag));
     if (pending_beats(tag) != 0)
       error($sformatf("apb: interrupt with %0d output beat(s) outstanding", pending_beats(tag)));
+    keep_pending = 1'b1;
     check_done(tag, 0, 0, discards);
+    keep_pending = 1'b0;
+
+    // writes while busy, with the input held back so that the NDP cannot end
+    new_tag(one, tag);
+    expect_output(tag);
+    start();
+    reg_expect(REG_STATUS, 32'h1, 32'h0000_000f);
+    reg_expect(REG_IRQ, 32'h3);
+    reg_write(REG_IRQ, 32'h3);
+    reg_expect(REG_IRQ, 32'h2);
+    pclk_cycles(3);
+    if (irq !== 1'b0)
+      error("apb: irq high after IRQ.PENDING was cleared while busy");
+    reg_write(REG_IRQ, 32'h0);
+    irq_enabled = 1'b0;
+    reg_expect(REG_IRQ, 32'h0);
+    reg_write(REG_IRQ, 32'hffff_fffe);
+    irq_enabled = 1'b1;
+    reg_expect(REG_IRQ, 32'h2);
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CTRL, 32'hffff_fffe);
+    start(1'b1);
+    reg_write(REG_LTF_COUNT, 32'h4, 1'b1);
+    for (int i = 0; i < 4; i++)
+      reg_write(8'(REG_CSD0 + 4 * i), ~ndp_word(one, 1 + i) & 32'h3ff, 1'b1);
+    reg_write(REG_WINDOW, ndp_word(one, 5) ^ 32'h1, 1'b1);
+    for (int i = 0; i < 16; i++)
+      reg_write(8'(REG_LTF_SIGN0 + 4 * i), ~ndp_word(one, 6 + i), 1'b1);
+    reg_expect(REG_STATUS, 32'h1, 32'h0000_000f);
+    send_input(tag);
+    wait_irq(tag_name(tag));
+    check_done(tag, 0, 0, discards);
+    reg_expect(REG_LTF_COUNT, ndp_word(one, 0));
+    for (int i = 0; i < 4; i++)
+      reg_expect(8'(REG_CSD0 + 4 * i), ndp_word(one, 1 + i));
+    reg_expect(REG_WINDOW, ndp_word(one, 5));
+    for (int i = 0; i < 16; i++)
+      reg_expect(8'(REG_LTF_SIGN0 + 4 * i), ndp_word(one, 6 + i));
     reg_expect(REG_CTRL, 32'h0);
   endtask
 
   task automatic test_resets();
     int one;
+    int two;
     int tag;
     int next;
     int code;
@@ -1505,6 +1547,9 @@ module chest_tb;
     logic [31:0] data;
     logic [31:0] status;
     logic [66:0] bad_beat;
+    longint schedule;
+    string phase_names [5];
+    phase_names = '{"the common phase", "derotation", "despread", "denoise", "readout"};
     load_case("ltf1", one);
     enable_irq();
     in_gap_percent = 10;
@@ -1763,7 +1808,7 @@ module chest_tb;
       error($sformatf("resets: the APB reset sweep gave %0d recorded and %0d lost dones, expected some of each", count[1], count[0]));
     note($sformatf("resets: APB reset sweep gave %0d recorded and %0d lost dones", count[1], count[0]));
 
-    // final NDP
+    // NDP after the sweeps, whose first beat is held
     enable_irq();
     new_tag(one, tag);
     program_ndp(one);
@@ -1772,6 +1817,108 @@ module chest_tb;
     send_input(tag, 1);
     wait_done(tag_name(tag));
     check_done(tag, 0, -1, discards);
+
+    // A core reset in each phase after capture returns the core to idle, so the next NDP keeps the schedule of the first.
+    load_case("ltf2", two);
+    in_gap_percent = 0;
+    out_ready_percent = 100;
+    good_ndp(two, discards);
+    schedule = tag_out_last[tags_used - 1] - tag_in_last[tags_used - 1];
+    for (int phase = 0; phase < 5; phase++) begin
+      int delay;
+      longint measured;
+      new_tag(two, tag);
+      if (phase == 4)
+        expect_output(tag);
+      start();
+      send_input(tag);
+      while (tag_in_last[tag] < 0)
+        @(negedge clk);
+      case (phase)
+        0: delay = random_control(16);
+        1: delay = 60 + random_control(440);
+        2: delay = 600 + random_control(420);
+        3: delay = 1150 + random_control(2100);
+        default: delay = 0;
+      endcase
+      while (clk_cycle < tag_in_last[tag] + delay)
+        @(negedge clk);
+      if (phase == 4) begin
+        while (pending_beats(tag) == 512)
+          @(negedge clk);
+        clk_cycles(random_control(450));
+      end
+      random_phase();
+      reset_pulse(1'b1, 1'b0);
+      wait_done($sformatf("core reset in %s", phase_names[phase]));
+      check_done(-1, 2, -1, discards);
+      good_ndp(two, discards);
+      measured = tag_out_last[tags_used - 1] - tag_in_last[tags_used - 1];
+      if (measured != schedule)
+        error($sformatf("resets: NDP after a core reset in %s took %0d cycles, the first took %0d",
+                        phase_names[phase], measured, schedule));
+    end
+
+    // Test mode takes both resets straight from their pins and changes nothing else, so we switch it inside both resets.
+    in_gap_percent = 10;
+    out_ready_percent = 90;
+    fork
+      reset_pulse(1'b1, 1'b1, 40.0);
+      begin
+        #(20.0);
+        test_mode = 1'b1;
+      end
+    join
+    enable_irq();
+    run_ndp(two);
+
+    // core reset in test mode
+    new_tag(one, tag);
+    new_tag(one, next);
+    program_ndp(one);
+    start();
+    send_input(tag);
+    wait_accepted(in_accepted + 100 + random_control(300));
+    random_phase();
+    fork
+      reset_pulse(1'b1, 1'b0);
+      begin
+        clk_cycles(6);
+        send_input(next);
+      end
+    join
+    wait_done("core reset in test mode");
+    check_done(-1, 2, -1, discards);
+    good_ndp(one, discards, 1'b1, next);
+
+    // APB reset in test mode
+    program_ndp(two);
+    reg_write(REG_IRQ, 32'h2);
+    reg_expect(REG_STATUS, 32'h2, 32'h0000_000f);
+    random_phase();
+    reset_pulse(1'b0, 1'b1);
+    first_access();
+    reg_expect(REG_STATUS, 32'h0);
+    reg_expect(REG_IRQ, 32'h0);
+    reg_expect(REG_LTF_COUNT, 32'h1);
+    for (int i = 0; i < 4; i++)
+      reg_expect(8'(REG_CSD0 + 4 * i), 32'h0);
+    reg_expect(REG_WINDOW, WINDOW_DEFAULT);
+    reg_expect(REG_NDP_CYCLES, 32'h0);
+    reg_expect(REG_LANE_CYCLES, 32'h0);
+    for (int i = 0; i < 16; i++)
+      reg_expect(8'(REG_LTF_SIGN0 + 4 * i), 32'h0);
+
+    // back to functional mode
+    fork
+      reset_pulse(1'b1, 1'b1, 40.0);
+      begin
+        #(20.0);
+        test_mode = 1'b0;
+      end
+    join
+    enable_irq();
+    run_ndp(one);
   endtask
 
   // watchdog

@@ -8,6 +8,10 @@ build="$(mkdir -p "${1:-$root/build/unit/ctrl}" && cd "${1:-$root/build/unit/ctr
 rtl="$root/rtl"
 jobs="${JOBS:-4}"
 
+# The reset bypass is a kit cell, whose model the kit ships; it comes last,
+# since it sets its own timescale for the files after it.
+cells="${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/verilog/stdcell"
+
 common=(
     "$rtl/reset_sync.sv"
     "$rtl/handshake_sender.sv"
@@ -15,6 +19,7 @@ common=(
     "$rtl/apb_regs.sv"
     "$rtl/core_ctrl.sv"
     "$here/tb_ctrl.sv"
+    "$cells/asap7sc7p5t_AO_RVT_TT_201020.v"
 )
 
 # The second build replaces the synchronizers with a model whose latency

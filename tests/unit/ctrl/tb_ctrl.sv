@@ -191,6 +191,7 @@ module tb_ctrl;
         .last_tone            (last_tone),
         .phase_start          (phase_start),
         .phase_done           (phase_done),
+        .derotate_done        (phase_done),
         .despread_start       (despread_start),
         .despread_done        (despread_done),
         .lane_start           (lane_start),
