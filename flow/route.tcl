@@ -37,7 +37,7 @@ puts "route: clock_double on $clock_rule_nets clock nets"
 # that exceed only the adjusted capacity, with real tracks free, are counted but
 # pass, since the adjustment is a reserve of our own.
 set congestion $folder/congestion.rpt
-if {[catch {tee -variable routing_log {global_route -congestion_report_file $congestion -verbose}} message]} {
+if {[catch {tee -variable routing_log [list global_route -congestion_report_file $congestion -verbose]} message]} {
   error "route: global route ends with overflow ($message); the crowded places are in $congestion"
 }
 set overflow 0

@@ -1,0 +1,39 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is at
+the slow corner unless marked, hold at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - cells
+     - WNS ps
+     - TNS ns
+     - hold ps
+     - overflow
+     - DRC
+     - area um2
+   * - T1
+     - scratch tree
+     - placement, ideal clocks
+     - 177,810 synthesized
+     - -129
+     - -2.49
+     - -10
+     - not routed
+     - not routed
+     - 33,736 cells
+   * - T2
+     - 805865c
+     - GDS, full sign-off
+     - 110,463 synthesized, 120,265 routed
+     - +5.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 18,571 cells
