@@ -41,8 +41,32 @@ ci:
 	$(MAKE) $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
+# Own checks on the routed block
+CHECK_LAYOUT ?= $(BUILD)/route/$(DESIGN).def
+CHECKS = $(BUILD)/checks
+
+.PHONY: checks clock-report loop-report vt-share ir-sources reset-xcheck
+
+checks: clock-report loop-report vt-share ir-sources reset-xcheck scan-check
+
+clock-report loop-report: $(BUILD)/route/$(DESIGN).def
+	@mkdir -p $(CHECKS)
+	@LAYOUT_FILE=$(CHECK_LAYOUT) EXTRACTED_SPEF=$(CHECKS)/$@.spef $(TIMING_REPORT) scripts/$(subst -,_,$@).tcl \
+	  > $(CHECKS)/$@.log 2>&1; status=$$?; tail -14 $(CHECKS)/$@.log; exit $$status
+
+vt-share: $(BUILD)/route/$(DESIGN).def
+	$(PYTHON) scripts/vt_share.py $(CHECK_LAYOUT)
+
+ir-sources: $(BUILD)/route/$(DESIGN).def
+	$(PYTHON) scripts/ir_sources.py $(CHECK_LAYOUT) --check signoff/$(DESIGN).toml > /dev/null
+
+reset-xcheck:
+	$(PYTHON) scripts/reset_xcheck.py --simulator '$(SIMULATOR)' --design $(DESIGN_JSON) --work $(CHECKS)/reset_xcheck
+
+# Sign-off of the whole block, then the own checks
 signoff: flow
-	signoff run signoff/chest.toml
+	signoff run signoff/chest.toml -j 4
+	$(MAKE) checks
 
 clean:
 	rm -rf $(BUILD)/*
