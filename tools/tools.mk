@@ -76,3 +76,10 @@ EQUIV_JOB = python3 tools/equiv_job.py job --top $(DESIGN) $(addprefix --lib ,$(
 EQUIV_CHECK = timeout -k 10 $(EQUIV_TIME_OUT_S) eqcheck --config job.yaml
 
 EQUIV_RESULT = python3 tools/equiv_job.py result
+
+# Own checks beside sign-off
+SIMULATOR ?= poppy sim -nospecify --threads $(THREADS) -f {files} --top {top}
+CHECK_TIMEOUT ?= 1800
+TIMING_REPORT = env DESIGN_TOP='$(DESIGN)' PLATFORM_DIR='$(PLATFORM_DIR)' MACRO_NAMES='$(MACRO_NAMES)' \
+	LAYOUT_VT='$(LAYOUT_VT)' LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' HOLD_CELLS='$(HOLD_CELLS)' \
+	FUNC_SDC='$(FUNC_SDC)' timeout $(CHECK_TIMEOUT) laypnr -threads $(THREADS) -exit
