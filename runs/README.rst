@@ -37,3 +37,13 @@ the slow corner unless marked, hold at the fast corner.
      - 0
      - 0
      - 18,571 cells
+   * - T3
+     - 46fc978
+     - GDS, sign-off by groups
+     - 111,254 synthesized, 119,746 routed
+     - +15.2
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 18,279 cells

@@ -8,39 +8,42 @@ shifts, denoises each stream in the delay domain and sends out one 2x4 channel
 matrix per tone. The SoC carries four instances, one for each subblock of a
 320 MHz channel.
 
-![Layout of chest](runs/t2/chest.png)
+![Layout of chest](runs/t3/chest.png)
 
 | target | limit | measured |
 |---|---|---|
-| clock | 709 ps | not measured yet |
-| setup WNS, SS | 0 ps or more | not measured yet |
-| hold WNS, FF | 0 ps or more | not measured yet |
-| clock insertion delay | at most 380 ps | not measured yet |
-| clock skew | at most 60 ps | not measured yet |
-| static IR drop | at most 3 % per rail | not measured yet |
-| SLVT share | at most 32 % of cells | not measured yet |
-| utilization | 62 % | not measured yet |
-| aspect ratio | 1.6:1 | not measured yet |
+| clock | 709 ps | 709 ps (run T3, commit 46fc978) |
+| setup WNS, SS | 0 ps or more | +18.1 ps (sign-off, run T3) |
+| hold WNS, FF | 0 ps or more | +9.2 ps (sign-off, run T3) |
+| clock insertion delay | at most 380 ps | 280 ps at SS (flow, run T3) |
+| clock skew | at most 60 ps | 23 ps at SS (flow, run T3) |
+| static IR drop | at most 3 % per rail | within the limit (sign-off ir passed, run T3) |
+| SLVT share | at most 32 % of cells | 4.7 % (run T3) |
+| utilization | 62 % | 61.9 % at the floorplan, 64.3 % routed (run T3) |
+| aspect ratio | 1.6:1 | 1.601:1, core 154.5 x 250.0 um (run T3) |
 | NDP cycles, LTF count 4 | at most 6,200 | 6,087 (bench, commit 8c786e0) |
 | lane cycles, one stream pair | at most 1,200 | 1,117 (bench, commit 8c786e0) |
-| cells | about 80,000 | see run T2 |
+| cells | about 80,000 | 111,254 synthesized, 119,746 routed (run T3) |
 | SRAM macros | ten planned | seven with one lane |
 
 ## Status
 
-The block is not signed off. These items are open:
+The block is not signed off. It routes with no overflow and no router DRC
+marker and meets setup and hold at every corner, and a whole sign-off run
+on run T2 passed 24 checks. These items are open (signoff/pending):
 
-- routing of the one-lane design, recorded as run T2
-- the full sign-off run, including the static IR drop
-- the scan shift simulation on the final netlist
-- the lane count, which is 1 by unit synthesis estimates until run T2 gives
-  the whole block's count
-- the NDP margin of 113 cycles, a known risk
-- the LEF and Liberty views of the block
+- 12 slew misses on the test_mode buffer tree (run T3)
+- no whole sign-off run recorded with `--record` on the latest layout
+- RTL freeze is not declared yet
+- the lane count is 1, so the block has seven macros, not ten, and its size
+  is over the requirements' 80,000 cells (run T1, run T3)
+- the NDP margin of 113 cycles is a known risk
+- the LEF and Liberty views of the block are not built yet
 
-The test command is `make ci`, which `.ci/run` calls. It runs `make test`
-(model tests, unit benches and the testbench under sign-off), then places the
-block and runs the early sign-off check on the placed design.
+The test command is `make ci`, which `.ci/run` calls. It runs the model
+tests, the unit benches, the sign-off function group (bench, coverage,
+mutants), the flow through routing with a check of the routed result, the
+early sign-off, the scan shift check and the equivalence proof.
 
 Sign-off uses the `signoff` command. Synthesis, place-and-route, simulation and
 equivalence use the tools installed on the machine, and `tools/README.rst`
