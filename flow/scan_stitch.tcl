@@ -7,6 +7,10 @@ namespace eval scan {
   variable lockup_cell DLLx1_ASAP7_75t_R
   variable buffer_cell BUFx4_ASAP7_75t_R
   variable buffer_fanout 32
+  variable branch_cell BUFx8_ASAP7_75t_R
+  variable branch_fanout 8
+  variable root_cell BUFx12f_ASAP7_75t_R
+  variable inverter_cell INVx2_ASAP7_75t_R
   variable synchronizer_patterns {*u_sync_*/* *u_reset_*/*}
   variable chain_file $::env(BUILD_DIR)/scan/chains.txt
 }
@@ -467,58 +471,206 @@ proc scan::stitch {} {
   puts "scan stitch: chain order in $chain_file"
 }
 
-# Buffer tree from a port to its loads, which come in placement order: each run
-# of loads becomes a leaf group, and each level groups the buffers of the level
-# below in the same way, up to the port. Returns the buffer count and depth.
+proc scan::find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "scan: no cell $name"
+  }
+  return $master
+}
+
+proc scan::group_center {group} {
+  set x 0
+  set y 0
+  foreach iterm $group {
+    lassign [center [$iterm getInst]] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+}
+
+# One buffer at x, y that drives the group; returns its input pin.
+proc scan::add_buffer {block master name group x y} {
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  set net [odb::dbNet_create $block $name]
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [lindex [signal_pins $buffer OUTPUT] 0] connect $net
+  return [lindex [signal_pins $buffer INPUT] 0]
+}
+
+# Buffer tree from a port to its loads, which come in placement order: each run of
+# 32 loads becomes a leaf group on a BUFx4, each level above groups eight buffers of
+# the level below on a BUFx8, and one BUFx12f at the port drives the top level.
+# Returns the buffer count and depth.
 proc scan::buffer_tree {block port_name sinks prefix} {
   variable buffer_cell
   variable buffer_fanout
-  set db [ord::get_db]
-  set buffer_master [$db findMaster $buffer_cell]
-  if {$buffer_master eq "NULL"} {
-    error "scan: no cell $buffer_cell"
-  }
+  variable branch_cell
+  variable branch_fanout
+  variable root_cell
   set port_net [port_net $block $port_name]
   set level 0
   set buffers 0
-  while {[llength $sinks] > $buffer_fanout} {
+  set fanout $buffer_fanout
+  set master [find_master $buffer_cell]
+  while {[llength $sinks] > $fanout} {
     set inputs {}
-    for {set first 0} {$first < [llength $sinks]} {incr first $buffer_fanout} {
-      set group [lrange $sinks $first [expr {$first + $buffer_fanout - 1}]]
-      set name "${prefix}_${level}_[expr {$first / $buffer_fanout}]"
-      set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
-      set net [odb::dbNet_create $block $name]
-      set x 0
-      set y 0
-      foreach iterm $group {
-        lassign [center [$iterm getInst]] sink_x sink_y
-        incr x $sink_x
-        incr y $sink_y
-        $iterm disconnect
-        $iterm connect $net
-      }
-      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-      [lindex [signal_pins $buffer OUTPUT] 0] connect $net
-      lappend inputs [lindex [signal_pins $buffer INPUT] 0]
+    for {set first 0} {$first < [llength $sinks]} {incr first $fanout} {
+      set group [lrange $sinks $first [expr {$first + $fanout - 1}]]
+      set name "${prefix}_${level}_[expr {$first / $fanout}]"
+      lassign [group_center $group] x y
+      lappend inputs [add_buffer $block $master $name $group $x $y]
       incr buffers
     }
     set sinks $inputs
     incr level
+    set fanout $branch_fanout
+    set master [find_master $branch_cell]
   }
-  foreach iterm $sinks {
-    if {[$iterm getNet] ne $port_net} {
-      $iterm disconnect
-      $iterm connect $port_net
+  # The root stands at the port, so the wire across the die hangs on a strong
+  # buffer rather than on the SoC's driver.
+  set term [$block findBTerm $port_name]
+  set box [$term getBBox]
+  set root [add_buffer $block [find_master $root_cell] "${prefix}_root" $sinks \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  incr buffers
+  incr level
+  $root connect $port_net
+  prune_repeaters $port_net
+  # The net is constant in every timed mode, so repair would size and buffer the
+  # tree for nothing but its limits, and power recovery would shrink its buffers to
+  # the smallest cell. The tree is built for its loads, and repair leaves it alone.
+  $port_net setDoNotTouch 1
+  foreach iterm [$port_net getITerms] {
+    set cell [$iterm getInst]
+    if {[string match "${prefix}_*" [$cell getName]]} {
+      dont_touch_below $cell $prefix
     }
   }
   return [list $buffers $level]
 }
 
+proc scan::dont_touch_below {buffer prefix} {
+  $buffer setDoNotTouch 1
+  set net [[lindex [signal_pins $buffer OUTPUT] 0] getNet]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match "${prefix}_*" [$cell getName]]} {
+      dont_touch_below $cell $prefix
+    }
+  }
+}
+
+# Repeaters that placement's repair left on a port net with no loads behind them,
+# once the tree has taken their loads, are taken out.
+proc scan::prune_repeaters {net} {
+  set pruned 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set cell [$iterm getInst]
+    if {![is_repeater $cell] || ![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} { continue }
+    set output_net [[lindex [signal_pins $cell OUTPUT] 0] getNet]
+    if {$output_net ne "NULL"} {
+      if {[llength [$output_net getBTerms]]} { continue }
+      incr pruned [prune_repeaters $output_net]
+      set loads 0
+      foreach load [$output_net getITerms] {
+        if {![$load isOutputSignal]} { incr loads }
+      }
+      if {$loads} { continue }
+      odb::dbNet_destroy $output_net
+    }
+    odb::dbInst_destroy $cell
+    incr pruned
+  }
+  return $pruned
+}
+
+# Repeaters that placement's repair put on the net are taken out first, so that the
+# tree sees every load and not only the repeaters in front of them. Repair strings
+# buffers and inverter pairs behind the one inverter of synthesis that feeds the
+# reset bypasses, so each load is found with the parity of the inverters in front
+# of it. Loads of even parity go back onto the port net; loads of odd parity, the
+# bypasses, get one inverter of their own, which becomes a load of the tree.
+proc scan::repeater_loads {net parity} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set cell [$iterm getInst]
+    set master [[$cell getMaster] getName]
+    if {[is_repeater $cell] && [regexp {^(BUF|INV)} $master]} {
+      set output_net [[lindex [signal_pins $cell OUTPUT] 0] getNet]
+      if {$output_net ne "NULL" && [llength [$output_net getBTerms]] == 0} {
+        set next [expr {[string match INV* $master] ? 1 - $parity : $parity}]
+        lappend loads {*}[repeater_loads $output_net $next]
+        foreach load [$output_net getITerms] {
+          if {![$load isOutputSignal]} { $load disconnect }
+        }
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output_net
+        incr ::scan::removed_repeaters
+        continue
+      }
+    }
+    lappend loads [list $iterm $parity]
+  }
+  return $loads
+}
+
+proc scan::unbuffered_loads {block net} {
+  variable inverter_cell
+  set loads {}
+  set inverted {}
+  foreach entry [repeater_loads $net 0] {
+    lassign $entry iterm parity
+    if {$parity} {
+      lappend inverted $iterm
+    } else {
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend loads $iterm
+    }
+  }
+  if {[llength $inverted]} {
+    set master [[ord::get_db] findMaster $inverter_cell]
+    if {$master eq "NULL"} {
+      error "scan: no cell $inverter_cell"
+    }
+    set inverter [odb::dbInst_create $block $master test_mode_inverter]
+    set inverted_net [odb::dbNet_create $block test_mode_inverted]
+    set x 0
+    set y 0
+    foreach iterm $inverted {
+      lassign [center [$iterm getInst]] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      $iterm connect $inverted_net
+    }
+    $inverter setLocation [expr {$x / [llength $inverted]}] [expr {$y / [llength $inverted]}]
+    $inverter setPlacementStatus PLACED
+    [lindex [signal_pins $inverter OUTPUT] 0] connect $inverted_net
+    set input [lindex [signal_pins $inverter INPUT] 0]
+    $input connect $net
+    lappend loads $input
+  }
+  puts "scan stitch: test_mode had $::scan::removed_repeaters repeaters, [llength $inverted] inverted loads"
+  return $loads
+}
+
 # Test mode tree
-# test_mode is constant in every timed mode, so repair never buffers it, yet it
-# reaches every clock gate's test enable and the reset bypasses. Its loads are
-# ordered along a Hilbert curve over the die and get a tree like scan_en.
+# test_mode is constant in every timed mode, yet it reaches every clock gate's test
+# enable and the reset bypasses. Repair sizes a constant net last and for fanout
+# alone, so its loads are ordered along a Hilbert curve over the die and get a tree
+# like scan_en.
 proc scan::test_mode_tree {} {
   set block [ord::get_db_block]
   set net [port_net $block test_mode]
@@ -526,8 +678,9 @@ proc scan::test_mode_tree {} {
   set order 6
   set side [expr {1 << $order}]
   set keyed {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { continue }
+  set ::scan::removed_repeaters 0
+  set loads [unbuffered_loads $block $net]
+  foreach iterm $loads {
     lassign [center [$iterm getInst]] x y
     set column [expr {min($side - 1, ($x - [$die xMin]) * $side / max(1, [$die dx]))}]
     set row [expr {min($side - 1, ($y - [$die yMin]) * $side / max(1, [$die dy]))}]
