@@ -868,41 +868,59 @@ utilization, counting macros, as the floorplan tool does:
 
    * - figure
      - plan, two lanes
-     - as built, one lane
+     - at RTL freeze, one lane (run T4)
    * - synthesized cells
      - 103,000
-     - see run T2
-   * - cell area (0.122 um2 a cell)
+     - 111,254
+   * - cell area, scan flops counted
      - 12,540 um2
-     - see run T2
+     - 17,553.8 um2
    * - macro area
      - 7,116 um2, ten macros
-     - 6,367 um2, seven macros
+     - 6,367.0 um2, seven macros
    * - core area
      - 31,710 um2
-     - from the cell area of run T2
+     - 38,626.6 um2
    * - core, width x height
      - 140.0 x 226.5 um
-     - from the cell area of run T2
+     - 154.494 x 250.020 um
    * - die, width x height
      - 144.3 x 230.9 um
-     - from the cell area of run T2
+     - 158.814 x 254.340 um (1.601:1)
+   * - utilization at the floorplan
+     - 62 %
+     - 61.9 %
    * - standard-cell density outside the macros
      - 51 %
-     - from the cell area of run T2
-   * - worst setup slack at SS, trial placement
+     - 54.4 %
+   * - worst setup slack at SS, placement (estimated wires)
      - above -35 ps (5 % of the period)
-     - see run T2
-   * - global-route overflow, trial placement
+     - +2.4 ps
+   * - global-route overflow
      - 0
-     - see run T2
-   * - SLVT share of cells
+     - 0
+   * - SLVT share of cells, routed
      - at most 32 %
-     - see run T2
+     - 4.5 %
 
-The floorplan script computes the outline from the synthesized cell area on
-every run. The outline is fixed at RTL freeze and joins the specification's
-limits then.
+The cell area per cell came out at 0.158 um2, not the planned 0.122 um2,
+because every register is a scan flop and synthesis mixes three threshold
+voltages, which is why the outline is larger than planned.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 46fc978: the files that ``design.json`` lists
+have not changed since. At that RTL, run T4 synthesized 111,254 cells
+(19,550 registers), placed 116,515 and routed 119,489, taps, fill and decap
+not counted. The outline that 62 % starting utilization gives at 1.6:1 for
+those cells is fixed from then on, and ``flow/floorplan.tcl`` writes it as
+numbers: core 154.494 x 250.020 um, die 158.814 x 254.340 um, with 2.16 um
+(eight rows) between core and die on every side. The script still computes
+the utilization of the netlist it is given at that outline and reports it.
+
+After freeze an RTL change needs a reason from a report, a review or a failing
+test, and the commit that makes it names that reason.
 
 Placement
 ~~~~~~~~~
@@ -1091,46 +1109,46 @@ sides of the crossing.
    * - unit
      - planned cells
      - run T1, two lanes
-     - estimate, as built
+     - run T4, one lane, RTL freeze
    * - capture
      - 6,000 with the common phase
      - 1,442
-     - as run T1
+     - 1,435
    * - common phase
      -
      - 3,449
-     - as run T1
+     - 3,826
    * - derotation (2 complex rotators)
      -
      - in despread
-     - 7,600
+     - 7,055
    * - buffer ports
      - 3,000
      - not counted apart
-     - not counted apart
+     - 72
    * - despread (8 complex rotators, 16 complex accumulators)
      - 32,000
      - 72,643
-     - 44,700
+     - 43,283
    * - denoise lane (one engine, 4 W512 rotators, 2 transposers), each
      - 26,000
      - 45,325
-     - 39,800
+     - 45,817
    * - readout
      - 5,000
      - 3,235
-     - as run T1
-   * - control, APB and synchronizers
+     - 3,269
+   * - control, APB, synchronizers, clock gates and top-level logic
      - 5,000
      - 4,511
-     - as run T1
+     - 6,497
    * - whole block
      - 103,000 with two lanes
      - 177,810
-     - see run T2
+     - 111,254
 
-The figures in the last column are estimates from unit synthesis, each unit
-synthesized alone. Run T1 synthesized the whole block with two lanes and gave
+The last column counts the cells of each unit in the flat synthesized
+netlist of run T4, by the instance path that synthesis keeps. Run T1 synthesized the whole block with two lanes and gave
 177,810 cells. In that run despread had 16 complex rotators, eight of them for
 the derotation, and each lane had one 16-point and two 32-point engines. We then moved the derotation
 into the in-place pass, let one engine serve all four passes of the lane and
@@ -1140,8 +1158,8 @@ The plan keeps two lanes only up to 110,000 synthesized cells, the most that
 sign-off fits on this machine, and sets ``LANES`` to 1 above that. Despread,
 derotation and two lanes alone would come to about 131,900 cells, so
 ``LANES`` is 1 and the block has seven macros. The requirement's size is about
-80,000 cells with ten macros, which only two lanes would give. Run T2 records
-the whole block's count, and the outline follows it.
+80,000 cells with ten macros, which only two lanes would give. Run T4 records
+the whole block's count at RTL freeze, and the outline is fixed from it.
 
 Verification
 ------------

@@ -15,10 +15,21 @@ set dbu [$block getDefUnits]
 proc um {value} { expr {double($value) / $::dbu} }
 proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
-# Outline
-# The core holds the synthesized cells and the macros at 62 % utilization. The die
-# is 1.6:1 and stands on its short edge, so the long west and east edges face the
-# receive FFT and the report engine.
+# Outline, fixed at RTL freeze
+# At RTL freeze the synthesized cells and the macros gave this core at 62 %
+# utilization, snapped to the site and the rows: a 1.6:1 die standing on its short
+# edge, so the long west and east edges face the receive FFT and the report engine.
+# The outline stays fixed from then on; the script reports the utilization of the
+# netlist it is given at that outline, and the placement check holds it.
+set core_width 154.494
+set core_height 250.020
+set margin 2.16
+set site ""
+foreach library [[ord::get_db] getLibs] {
+  if {$site eq ""} { set site [$library findSite asap7sc7p5t] }
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,20 +41,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.62
-set aspect 1.6
-set margin 2.16
-set site ""
-foreach library [[ord::get_db] getLibs] {
-  if {$site eq ""} { set site [$library findSite asap7sc7p5t] }
-}
-set site_width [um [$site getWidth]]
-set row_height [um [$site getHeight]]
-
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {(-1.2 * $margin + sqrt(1.44 * $margin * $margin + 4 * $aspect * $core_target)) / (2 * $aspect)}]
-set core_width [snap $core_width $site_width]
-set core_height [snap [expr {$aspect * ($core_width + 2 * $margin) - 2 * $margin}] $row_height]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um (%.3f:1), utilization %.1f %%" \
