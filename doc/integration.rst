@@ -147,8 +147,13 @@ tester in phase. The macros are not in the chains.
 Hand-off views
 --------------
 
-``make final`` builds the layout views from the routed database into
-``build/final/``. The constraints are the project's own sources.
+``make views`` builds the hand-off views from the routed database into
+``build/views/``, and ``make signoff`` builds them too. The Liberty models
+come from one layout session for each corner, with only that corner's
+libraries loaded, so that the fast model carries the fast clock-to-output
+delays. The models are written from a copy of the functional constraints
+without ``set_driving_cell``, so that no input arc counts the block's own
+model of the SoC's driver; the SoC times its own drivers in front of them.
 
 .. list-table::
    :header-rows: 1
@@ -158,28 +163,34 @@ Hand-off views
      - content
      - file
    * - GDS
-     - the layout, cells and macros merged
-     - ``build/final/chest.gds``
-   * - DEF
-     - the routed layout
-     - ``build/final/chest.def``
+     - the layout with the kit's cell layouts; the macros are empty cells,
+       since the kit has no layout for them, and the SoC merges their GDS
+     - ``build/views/chest.gds``
+   * - LEF
+     - abstract: outline, pins, and every used layer blocked over the die
+     - ``build/views/chest.lef``
+   * - Liberty, SS
+     - one cell with the port checks, the arcs, the clock insertion delay and
+       the pin loads, at SS, 0.63 V, 100 C, from the routed parasitics
+     - ``build/views/chest_SS.lib``
+   * - Liberty, FF
+     - the same at FF, 0.77 V, 0 C
+     - ``build/views/chest_FF.lib``
    * - netlist
-     - the routed Verilog netlist with scan, and a copy without taps and fill
-     - ``build/final/chest.v``, ``build/final/chest_logic.v``
+     - the routed Verilog netlist with scan
+     - ``build/views/chest.v``
    * - SPEF
      - the block's extracted parasitics
-     - ``build/final/chest.spef``
+     - ``build/views/chest.spef``
    * - SDC
-     - the constraints of the functional and the shift mode
-     - ``flow/constraints/chest_func.sdc``, ``chest_shift.sdc`` and
-       ``chest_common.sdc``
-   * - LEF
-     - outline, pins and obstructions of the block
-     - not built yet
-   * - Liberty, SS and FF
-     - the block's timing at SS, 0.63 V, 100 C and at FF, with the clock
-       insertion delay
-     - not built yet
+     - the constraints of the functional and the shift mode as the timer
+       reads them, port budgets as numbers, without the port drive
+     - ``build/views/chest_func.sdc``, ``build/views/chest_shift.sdc``
+
+The routed DEF stays in ``build/final/chest.def``, with a netlist without
+taps and fill beside it (``chest_logic.v``). The sources of the constraints
+are ``flow/constraints/chest_func.sdc``, ``chest_shift.sdc`` and
+``chest_common.sdc``.
 
 The NDP cycle count from the sustained workload comes with them. Every timing
 figure that involves the macros rests on their typical-only Liberty and is an

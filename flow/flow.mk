@@ -9,13 +9,15 @@ DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 EQUIV_NETLIST ?= $(BUILD)/route/$(DESIGN)_logic.v
 EQUIV_DIR ?= $(BUILD)/equiv
+VIEW_DIR = $(BUILD)/views
+VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .lef .v .spef _SS.lib _FF.lib _func.sdc _shift.sdc)
 
 include tools/tools.mk
 
 FLOORPLAN_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
-.PHONY: synth floorplan place cts route final flow check-floorplan check-route scan-check equiv FORCE
+.PHONY: synth floorplan place cts route final flow views check-floorplan check-route scan-check equiv FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).def
@@ -28,6 +30,7 @@ check-floorplan: $(BUILD)/place/floorplan_check.txt
 check-route: $(BUILD)/route/check.txt
 scan-check: $(BUILD)/route/scan_check.txt
 equiv: $(EQUIV_DIR)/result.txt
+views: $(VIEW_FILES)
 
 # Stage keys
 # Each stage depends on a key made from the hashes of its input files and the full
@@ -176,5 +179,32 @@ $(EQUIV_DIR)/result.txt: $(EQUIV_INPUTS)
 	( cd "$$(readlink -f $(EQUIV_DIR))" && $(EQUIV_CHECK) ) > $(EQUIV_DIR)/log.txt 2>&1; status=$$?; \
 	$(EQUIV_RESULT) --folder $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) --status $$status --seconds $$(( $$(date +%s) - start ))
 	@cat $@
+
+# Hand-off views for chip integration: GDS, abstract LEF, Liberty at SS and FF,
+# netlist, SPEF and the SDC of both modes. Each Liberty model is written in a session
+# that has loaded only its own corner.
+VIEW_INPUTS = $(BUILD)/final/$(DESIGN).def flow/setup.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC)
+VIEW_SESSION = env VIEW_DIR='$(VIEW_DIR)' VIEW_STEP=$(1) LIB_CORNERS='$(2)' $(LAYOUT) flow/views.tcl \
+	> $(VIEW_DIR)/log_$(1).txt 2>&1 || { tail -20 $(VIEW_DIR)/log_$(1).txt; exit 1; }
+
+$(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_func.sdc &: $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_DIR)
+	$(call VIEW_SESSION,slow,slow)
+
+$(VIEW_DIR)/$(DESIGN)_FF.lib: $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_DIR)
+	$(call VIEW_SESSION,fast,fast)
+
+$(VIEW_DIR)/$(DESIGN)_shift.sdc: $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_DIR)
+	$(call VIEW_SESSION,shift,slow)
+
+$(VIEW_DIR)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).def
+	@mkdir -p $(VIEW_DIR)
+	cp $(BUILD)/final/$(DESIGN).spef $@
 
 FORCE:

@@ -13,10 +13,19 @@ foreach macro $macro_names {
 
 # Timing views
 # The slow corner times setup and the fast one hold. The macros have a typical view
-# only, which both corners take; the SDC derates it.
-define_corners slow fast
+# only, which both corners take; the SDC derates it. LIB_CORNERS loads fewer corners,
+# for a session that writes one corner's timing model.
+set lib_corners {slow fast}
+if {[info exists ::env(LIB_CORNERS)] && $::env(LIB_CORNERS) ne ""} {
+  set lib_corners $::env(LIB_CORNERS)
+}
+define_corners {*}$lib_corners
 set kit_releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-foreach {corner kit_corner} {slow SS fast FF} {
+foreach corner $lib_corners {
+  if {![dict exists {slow SS fast FF} $corner]} {
+    error "LIB_CORNERS names '$corner'; the corners are slow and fast"
+  }
+  set kit_corner [dict get {slow SS fast FF} $corner]
   foreach vt $::env(LAYOUT_VT) {
     dict for {group release} $kit_releases {
       read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${kit_corner}_nldm_${release}.lib*]

@@ -1,0 +1,96 @@
+# Hand-off views of the routed block for chip integration
+#
+# VIEW_STEP chooses what one session writes:
+#   slow   Liberty model at the slow corner, abstract LEF, netlist and the functional SDC
+#   fast   Liberty model at the fast corner
+#   shift  the scan shift SDC
+# Each Liberty model comes from a session that has loaded only its own corner, since
+# with both corners loaded the fast model takes the slow clock-to-output delays and
+# hides hold misses at the SoC level.
+source [file join [file dirname [info script]] setup.tcl]
+
+set step $::env(VIEW_STEP)
+set folder $::env(VIEW_DIR)
+set design $::env(DESIGN_TOP)
+file mkdir $folder
+
+read_db $::env(BUILD_DIR)/final/$design.odb
+layout_settings
+
+# Constraints without the port drive
+# The functional constraints drive every input with a kit buffer. A timing model
+# written with that drive counts the buffer into every input arc, and the SoC adds
+# its own driver on top, so the model is written from a run-time copy of the
+# constraints without set_driving_cell. The load on the outputs stays: the model
+# tables span the load, and the SDC written for the SoC keeps its figure.
+proc undriven_constraints {sdc folder} {
+  set copy_folder [file join $folder constraints]
+  file mkdir $copy_folder
+  foreach source [glob [file join [file dirname $sdc] *.sdc]] {
+    set in [open $source]
+    set out [open [file join $copy_folder [file tail $source]] w]
+    set dropped 0
+    foreach line [split [read $in] \n] {
+      if {[regexp {^\s*set_driving_cell\M} $line]} {
+        incr dropped
+        continue
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {$dropped} {
+      puts "views: [file tail $source] without $dropped set_driving_cell line(s)"
+    }
+  }
+  return [file join $copy_folder [file tail $sdc]]
+}
+
+set ::clock_tree_built 1
+switch -- $step {
+  slow -
+  fast {
+    read_sdc [undriven_constraints $::env(FUNC_SDC) $folder]
+  }
+  shift {
+    read_sdc [undriven_constraints $::env(SHIFT_SDC) $folder]
+  }
+  default {
+    error "VIEW_STEP must be slow, fast or shift, not '$step'"
+  }
+}
+set_propagated_clock [all_clocks]
+
+# Parasitics of the routed wires, as the final stage extracted them
+read_spef $::env(BUILD_DIR)/final/$design.spef
+
+set corners {}
+foreach scene [sta::scenes] {
+  if {[catch {$scene name} name]} {
+    set name $scene
+  }
+  lappend corners $name
+}
+if {$step in {slow fast} && $corners ne $step} {
+  error "views: the session holds corners '$corners', not only '$step'"
+}
+
+switch -- $step {
+  slow -
+  fast {
+    set kit_corner [dict get {slow SS fast FF} $step]
+    write_timing_model -library_name ${design}_$kit_corner -cell_name $design \
+      $folder/${design}_$kit_corner.lib
+    puts "views: $folder/${design}_$kit_corner.lib"
+    if {$step eq "slow"} {
+      write_abstract_lef -bloat_occupied_layers $folder/$design.lef
+      write_verilog $folder/$design.v
+      write_sdc -digits 4 $folder/${design}_func.sdc
+      puts "views: $folder/$design.lef, $folder/$design.v, $folder/${design}_func.sdc"
+    }
+  }
+  shift {
+    write_sdc -digits 4 $folder/${design}_shift.sdc
+    puts "views: $folder/${design}_shift.sdc"
+  }
+}
