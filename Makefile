@@ -45,14 +45,30 @@ ci:
 CHECK_LAYOUT ?= $(BUILD)/route/$(DESIGN).def
 CHECKS = $(BUILD)/checks
 
-.PHONY: checks clock-report loop-report vt-share ir-sources reset-xcheck
+.PHONY: checks clock-report loop-report flat-timing utilization vt-share ir-sources reset-xcheck
 
-checks: clock-report loop-report vt-share ir-sources reset-xcheck scan-check
+checks: clock-report loop-report flat-timing utilization vt-share ir-sources reset-xcheck scan-check
 
 clock-report loop-report: $(BUILD)/route/$(DESIGN).def
 	@mkdir -p $(CHECKS)
 	@LAYOUT_FILE=$(CHECK_LAYOUT) EXTRACTED_SPEF=$(CHECKS)/$@.spef $(TIMING_REPORT) scripts/$(subst -,_,$@).tcl \
 	  > $(CHECKS)/$@.log 2>&1; status=$$?; tail -14 $(CHECKS)/$@.log; exit $$status
+
+# Flat timing: one session a mode, on the routed wires
+FLAT_TIMING_SDCS ?= $(FUNC_SDC) $(SHIFT_SDC)
+
+flat-timing: $(BUILD)/route/$(DESIGN).def
+	@mkdir -p $(CHECKS)
+	@for sdc in $(FLAT_TIMING_SDCS); do \
+	  log=$(CHECKS)/flat-timing_$$(basename $$sdc .sdc).log; \
+	  LAYOUT_FILE=$(CHECK_LAYOUT) TIMING_SDC=$$sdc EXTRACTED_SPEF=$(CHECKS)/flat-timing.spef $(TIMING_REPORT) scripts/flat_timing.tcl \
+	    > $$log 2>&1; status=$$?; grep -v '^\[WARNING' $$log | tail -9; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# Utilization, keep-outs, pin sides, macro orientation, chains and layers on the routed layout
+utilization: $(BUILD)/route/$(DESIGN).def
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_LAYOUT) $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) --flow flow
 
 vt-share: $(BUILD)/route/$(DESIGN).def
 	$(PYTHON) scripts/vt_share.py $(CHECK_LAYOUT)
@@ -64,7 +80,7 @@ reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --simulator '$(SIMULATOR)' --design $(DESIGN_JSON) --work $(CHECKS)/reset_xcheck
 
 # Sign-off of the whole block, then the own checks
-signoff: flow
+signoff: flow views
 	signoff run signoff/chest.toml -j 4
 	$(MAKE) checks
 

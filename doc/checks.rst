@@ -30,6 +30,27 @@ never reads as a pass.
        (``u_despread/acc_*``), at both corners
      - 0 ps
      - layout, functional SDC, parasitics
+   * - ``scripts/flat_timing.tcl``
+     - ``make flat-timing``
+     - states that the block is one level with no partitions, and reports
+       the level's own worst setup and hold slack and total negative slack
+       at both corners, in the functional and the shift mode
+     - 0 ps
+     - layout, SDC of each mode, parasitics
+   * - ``scripts/check_floorplan.py``
+     - ``make utilization``, and in CI on every placement
+     - utilization, aspect ratio, corridor, macro halos and orientation, pin
+       sides, scan chain count and the flow's routing layers
+     - 61 to 70 %
+     - DEF, the kit's LEF sizes, the flow scripts
+   * - ``scripts/check_route.tcl``, ``scripts/check_route.py``
+     - ``make check-route``, in CI
+     - unconstrained endpoints, constraints that match nothing, illegal
+       macros, unconnected supplies, unrouted nets, router DRC markers and
+       negative slack on the routed database, less what ``signoff/pending``
+       lists
+     - none
+     - routed database, SDC of both modes, the list of open items
    * - ``scripts/vt_share.py``
      - ``make vt-share``
      - share of SLVT cells among all cells
@@ -83,6 +104,47 @@ synthesis (``u_despread/acc_i[0][0][0][3]$_DFF_P_``) and hierarchical ones.
 matches. For setup and hold at each corner it prints the worst path into the
 registers' data pins and the worst path that starts at one of them, which is
 the loop itself. Any negative slack fails.
+
+
+Flat timing
+-----------
+
+``chest`` is hardened as one flat level. The flat-timing script first looks
+for hardened blocks among the layout's instances, fails if it finds any other
+than the SRAM macros, and otherwise states that flat timing is the level's own
+timing. It then reports, for each corner, the worst setup and hold path and
+the sum of the negative slacks over all endpoints. ``make flat-timing`` runs
+it once with the functional constraints and once with the shift constraints
+(``TIMING_SDC``), each in its own session on the extracted routed wires. Any
+negative slack fails it, and so does a session without a timing endpoint.
+
+
+Floorplan and utilization
+-------------------------
+
+``scripts/check_floorplan.py`` reads the DEF and the kit's LEF sizes and
+holds them to the floorplan: a 1.6:1 die standing on its short edge,
+utilization from 61 % (the floorplan's 62 %, less a point of row rounding) to
+70 % (eight points of growth from repair and the tree), the corridor between
+the buffer rows at least 20 um, a 2 um halo around every macro, upright or
+mirrored macros only, every port on its edge, eight scan chains, and M7 as
+the flow's top routing layer. CI runs it on every placement, and
+``make utilization`` on the routed layout, where fill and decap cells are
+not counted.
+
+
+Routed-result check
+-------------------
+
+``scripts/check_route.tcl`` opens the routed database in a fresh layout
+session, reads both modes' constraints between two marker lines, and writes
+one line for each finding: unconstrained endpoints and unclocked registers,
+warnings from reading the constraints, macros that are unplaced, outside the
+core, off the manufacturing grid, turned or overlapping, supply pins on no
+supply net, a supply grid in pieces, nets with pins and no wire, router DRC markers, and negative setup or hold slack in either mode
+at either corner. ``scripts/check_route.py`` fails on every finding that
+``signoff/pending`` does not list, on a findings file without its last line
+(a session that broke off), and on a line that it cannot read.
 
 
 Timing report settings

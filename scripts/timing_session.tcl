@@ -1,6 +1,11 @@
 # Layout, functional constraints and parasitics for the project's own timing reports
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
+# TIMING_SDC, where set, takes the place of the functional constraints, for a report
+# in another mode.
+if {[info exists ::env(TIMING_SDC)] && $::env(TIMING_SDC) ne ""} {
+  set ::env(FUNC_SDC) $::env(TIMING_SDC)
+}
 foreach name {LAYOUT_FILE FUNC_SDC} {
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
     error "$name must name a file"
@@ -15,13 +20,14 @@ if {[file extension $layout] eq ".odb"} {
   read_def $layout
 }
 
-read_sdc $::env(FUNC_SDC)
-layout_settings
-
 # Clocks
 # A placement before the tree is timed with ideal clocks (IDEAL_CLOCKS=1), since its
-# clock nets are still one unbuffered net each.
+# clock nets are still one unbuffered net each. Otherwise the tree is built, and the
+# constraints' port budgets count from the registers' clock arrival.
 set ideal_clocks [expr {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS) eq "1"}]
+set ::clock_tree_built [expr {!$ideal_clocks}]
+read_sdc $::env(FUNC_SDC)
+layout_settings
 if {!$ideal_clocks} {
   set_propagated_clock [all_clocks]
 }
