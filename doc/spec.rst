@@ -829,8 +829,14 @@ request only while it sees the previous acknowledge low.
 Clock gates (ICGx2_ASAP7_75t_R behind the ``clock_gate`` wrapper) sit in front
 of every unit and every register bank with an enable. Their test enable is
 ``test_mode``, so in test mode every clock runs and shift reaches every flop.
-The gates that synthesis infers get ``test_mode`` on their test enable when the
-scan flops are swapped in.
+The gates that synthesis infers stand for the enables of their registers, so
+they get ``scan_en`` on their test enable when the scan flops are swapped in:
+they open while the chains shift and gate as their enables say in every other
+cycle, so the function in test mode is the function outside it. With
+``test_mode`` there, every register behind them would load on every clock in
+test mode, which the reset test's NDP in test mode showed on the netlist of
+run T6 (sign-off's gate-level simulation of the routed netlist failed there,
+while the synthesized netlist passed).
 
 Scan
 ~~~~

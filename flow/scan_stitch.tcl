@@ -462,8 +462,48 @@ proc scan::stitch {} {
 
   # Scan enable tree
   # Neighbours in a chain are neighbours on the die, so runs of the chain order make
-  # compact leaf groups.
-  lassign [buffer_tree $block $enable_port $enable_pins scan_enable] buffers level
+  # compact leaf groups. The clock gates' test enables are on scan_en too: each joins
+  # the order after the first register that its gated clock reaches, so it shares a
+  # leaf with its own registers.
+  set ::scan::removed_repeaters 0
+  set enable_net [port_net $block $enable_port]
+  set position [dict create]
+  set index 0
+  foreach iterm $enable_pins {
+    dict set position [[$iterm getInst] getName] $index
+    incr index
+  }
+  set after [dict create]
+  set gates 0
+  foreach iterm [unbuffered_loads $block $enable_net scan_en] {
+    set cell [$iterm getInst]
+    if {[dict exists $position [$cell getName]]} { continue }
+    set at [llength $enable_pins]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      incr gates
+      set gated [[lindex [signal_pins $cell OUTPUT] 0] getNet]
+      if {$gated ne "NULL"} {
+        foreach load [$gated getITerms] {
+          set name [[$load getInst] getName]
+          if {![$load isOutputSignal] && [dict exists $position $name]} {
+            set at [expr {min($at, [dict get $position $name])}]
+          }
+        }
+      }
+    }
+    dict lappend after $at $iterm
+  }
+  set sinks {}
+  for {set index 0} {$index <= [llength $enable_pins]} {incr index} {
+    if {$index < [llength $enable_pins]} {
+      lappend sinks [lindex $enable_pins $index]
+    }
+    if {[dict exists $after $index]} {
+      lappend sinks {*}[dict get $after $index]
+    }
+  }
+  puts "scan stitch: $gates clock gate test enables join the scan enable tree"
+  lassign [buffer_tree $block $enable_port $sinks scan_enable] buffers level
 
   set dbu [$block getDefUnits]
   puts "scan stitch: $flop_count flops in $chain_count chains of [lsort -integer -unique $lengths] flops ($lengths)"
@@ -505,10 +545,10 @@ proc scan::add_buffer {block master name group x y} {
 }
 
 # Buffer tree from a port to its loads, which come in placement order: each run of
-# 32 loads becomes a leaf group on a BUFx4, each level above groups eight buffers of
+# 32 loads (or leaf_fanout) becomes a leaf group on a BUFx4, each level above groups eight buffers of
 # the level below on a BUFx8, and one BUFx12f at the port drives the top level.
 # Returns the buffer count and depth.
-proc scan::buffer_tree {block port_name sinks prefix} {
+proc scan::buffer_tree {block port_name sinks prefix {leaf_fanout 0}} {
   variable buffer_cell
   variable buffer_fanout
   variable branch_cell
@@ -517,7 +557,7 @@ proc scan::buffer_tree {block port_name sinks prefix} {
   set port_net [port_net $block $port_name]
   set level 0
   set buffers 0
-  set fanout $buffer_fanout
+  set fanout [expr {$leaf_fanout ? $leaf_fanout : $buffer_fanout}]
   set master [find_master $buffer_cell]
   while {[llength $sinks] > $fanout} {
     set inputs {}
@@ -593,19 +633,20 @@ proc scan::prune_repeaters {net} {
   return $pruned
 }
 
-# Repeaters that placement's repair put on the net are taken out first, so that the
-# tree sees every load and not only the repeaters in front of them. Repair strings
-# buffers and inverter pairs behind the one inverter of synthesis that feeds the
-# reset bypasses, so each load is found with the parity of the inverters in front
-# of it. Loads of even parity go back onto the port net; loads of odd parity, the
-# bypasses, get one inverter of their own, which becomes a load of the tree.
+# Repeaters that placement's repair put on the net (buffers, inverter pairs and
+# delay cells) are taken out first, so that the tree sees every load and not only
+# the repeaters in front of them. On test_mode, repair strings them behind the one
+# inverter of synthesis that feeds the reset bypasses, so each load is found with
+# the parity of the inverters in front of it. Loads of even parity go back onto
+# the port net; loads of odd parity, the bypasses, get one inverter of their own,
+# which becomes a load of the tree.
 proc scan::repeater_loads {net parity} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { continue }
     set cell [$iterm getInst]
     set master [[$cell getMaster] getName]
-    if {[is_repeater $cell] && [regexp {^(BUF|INV)} $master]} {
+    if {[is_repeater $cell] && [regexp {^(BUF|INV|HB)} $master]} {
       set output_net [[lindex [signal_pins $cell OUTPUT] 0] getNet]
       if {$output_net ne "NULL" && [llength [$output_net getBTerms]] == 0} {
         set next [expr {[string match INV* $master] ? 1 - $parity : $parity}]
@@ -624,7 +665,7 @@ proc scan::repeater_loads {net parity} {
   return $loads
 }
 
-proc scan::unbuffered_loads {block net} {
+proc scan::unbuffered_loads {block net name} {
   variable inverter_cell
   set loads {}
   set inverted {}
@@ -645,8 +686,8 @@ proc scan::unbuffered_loads {block net} {
     if {$master eq "NULL"} {
       error "scan: no cell $inverter_cell"
     }
-    set inverter [odb::dbInst_create $block $master test_mode_inverter]
-    set inverted_net [odb::dbNet_create $block test_mode_inverted]
+    set inverter [odb::dbInst_create $block $master ${name}_inverter]
+    set inverted_net [odb::dbNet_create $block ${name}_inverted]
     set x 0
     set y 0
     foreach iterm $inverted {
@@ -662,13 +703,13 @@ proc scan::unbuffered_loads {block net} {
     $input connect $net
     lappend loads $input
   }
-  puts "scan stitch: test_mode had $::scan::removed_repeaters repeaters, [llength $inverted] inverted loads"
+  puts "scan stitch: $name had $::scan::removed_repeaters repeaters, [llength $inverted] inverted loads"
   return $loads
 }
 
 # Test mode tree
-# test_mode is constant in every timed mode, yet it reaches every clock gate's test
-# enable and the reset bypasses. Repair sizes a constant net last and for fanout
+# test_mode is constant in every timed mode, yet it reaches the test enables of the
+# source's own clock gates and the reset bypasses. Repair sizes a constant net last and for fanout
 # alone, so its loads are ordered along a Hilbert curve over the die and get a tree
 # like scan_en.
 proc scan::test_mode_tree {} {
@@ -679,7 +720,7 @@ proc scan::test_mode_tree {} {
   set side [expr {1 << $order}]
   set keyed {}
   set ::scan::removed_repeaters 0
-  set loads [unbuffered_loads $block $net]
+  set loads [unbuffered_loads $block $net test_mode]
   foreach iterm $loads {
     lassign [center [$iterm getInst]] x y
     set column [expr {min($side - 1, ($x - [$die xMin]) * $side / max(1, [$die dx]))}]
@@ -687,7 +728,10 @@ proc scan::test_mode_tree {} {
     lappend keyed [list [hilbert $order $column $row] $iterm]
   }
   set sinks [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
-  lassign [buffer_tree $block test_mode $sinks test_mode_tree] buffers level
+  # The clock gates lie spread over the die, one or two beside each register bank,
+  # so a leaf of 32 of them spans a region: at 32 the routed slew at the test
+  # enables reached 0.344 ns at SS (run T6). Leaves of eight stay local.
+  lassign [buffer_tree $block test_mode $sinks test_mode_tree 8] buffers level
   puts "scan stitch: [llength $sinks] test_mode loads, $buffers buffers in $level levels"
 }
 

@@ -1,7 +1,6 @@
 # Scan flop swap: every DFFHQN becomes the SDFH of its drive and threshold voltage
 namespace eval scan {
   variable enable_port scan_en
-  variable test_port test_mode
   variable tie_cell TIELOx1_ASAP7_75t_R
   variable tie_name scan_tie_low
 }
@@ -21,7 +20,6 @@ proc scan::port_net {block name} {
 
 proc scan::swap {} {
   variable enable_port
-  variable test_port
   variable tie_cell
   variable tie_name
   set block [ord::get_db_block]
@@ -108,8 +106,10 @@ proc scan::swap {} {
 
   # Clock gates: test enable
   # Synthesis ties the test enable of the gates that it infers low, so in shift their
-  # registers would get no clock. They take test_mode, as the source's own gates do.
-  set test_net [port_net $block $test_port]
+  # registers would get no clock. These gates stand for the enables of their
+  # registers, so they take scan_en: open while the chains shift, and gating as the
+  # enable says in every other cycle, test mode included. With test_mode they would
+  # load their registers on every clock in test mode and change the function there.
   set opened 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} { continue }
@@ -127,15 +127,14 @@ proc scan::swap {} {
         odb::dbNet_destroy $net
       }
     }
-    $test_enable connect $test_net
+    $test_enable connect $enable_net
     incr opened
   }
-
   dict for {pair count} $counts {
     puts [format "scan swap: %6d  %s" $count $pair]
   }
   puts "scan swap: [llength $flops] flops, scan enable on $enable_port, scan inputs low through $tie_name"
-  puts "scan swap: $opened clock gates had their test enable tied low and now take $test_port"
+  puts "scan swap: $opened clock gates had their test enable tied low and now take $enable_port"
 }
 
 scan::swap
