@@ -306,3 +306,14 @@ Each check was run once on an input made bad on purpose.
      - a stitched netlist in which one element of chain 3 takes its scan
        input from an earlier element of the same chain
      - 41 wrong scan output bits, all on chain 3
+   * - flat timing
+     - the routed layout of run T4 with functional constraints whose clock
+       period was cut from 709 to 600 ps
+     - -99.9 ps setup at the slow corner, -207 ns total
+   * - floorplan check
+     - the routed DEF of run T4 with buffer macro 1 turned from N to S
+     - bank 1 in the wrong orientation, a turned macro
+   * - routed-result check
+     - a findings file with a negative setup slack and a net without wire,
+       neither on the list of open items
+     - 2 findings not on the list

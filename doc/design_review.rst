@@ -127,7 +127,8 @@ trial synthesis and placement are recorded in ``runs/``.
      - M6 straps across the macro columns at a regular pitch, with the lane
        buses routed between them.
      - static IR analysis of the sign-off run, with sources from
-       ``scripts/ir_sources.py``, not run yet
+       ``scripts/ir_sources.py``: ir passed on runs T3 and T6 (1.48 % on
+       run T6)
    * - S3
      - After an APB reset alone, BUSY read 0 while the old NDP still ran, so a
        new START could be accepted during it.
