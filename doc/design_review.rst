@@ -5,6 +5,8 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it, and fixed as below. A second review of the fixed
 plan gave the cases S1 to S6. Rows A1 to A3 are the architecture changes made
 after the first trial synthesis, each with the measured size that forced it.
+Rows L1 to L3 are faults that the layout runs and their sign-off found in
+the flow's scan and tree scripts.
 Bench runs are named by their plusargs, model tests are functions in
 ``tests/test_model.py``, unit benches are folders in ``tests/unit/``, and
 trial synthesis and placement are recorded in ``runs/``.
@@ -159,6 +161,33 @@ trial synthesis and placement are recorded in ``runs/``.
      - A disagreeing beat that itself starts an NDP stays in the input stage
        and starts the next armed capture.
      - test=format
+   * - L1
+     - The slew misses at SS that run T3 put on the test_mode tree were on the
+       scan enable tree: repair had turned it into 1,272 repeaters and power
+       recovery had shrunk the stitch's buffers to delay cells, since the net
+       is constant in every timed mode.
+     - medium
+     - The stitch takes repair's repeaters off both enables, builds each tree
+       with a root at the port and branches of eight, and marks the trees
+       do-not-touch.
+     - sign-off electrical, runs T4 to T8
+   * - L2
+     - The scan swap gave the 274 clock gates that synthesis infers
+       ``test_mode`` as test enable, so in test mode their registers loaded
+       on every clock and the function changed. The equivalence proofs hold
+       ``test_mode`` at 0 and could not see it.
+     - high
+     - Those gates take ``scan_en``; the source's own gates keep
+       ``test_mode``.
+     - sign-off gatesim of the routed netlist, test=resets (its NDP in test
+       mode), run T6 failing and run T8
+   * - L3
+     - The test_mode tree's leaves of 32 clock gates spread over the die gave
+       0.344 ns of slew at SS on extracted wires, where the flow's estimate
+       showed none.
+     - medium
+     - Leaves of eight on the test_mode tree.
+     - sign-off electrical, run T8
    * - A1
      - Run T1 gave 72,643 cells for despread against the 32,000 planned, and
        177,810 for the block. Despread's 16 complex rotators took about

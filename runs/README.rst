@@ -47,3 +47,33 @@ the slow corner unless marked, hold at the fast corner.
      - 0
      - 0
      - 18,279 cells
+   * - T4
+     - working tree on 96bdf87
+     - GDS, sign-off electrical only
+     - 111,254 synthesized, 119,489 routed
+     - +9.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 18,292 cells
+   * - T5
+     - working tree before de93507
+     - GDS, no sign-off
+     - 111,254 synthesized, 118,660 routed
+     - +15.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 18,192 cells
+   * - T6
+     - b3cb4a6
+     - GDS, whole sign-off with record
+     - 111,254 synthesized, 118,662 routed
+     - +19.9 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 18,226 cells
