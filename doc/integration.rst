@@ -141,7 +141,12 @@ Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` and hold every
 flop of both clock domains. They are balanced to within a flop or two, and
 their length on the routed netlist is recorded with run T2. Shift runs at
 100 MHz with ``test_mode`` and ``scan_en`` high and both clocks from the
-tester in phase. The macros are not in the chains.
+tester in phase. The macros are not in the chains. The clock gates that
+synthesis infers for register enables take ``scan_en`` as their test enable,
+so they stay open while the chains shift and leave the function of test mode
+equal to the functional mode; the clock gates written in the source take
+``test_mode``. Both enables reach their loads through buffer trees rooted at
+their ports.
 
 
 Hand-off views

@@ -10,6 +10,7 @@ namespace eval scan {
   variable branch_cell BUFx8_ASAP7_75t_R
   variable branch_fanout 8
   variable root_cell BUFx12f_ASAP7_75t_R
+  variable leaf_span 30.0
   variable inverter_cell INVx2_ASAP7_75t_R
   variable synchronizer_patterns {*u_sync_*/* *u_reset_*/*}
   variable chain_file $::env(BUILD_DIR)/scan/chains.txt
@@ -544,10 +545,41 @@ proc scan::add_buffer {block master name group x y} {
   return [lindex [signal_pins $buffer INPUT] 0]
 }
 
-# Buffer tree from a port to its loads, which come in placement order: each run of
-# 32 loads (or leaf_fanout) becomes a leaf group on a BUFx4, each level above groups eight buffers of
-# the level below on a BUFx8, and one BUFx12f at the port drives the top level.
-# Returns the buffer count and depth.
+# Leaf groups from loads in placement order: a run of loads becomes a group until it
+# holds fanout loads or its bounding box would pass leaf_span um of half perimeter.
+# Where the order jumps across the die, a group of 32 spanned 75 um and gave 0.340 ns
+# of slew at SS at the scan enables (run T8).
+proc scan::leaf_groups {block sinks fanout} {
+  variable leaf_span
+  set span [expr {round($leaf_span * [$block getDefUnits])}]
+  set groups {}
+  set group {}
+  foreach iterm $sinks {
+    lassign [center [$iterm getInst]] x y
+    if {[llength $group]} {
+      set wide [expr {max($x_max, $x) - min($x_min, $x) + max($y_max, $y) - min($y_min, $y)}]
+      if {[llength $group] >= $fanout || $wide > $span} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    if {![llength $group]} {
+      lassign [list $x $x $y $y] x_min x_max y_min y_max
+    }
+    lappend group $iterm
+    lassign [list [expr {min($x_min, $x)}] [expr {max($x_max, $x)}] \
+      [expr {min($y_min, $y)}] [expr {max($y_max, $y)}]] x_min x_max y_min y_max
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  return $groups
+}
+
+# Buffer tree from a port to its loads, which come in placement order: leaf groups of
+# up to 32 loads (or leaf_fanout) within leaf_span each hang on a BUFx4, each level
+# above groups eight buffers of the level below on a BUFx8, and one BUFx12f at the
+# port drives the top level. Returns the buffer count and depth.
 proc scan::buffer_tree {block port_name sinks prefix {leaf_fanout 0}} {
   variable buffer_cell
   variable buffer_fanout
@@ -560,13 +592,22 @@ proc scan::buffer_tree {block port_name sinks prefix {leaf_fanout 0}} {
   set fanout [expr {$leaf_fanout ? $leaf_fanout : $buffer_fanout}]
   set master [find_master $buffer_cell]
   while {[llength $sinks] > $fanout} {
+    if {$level == 0} {
+      set groups [leaf_groups $block $sinks $fanout]
+    } else {
+      set groups {}
+      for {set first 0} {$first < [llength $sinks]} {incr first $fanout} {
+        lappend groups [lrange $sinks $first [expr {$first + $fanout - 1}]]
+      }
+    }
     set inputs {}
-    for {set first 0} {$first < [llength $sinks]} {incr first $fanout} {
-      set group [lrange $sinks $first [expr {$first + $fanout - 1}]]
-      set name "${prefix}_${level}_[expr {$first / $fanout}]"
+    set index 0
+    foreach group $groups {
+      set name "${prefix}_${level}_${index}"
       lassign [group_center $group] x y
       lappend inputs [add_buffer $block $master $name $group $x $y]
       incr buffers
+      incr index
     }
     set sinks $inputs
     incr level
