@@ -42,14 +42,14 @@ ci:
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Own checks on the routed block
-CHECK_LAYOUT ?= $(BUILD)/route/$(DESIGN).def
+CHECK_LAYOUT ?= $(ROUTED)/$(DESIGN).def
 CHECKS = $(BUILD)/checks
 
 .PHONY: checks clock-report loop-report flat-timing utilization vt-share ir-sources reset-xcheck
 
 checks: clock-report loop-report flat-timing utilization vt-share ir-sources reset-xcheck scan-check
 
-clock-report loop-report: $(BUILD)/route/$(DESIGN).def
+clock-report loop-report: $(ROUTED)/$(DESIGN).def
 	@mkdir -p $(CHECKS)
 	@LAYOUT_FILE=$(CHECK_LAYOUT) EXTRACTED_SPEF=$(CHECKS)/$@.spef $(TIMING_REPORT) scripts/$(subst -,_,$@).tcl \
 	  > $(CHECKS)/$@.log 2>&1; status=$$?; tail -14 $(CHECKS)/$@.log; exit $$status
@@ -57,7 +57,7 @@ clock-report loop-report: $(BUILD)/route/$(DESIGN).def
 # Flat timing: one session a mode, on the routed wires
 FLAT_TIMING_SDCS ?= $(FUNC_SDC) $(SHIFT_SDC)
 
-flat-timing: $(BUILD)/route/$(DESIGN).def
+flat-timing: $(ROUTED)/$(DESIGN).def
 	@mkdir -p $(CHECKS)
 	@for sdc in $(FLAT_TIMING_SDCS); do \
 	  log=$(CHECKS)/flat-timing_$$(basename $$sdc .sdc).log; \
@@ -67,13 +67,13 @@ flat-timing: $(BUILD)/route/$(DESIGN).def
 	done
 
 # Utilization, keep-outs, pin sides, macro orientation, chains and layers on the routed layout
-utilization: $(BUILD)/route/$(DESIGN).def
+utilization: $(ROUTED)/$(DESIGN).def
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_LAYOUT) $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) --flow flow
 
-vt-share: $(BUILD)/route/$(DESIGN).def
+vt-share: $(ROUTED)/$(DESIGN).def
 	$(PYTHON) scripts/vt_share.py $(CHECK_LAYOUT)
 
-ir-sources: $(BUILD)/route/$(DESIGN).def
+ir-sources: $(ROUTED)/$(DESIGN).def
 	$(PYTHON) scripts/ir_sources.py $(CHECK_LAYOUT) --check signoff/$(DESIGN).toml > /dev/null
 
 reset-xcheck:

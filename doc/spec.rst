@@ -852,6 +852,14 @@ mode's hold check covers the steps between domains. Macros are not in the
 chains. The flop count and the chain length of the routed netlist are recorded
 with run T2 in ``runs/``.
 
+``scan_en`` reaches the scan flops and the clock gates that synthesis
+infers through a buffer tree that the stitch builds: leaves of at most 32
+loads on a BUFx4, each leaf a run of the chain order that also ends where its
+bounding box would pass 30 um of half perimeter, branches of eight on a
+BUFx8, and a BUFx12f at the port. ``test_mode`` has a tree of its own with
+leaves of eight. Repair leaves both trees alone, since the nets are constant
+in every timed mode.
+
 
 Floorplan
 ---------
@@ -1296,3 +1304,12 @@ four-state reset simulation, and a floorplan check in CI of utilization,
 keep-outs, pin sides, macro orientation, chains and routing layers. Each has a
 make target and was seen to fail once on a bad input, as *Project checks*
 describes. The run table and the records of decisive runs are in ``runs/``.
+
+Between routing and the final views a hold ECO stage works on the routed
+database. Sign-off times one corner at a time, and the port budgets then
+follow the mean clock arrival at that corner; the earlier stages time both
+corners in one session, where the budgets follow another register, and read
+input paths up to 12 ps better in hold than sign-off did (run T8). The stage
+loads the fast corner alone, times both modes on the extracted wires, puts a
+delay cell in front of every data pin with less than 8 ps of hold slack,
+legalizes and routes the change, and fails if any hold miss is left.

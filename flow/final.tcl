@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] write_views.tcl]
 
-read_db $::env(BUILD_DIR)/route/$::env(DESIGN_TOP).odb
+read_db $::env(BUILD_DIR)/eco/$::env(DESIGN_TOP).odb
 read_modes
 layout_settings
 set folder [stage_folder final]
@@ -27,9 +27,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/l
 report_wire_length -summary > $folder/wire_length.txt
 
 # Summary
-# Overflow and the router's count are the routing stage's; nothing is routed here.
+# Overflow is the routing stage's and the router's count the ECO's, as the ECO
+# stage's summary carries them; nothing is routed here.
 set routed [dict create]
-set summary [open $::env(BUILD_DIR)/route/summary.txt]
+set summary [open $::env(BUILD_DIR)/eco/summary.txt]
 foreach line [split [read $summary] \n] {
   if {[llength $line] == 2} { dict set routed {*}$line }
 }

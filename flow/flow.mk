@@ -7,7 +7,9 @@ SHIFT_SDC ?= flow/constraints/chest_shift.sdc
 COMMON_SDC ?= flow/constraints/chest_common.sdc
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
-EQUIV_NETLIST ?= $(BUILD)/route/$(DESIGN)_logic.v
+# The routed result: routing with its hold ECO
+ROUTED = $(BUILD)/eco
+EQUIV_NETLIST ?= $(ROUTED)/$(DESIGN)_logic.v
 EQUIV_DIR ?= $(BUILD)/equiv
 VIEW_DIR = $(BUILD)/views
 VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .lef .v .spef _SS.lib _FF.lib _func.sdc _shift.sdc)
@@ -17,18 +19,19 @@ include tools/tools.mk
 FLOORPLAN_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
-.PHONY: synth floorplan place cts route final flow views check-floorplan check-route scan-check equiv FORCE
+.PHONY: synth floorplan place cts route eco final flow views check-floorplan check-route scan-check equiv FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).def
 place: $(BUILD)/place/$(DESIGN).def $(BUILD)/place/floorplan_check.txt
 cts: $(BUILD)/cts/$(DESIGN).def
-route: $(BUILD)/route/$(DESIGN).def
+route: $(ROUTED)/$(DESIGN).def
+eco: $(ROUTED)/$(DESIGN).def
 final: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).png
 flow: final check-route
 check-floorplan: $(BUILD)/place/floorplan_check.txt
-check-route: $(BUILD)/route/check.txt
-scan-check: $(BUILD)/route/scan_check.txt
+check-route: $(ROUTED)/check.txt
+scan-check: $(ROUTED)/scan_check.txt
 equiv: $(EQUIV_DIR)/result.txt
 views: $(VIEW_FILES)
 
@@ -120,32 +123,48 @@ $(BUILD)/route/$(DESIGN).def: $(BUILD)/route/inputs.sha
 	python3 scripts/count_cells.py $(BUILD)/route/$(DESIGN)_logic.v -o $(BUILD)/route/units.txt
 	@cat $(BUILD)/route/summary.txt
 
+# Hold ECO on the routed database, timed at the fast corner alone as sign-off times
+# it. The margin covers the 4 ps by which this stage's extraction read the worst
+# input path better than sign-off did (run T8).
+ECO_HOLD_MARGIN ?= 8
+ECO_INPUTS = $(BUILD)/route/$(DESIGN).def $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
+	flow/setup.tcl flow/write_views.tcl flow/eco.tcl
+ECO_SESSION = env ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) LIB_CORNERS=fast $(LAYOUT) flow/eco.tcl
+
+$(ROUTED)/inputs.sha: $(BUILD)/route/$(DESIGN).def FORCE
+	$(call stage_key,$(ECO_INPUTS),$(ECO_SESSION))
+
+$(ROUTED)/$(DESIGN).def: $(ROUTED)/inputs.sha
+	$(call run_stage,eco,$(ECO_SESSION))
+	python3 scripts/count_cells.py $(ROUTED)/$(DESIGN)_logic.v -o $(ROUTED)/units.txt
+	@cat $(ROUTED)/summary.txt
+
 # Routed-result check against the list of open items
 PENDING = $(wildcard signoff/pending)
-CHECK_ROUTE_INPUTS = $(BUILD)/route/$(DESIGN).def $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) flow/setup.tcl \
+CHECK_ROUTE_INPUTS = $(ROUTED)/$(DESIGN).def $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) flow/setup.tcl \
 	scripts/check_route.tcl scripts/check_route.py $(PENDING)
 
-$(BUILD)/route/check.txt: $(CHECK_ROUTE_INPUTS)
-	@rm -f $@ $(BUILD)/route/check_items.txt
-	-$(CHECK_ROUTE) scripts/check_route.tcl > $(BUILD)/route/check_log.txt 2>&1
-	python3 scripts/check_route.py --items $(BUILD)/route/check_items.txt --log $(BUILD)/route/check_log.txt \
+$(ROUTED)/check.txt: $(CHECK_ROUTE_INPUTS)
+	@rm -f $@ $(ROUTED)/check_items.txt
+	-$(CHECK_ROUTE) scripts/check_route.tcl > $(ROUTED)/check_log.txt 2>&1
+	python3 scripts/check_route.py --items $(ROUTED)/check_items.txt --log $(ROUTED)/check_log.txt \
 	  $(if $(PENDING),--pending $(PENDING)) --design $(DESIGN) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 
 # Shift simulation of every chain of the routed netlist
-$(BUILD)/route/scan_check.txt: $(BUILD)/route/$(DESIGN).def scripts/scan_shift_check.py tests/scan/scan_shift_tb.sv
-	python3 scripts/scan_shift_check.py --netlist $(BUILD)/route/$(DESIGN)_logic.v --chains $(BUILD)/scan/chains.txt \
+$(ROUTED)/scan_check.txt: $(ROUTED)/$(DESIGN).def scripts/scan_shift_check.py tests/scan/scan_shift_tb.sv
+	python3 scripts/scan_shift_check.py --netlist $(ROUTED)/$(DESIGN)_logic.v --chains $(BUILD)/scan/chains.txt \
 	  --models $(wildcard rtl/macros/*.v) --cells $(PLATFORM_DIR)/verilog/stdcell --simulator '$(SCAN_SIMULATOR)' \
 	  --work $(BUILD)/scan/check > $@.new 2>&1 || { tail -20 $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -3 $@
 
 # Final: extracted timing and views, GDS and the layout picture
-FINAL_INPUTS = $(BUILD)/route/$(DESIGN).def $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
+FINAL_INPUTS = $(ROUTED)/$(DESIGN).def $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
 	flow/setup.tcl flow/write_views.tcl flow/final.tcl
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).def FORCE
+$(BUILD)/final/inputs.sha: $(ROUTED)/$(DESIGN).def FORCE
 	$(call stage_key,$(FINAL_INPUTS),$(LAYOUT) flow/final.tcl)
 
 $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/inputs.sha
@@ -166,7 +185,7 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def scripts/layout_pictur
 # folder below, and the result is written only when it proves the two equal.
 EQUIV_INPUTS = $(EQUIV_NETLIST) $(BUILD)/synth/$(DESIGN).v $(RTL_FILES) tools/equiv_job.py tools/tools.mk
 
-$(BUILD)/route/$(DESIGN)_logic.v: $(BUILD)/route/$(DESIGN).def ;
+$(ROUTED)/$(DESIGN)_logic.v: $(ROUTED)/$(DESIGN).def ;
 
 $(EQUIV_DIR)/result.txt: $(EQUIV_INPUTS)
 	@rm -rf $@ $(EQUIV_DIR)/in $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/report.json

@@ -13,8 +13,9 @@ proc read_modes {} {
   set ::clock_tree_built 1
   read_sdc -mode func $::env(FUNC_SDC)
   read_sdc -mode shift $::env(SHIFT_SDC)
-  define_scene shift_slow -mode shift -liberty [library_names SS]
-  define_scene shift_fast -mode shift -liberty [library_names FF]
+  foreach corner $::lib_corners {
+    define_scene shift_$corner -mode shift -liberty [library_names [dict get {slow SS fast FF} $corner]]
+  }
   foreach mode {shift func} {
     set_mode $mode
     set_propagated_clock [all_clocks]
@@ -84,7 +85,7 @@ proc clock_sinks {} {
 proc clock_figures {} {
   set figures [dict create]
   set sinks [clock_sinks]
-  foreach corner {slow fast} {
+  foreach corner $::lib_corners {
     foreach pin $sinks {
       with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
       if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} { continue }
@@ -133,8 +134,10 @@ proc write_summary {stage {extra {}} {name summary}} {
     if {$corner ni $scenes} { continue }
     dict set summary $figure [format %.1f [expr {$scale * [sta::worst_slack_scene [sta::find_scene $corner] $side]}]]
   }
-  dict set summary setup_tns_ps [format %.1f [expr {$scale * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}]]
-  dict set summary hold_tns_ps [format %.1f [expr {$scale * [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]}]]
+  foreach {figure corner side} {setup_tns_ps slow max hold_tns_ps fast min} {
+    if {$corner ni $scenes} { continue }
+    dict set summary $figure [format %.1f [expr {$scale * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]}]]
+  }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     dict for {key entry} [write_clock_report $stage [string map {summary clock} $name]] {
       lassign $key clock corner
