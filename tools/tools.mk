@@ -33,7 +33,7 @@ LAYOUT = env DESIGN_TOP='$(DESIGN)' PLATFORM_DIR='$(PLATFORM_DIR)' BUILD_DIR='$(
 # Routed-result check: a fresh layout session on the routed database
 CHECK_ROUTE = env DESIGN_TOP='$(DESIGN)' PLATFORM_DIR='$(PLATFORM_DIR)' FUNC_SDC='$(FUNC_SDC)' SHIFT_SDC='$(SHIFT_SDC)' MACRO_NAMES='$(MACRO_NAMES)' \
 	LAYOUT_VT='$(LAYOUT_VT)' LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' HOLD_CELLS='$(HOLD_CELLS)' \
-	CHECK_DB='$(BUILD)/route/$(DESIGN).odb' CHECK_ITEMS='$(BUILD)/route/check_items.txt' \
+	CHECK_DB='$(ROUTED)/$(DESIGN).odb' CHECK_ITEMS='$(ROUTED)/check_items.txt' \
 	laypnr -threads $(THREADS) -exit
 
 # Scan shift simulation of a netlist with the kit's cell models
