@@ -51,6 +51,14 @@ never reads as a pass.
        lists
      - none
      - routed database, SDC of both modes, the list of open items
+   * - ``flow/eco.tcl``
+     - ``make eco``, part of ``make route`` and CI
+     - hold slack of both modes at the fast corner alone, as sign-off times
+       it, after the stage has padded every data pin under 8 ps; the stage
+       stops on a miss left, a deficit that one delay cell cannot mend, or an
+       output port short of hold
+     - 0 ps
+     - routed database, SDC of both modes
    * - ``scripts/vt_share.py``
      - ``make vt-share``
      - share of SLVT cells among all cells
@@ -317,3 +325,7 @@ Each check was run once on an input made bad on purpose.
      - a findings file with a negative setup slack and a net without wire,
        neither on the list of open items
      - 2 findings not on the list
+   * - hold ECO stage
+     - the routed database of run T9 with the functional hold uncertainty
+       raised from 8 to 60 ps in a copy of the constraints
+     - stops: 372 output ports short of hold, which the stage does not pad

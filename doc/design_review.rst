@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it, and fixed as below. A second review of the fixed
 plan gave the cases S1 to S6. Rows A1 to A3 are the architecture changes made
 after the first trial synthesis, each with the measured size that forced it.
-Rows L1 to L3 are faults that the layout runs and their sign-off found in
-the flow's scan and tree scripts.
+Rows L1 to L5 are faults that the layout runs and their sign-off found in
+the flow's scan, tree and timing scripts.
 Bench runs are named by their plusargs, model tests are functions in
 ``tests/test_model.py``, unit benches are folders in ``tests/unit/``, and
 trial synthesis and placement are recorded in ``runs/``.
@@ -188,6 +188,23 @@ trial synthesis and placement are recorded in ``runs/``.
      - medium
      - Leaves of eight on the test_mode tree.
      - sign-off electrical, run T8
+   * - L4
+     - Two scan enable leaves took runs of the chain order that jumped across
+       the die and spanned 75 and 62 um, and gave up to 0.340 ns of slew at
+       SS at 26 scan enables (run T8).
+     - medium
+     - A leaf also ends where its loads would span more than 30 um of half
+       perimeter.
+     - sign-off electrical, run T9
+   * - L5
+     - The layout stages time both corners in one session, where the port
+       budgets follow a register 8 ps later at FF than the one that sign-off,
+       one corner at a time, takes; 11 input paths missed hold at sign-off by
+       up to 2.6 ps (run T8) while the flow read them as met.
+     - medium
+     - A hold ECO stage on the routed database times both modes with the fast
+       corner alone and pads every data pin under 8 ps of hold slack.
+     - sign-off slack, run T9
    * - A1
      - Run T1 gave 72,643 cells for despread against the 32,000 planned, and
        177,810 for the block. Despread's 16 complex rotators took about

@@ -77,3 +77,33 @@ the slow corner unless marked, hold at the fast corner.
      - 0
      - 0
      - 18,226 cells
+   * - T7
+     - working tree before c0c676c
+     - stopped at routing
+     - not counted
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+   * - T8
+     - c0c676c
+     - GDS, whole sign-off with record
+     - 111,247 synthesized, 119,152 routed
+     - +14.9 (sign-off)
+     - 0
+     - -2.6 (sign-off)
+     - 0
+     - 0
+     - 18,260 cells
+   * - T9
+     - b1a8b72
+     - GDS, whole sign-off with record, SIGNOFF PASS
+     - 111,247 synthesized, 119,283 routed
+     - +18.1 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 18,244 cells
