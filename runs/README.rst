@@ -2,7 +2,9 @@ Runs
 ====
 
 Each run that decided something has a record in this folder. Slack is at
-the slow corner unless marked, hold at the fast corner.
+the slow corner unless marked, hold at the fast corner. ``signoff.csv`` is
+generated: the sign-off command writes it when run with ``--record`` (last on
+run T9), and its record check compares later runs with it.
 
 .. list-table::
    :header-rows: 1
