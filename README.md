@@ -34,9 +34,12 @@ signoff/chest.toml` on the routed GDS, in the func and shift modes at SS, TT
 and FF, ended with SIGNOFF PASS (28 passed, 5 not applicable), and every
 project check passed on the same layout (`runs/t9_signoff_pass.rst`).
 `signoff/pending` is gone, since nothing is open there. The RTL is frozen at
-commit 46fc978 with its outline (*Specification*, section RTL freeze), and
-the hand-off views are built by `make views` (*Integration notes*, section
-Hand-off views).
+commit 46fc978, where run T4 synthesized 111,254 cells and placed 116,515;
+the outline that 62 % starting utilization gives at 1.6:1 for them is fixed
+since (core 154.494 x 250.020 um, die 158.814 x 254.340 um; *Specification*,
+section RTL freeze), and an RTL change now needs a reason from a report, a
+review or a failing test. The hand-off views are built by `make views`
+(*Integration notes*, section Hand-off views).
 
 These items stay open outside sign-off:
 
