@@ -74,7 +74,7 @@ macro_mw.fakeregfile_64x64 = 2.0
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# NDP completion, last input tone to last output beat, at two lanes
+# NDP completion, last input tone to last output beat
 [[goal]]
 figure = "bench_ndp_cycles"
 max = 6200
@@ -83,3 +83,18 @@ max = 6200
 [[goal]]
 figure = "bench_lane_cycles"
 max = 1200
+
+# outline fixed at RTL freeze: 62 % starting utilization at 1.6:1 for the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 40393
+
+[[goal]]
+figure = "die_width_um"
+min = 158.81
+max = 158.82
+
+[[goal]]
+figure = "die_height_um"
+min = 254.33
+max = 254.35
