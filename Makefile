@@ -45,9 +45,9 @@ ci:
 CHECK_LAYOUT ?= $(ROUTED)/$(DESIGN).def
 CHECKS = $(BUILD)/checks
 
-.PHONY: checks clock-report loop-report flat-timing utilization vt-share ir-sources reset-xcheck
+.PHONY: checks clock-report loop-report flat-timing lockup-hops utilization vt-share ir-sources reset-xcheck
 
-checks: clock-report loop-report flat-timing utilization vt-share ir-sources reset-xcheck scan-check
+checks: clock-report loop-report flat-timing lockup-hops utilization vt-share ir-sources reset-xcheck scan-check
 
 clock-report loop-report: $(ROUTED)/$(DESIGN).def
 	@mkdir -p $(CHECKS)
@@ -65,6 +65,13 @@ flat-timing: $(ROUTED)/$(DESIGN).def
 	    > $$log 2>&1; status=$$?; grep -v '^\[WARNING' $$log | tail -9; \
 	  test $$status -eq 0 || exit 1; \
 	done
+
+# Hold of the scan hops between the clocks: shift mode, fast corner alone
+lockup-hops: $(ROUTED)/$(DESIGN).def
+	@mkdir -p $(CHECKS)
+	@LAYOUT_FILE=$(CHECK_LAYOUT) TIMING_SDC=$(SHIFT_SDC) LIB_CORNERS=fast SCAN_CHAINS=$(BUILD)/scan/chains.txt \
+	  EXTRACTED_SPEF=$(CHECKS)/lockup-hops.spef $(TIMING_REPORT) scripts/lockup_hops.tcl \
+	  > $(CHECKS)/lockup-hops.log 2>&1; status=$$?; grep -v '^\[WARNING' $(CHECKS)/lockup-hops.log | tail -9; exit $$status
 
 # Utilization, keep-outs, pin sides, macro orientation, chains and layers on the routed layout
 utilization: $(ROUTED)/$(DESIGN).def

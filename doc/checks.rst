@@ -37,6 +37,12 @@ never reads as a pass.
        at both corners, in the functional and the shift mode
      - 0 ps
      - layout, SDC of each mode, parasitics
+   * - ``scripts/lockup_hops.tcl``
+     - ``make lockup-hops``
+     - hold slack of both hops of every lockup latch and of every scan input
+       fed from the other clock, in the shift mode at the fast corner alone
+     - 0 ps, and every hop timed
+     - layout, shift SDC, parasitics, chain file
    * - ``scripts/check_floorplan.py``
      - ``make utilization``, and in CI on every placement
      - utilization, aspect ratio, corridor, macro halos and orientation, pin
@@ -127,6 +133,24 @@ it once with the functional constraints and once with the shift constraints
 negative slack fails it, and so does a session without a timing endpoint.
 
 
+Lockup hops
+-----------
+
+Chain 7 changes clock twice, and a lockup latch (``scan_lockup_0``,
+``scan_lockup_1``) stands at each change. The latch is clocked by the clock
+of the segment before it and opens on that clock's falling edge, so the flop
+after it sees its bit half a shift period later than a direct hop would give
+it. The shift constraints drop hold from ``pclk`` only at the D pins of the
+``clk`` flops, which every scan flop ignores while ``scan_en`` is high, and
+the check makes sure that this exception leaves every scan path between the
+clocks timed. It reads the chain file, finds each latch's flop before and
+after it, and reports the hold slack of the hop into the latch and of the hop
+out of it, in the shift mode with the fast corner loaded alone, as sign-off
+times it. It then takes every hold path between ``clk`` and ``pclk`` that
+ends at a scan input. A hop without a timed hold path fails, as does any
+negative slack and a chain file without a lockup latch.
+
+
 Floorplan and utilization
 -------------------------
 
@@ -158,7 +182,7 @@ at either corner. ``scripts/check_route.py`` fails on every finding that
 Timing report settings
 ----------------------
 
-Both timing reports take their arguments from the environment, beside the
+The timing reports take their arguments from the environment, beside the
 flow's own variables (``PLATFORM_DIR``, ``MACRO_NAMES``, ``LAYOUT_VT`` and the
 cell lists).
 
@@ -179,6 +203,12 @@ cell lists).
        file, such as the ones that sign-off extracts
    * - ``IDEAL_CLOCKS``
      - 1 for a placement before the clock tree (loop report only)
+   * - ``TIMING_SDC``
+     - constraints of another mode in place of the functional ones
+   * - ``LIB_CORNERS``
+     - the corners to load (``slow``, ``fast`` or both, the default)
+   * - ``SCAN_CHAINS``
+     - the chain file of the stitching step (lockup hops only)
 
 With neither SPEF variable the wires are estimated from the placement, which
 serves before routing only. The two layout tools estimate clock wires
@@ -329,3 +359,8 @@ Each check was run once on an input made bad on purpose.
      - the routed database of run T9 with the functional hold uncertainty
        raised from 8 to 60 ps in a copy of the constraints
      - stops: 372 output ports short of hold, which the stage does not pad
+   * - lockup hops
+     - the routed layout of the shift-exception fix with the earlier shift
+       constraints, which dropped every hold check from ``pclk`` to ``clk``
+     - the hop from ``scan_lockup_1`` into the ``clk`` chain has no timed
+       hold path

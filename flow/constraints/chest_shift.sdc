@@ -38,8 +38,11 @@ set_output_delay {*}$apb_clock -max 3000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # Crossings from pclk to clk
-# While scan_en is high every register loads its scan input, and no chain crosses
-# between the clocks, so a path from an APB register into the core ends at a data
-# pin that the scan mux ignores. Its hold check would only pad the path against the
-# core tree's insertion delay, so we drop it; setup stays timed at the shift period.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# While scan_en is high every core flop loads its scan input and ignores D, so a
+# path from an APB register to the D pin of a core flop captures nothing in shift.
+# Its hold check would only pad the path against the core tree's insertion delay, so
+# we drop hold at those D pins alone. Every scan path between the clocks stays timed
+# for hold, such as the hop from lockup latch scan_lockup_1 to the first core flop
+# after it, and setup stays timed at the shift period.
+set core_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks pclk] -to $core_data_pins
