@@ -883,9 +883,9 @@ utilization, counting macros, as the floorplan tool does:
    * - figure
      - plan, two lanes
      - at RTL freeze, one lane (run T4)
-   * - synthesized cells
+   * - synthesized standard cells
      - 103,000
-     - 111,254
+     - 111,247
    * - cell area, scan flops counted
      - 12,540 um2
      - 17,553.8 um2
@@ -925,8 +925,8 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 46fc978: the files that ``design.json`` lists
-have not changed since. At that RTL, run T4 synthesized 111,254 cells
-(19,550 registers), placed 116,515 and routed 119,489, taps, fill and decap
+have not changed since. At that RTL, run T4 synthesized 111,247 standard
+cells (19,550 registers) and seven macros, placed 116,515 and routed 119,489, taps, fill and decap
 not counted. The outline that 62 % starting utilization gives at 1.6:1 for
 those cells is fixed from then on, and ``flow/floorplan.tcl`` writes it as
 numbers: core 154.494 x 250.020 um, die 158.814 x 254.340 um, with 2.16 um
@@ -1139,15 +1139,15 @@ sides of the crossing.
    * - buffer ports
      - 3,000
      - not counted apart
-     - 72
+     - 68
    * - despread (8 complex rotators, 16 complex accumulators)
      - 32,000
      - 72,643
      - 43,283
    * - denoise lane (one engine, 4 W512 rotators, 2 transposers), each
      - 26,000
-     - 45,325
-     - 45,817
+     - 45,322
+     - 45,814
    * - readout
      - 5,000
      - 3,235
@@ -1158,12 +1158,16 @@ sides of the crossing.
      - 6,497
    * - whole block
      - 103,000 with two lanes
-     - 177,810
-     - 111,254
+     - 177,800
+     - 111,247
 
-The last column counts the cells of each unit in the flat synthesized
-netlist of run T4, by the instance path that synthesis keeps. Run T1 synthesized the whole block with two lanes and gave
-177,810 cells. In that run despread had 16 complex rotators, eight of them for
+The last column counts the standard cells of each unit in the flat
+synthesized netlist of run T4, by the instance path that synthesis keeps.
+Every cell count in this specification is of standard cells, with the macros
+left out, as sign-off counts them (its ``synth_cells``). Synthesis's own
+report counts every instance, the macros too, so it gives 111,254 for the
+same netlist, seven more. Run T1 synthesized the whole block with two lanes
+and gave 177,800 standard cells beside its ten macros. In that run despread had 16 complex rotators, eight of them for
 the derotation, and each lane had one 16-point and two 32-point engines. We then moved the derotation
 into the in-place pass, let one engine serve all four passes of the lane and
 rebuilt the rotator with fewer registers.

@@ -6,6 +6,12 @@ the slow corner unless marked, hold at the fast corner. ``signoff.csv`` is
 generated: the sign-off command writes it when run with ``--record`` (last on
 run T9), and its record check compares later runs with it.
 
+Cell counts are of standard cells, with the macros left out and taps, fill
+and decap not counted, as sign-off counts synthesized cells. Synthesis's own
+report adds the macros, so it reads seven more for runs T2 to T9 (111,254 at
+the RTL freeze) and ten more for run T1, and the records of runs T1 to T3
+quote that count.
+
 .. list-table::
    :header-rows: 1
 
@@ -22,7 +28,7 @@ run T9), and its record check compares later runs with it.
    * - T1
      - scratch tree
      - placement, ideal clocks
-     - 177,810 synthesized
+     - 177,800 synthesized
      - -129
      - -2.49
      - -10
@@ -32,7 +38,7 @@ run T9), and its record check compares later runs with it.
    * - T2
      - 805865c
      - GDS, full sign-off
-     - 110,463 synthesized, 120,265 routed
+     - 110,456 synthesized, 120,265 routed
      - +5.6
      - 0
      - +8.6
@@ -42,7 +48,7 @@ run T9), and its record check compares later runs with it.
    * - T3
      - 46fc978
      - GDS, sign-off by groups
-     - 111,254 synthesized, 119,746 routed
+     - 111,247 synthesized, 119,746 routed
      - +15.2
      - 0
      - +8.0
@@ -52,7 +58,7 @@ run T9), and its record check compares later runs with it.
    * - T4
      - working tree on 96bdf87
      - GDS, sign-off electrical only
-     - 111,254 synthesized, 119,489 routed
+     - 111,247 synthesized, 119,489 routed
      - +9.1
      - 0
      - +9.3
@@ -62,7 +68,7 @@ run T9), and its record check compares later runs with it.
    * - T5
      - working tree before de93507
      - GDS, no sign-off
-     - 111,254 synthesized, 118,660 routed
+     - 111,247 synthesized, 118,660 routed
      - +15.1
      - 0
      - +8.6
@@ -72,7 +78,7 @@ run T9), and its record check compares later runs with it.
    * - T6
      - b3cb4a6
      - GDS, whole sign-off with record
-     - 111,254 synthesized, 118,662 routed
+     - 111,247 synthesized, 118,662 routed
      - +19.9 (sign-off)
      - 0
      - +5.2 (sign-off)

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Count the cells of a flat gate netlist by unit and by threshold voltage.
+"""Count the standard cells of a flat gate netlist by unit and by threshold voltage.
 
-A cell whose name carries a path (u_despread/acc_re[3]) belongs to the unit named by
+Macros are counted on a line of their own and left out of every other figure, as
+sign-off counts synthesized cells. A cell whose name carries a path (u_despread/acc_re[3]) belongs to the unit named by
 the path's first level. A gate with a made-up name (_1234_) belongs to the unit of the
 first named cell that its output reaches, so logic counts with the registers it feeds.
 """
@@ -92,22 +93,29 @@ def main():
         sys.exit(f"{args.netlist}: no cells found")
     units = assign_units(cells)
 
-    by_unit = collections.Counter(units.values())
+    by_unit = collections.Counter()
     flavors = collections.Counter()
     registers = 0
-    for cell in cells.values():
+    macros = 0
+    for name, cell in cells.items():
         match = FLAVOR.search(cell["master"])
-        flavors[match.group(1) if match else "macro"] += 1
+        if not match:
+            macros += 1
+            continue
+        by_unit[units[name]] += 1
+        flavors[match.group(1)] += 1
         registers += cell["master"].startswith(("DFF", "SDF"))
 
-    total = len(cells)
+    total = sum(by_unit.values())
+    if not total:
+        sys.exit(f"{args.netlist}: no standard cells found")
     lines = [f"{'unit':<28} {'cells':>8}"]
     lines += [f"{unit:<28} {count:>8}" for unit, count in sorted(by_unit.items())]
-    lines += [f"{'total':<28} {total:>8}", f"{'registers':<28} {registers:>8}", ""]
-    for flavor in ("L", "R", "SL", "macro"):
+    lines += [f"{'standard cells':<28} {total:>8}", f"{'macros':<28} {macros:>8}",
+              f"{'registers':<28} {registers:>8}", ""]
+    for flavor in ("L", "R", "SL"):
         share = 100.0 * flavors[flavor] / total
-        label = "macros" if flavor == "macro" else f"{flavor}VT cells"
-        lines.append(f"{label:<28} {flavors[flavor]:>8} {share:6.1f} %")
+        lines.append(f"{flavor + 'VT cells':<28} {flavors[flavor]:>8} {share:6.1f} %")
     text = "\n".join(lines) + "\n"
     if args.output:
         with open(args.output, "w") as report:

@@ -24,7 +24,7 @@ matrix per tone. The SoC carries four instances, one for each subblock of a
 | NDP cycles, LTF count 4 | at most 6,200 | 6,087 (sign-off bench, run T9) |
 | lane cycles, one stream pair | at most 1,200 | 1,117 (sign-off bench, run T9) |
 | power, TT, workload | none stated | 78.0 mW, 47.7 mW of it the macros (sign-off, run T9) |
-| cells | about 80,000 | 111,254 synthesized, 119,283 routed (run T9) |
+| standard cells | about 80,000 | 111,247 synthesized, 119,283 routed (run T9) |
 | SRAM macros | ten planned | seven with one lane |
 
 ## Status
@@ -34,7 +34,7 @@ signoff/chest.toml` on the routed GDS, in the func and shift modes at SS, TT
 and FF, ended with SIGNOFF PASS (28 passed, 5 not applicable), and every
 project check passed on the same layout (`runs/t9_signoff_pass.rst`).
 `signoff/pending` is gone, since nothing is open there. The RTL is frozen at
-commit 46fc978, where run T4 synthesized 111,254 cells and placed 116,515;
+commit 46fc978, where run T4 synthesized 111,247 standard cells and placed 116,515;
 the outline that 62 % starting utilization gives at 1.6:1 for them is fixed
 since (core 154.494 x 250.020 um, die 158.814 x 254.340 um; *Specification*,
 section RTL freeze), and an RTL change now needs a reason from a report, a
@@ -44,7 +44,7 @@ review or a failing test. The hand-off views are built by `make views`
 These items stay open outside sign-off:
 
 - the lane count is 1, so the block has seven macros, not ten, and its size
-  is 111,254 synthesized cells against the requirements' about 80,000
+  is 111,247 synthesized standard cells against the requirements' about 80,000
   (design review A1 to A3, runs T1 and T4)
 - the NDP takes 6,087 of its 6,200 cycles; the margin of 113 cycles is a
   known risk
