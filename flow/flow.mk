@@ -19,7 +19,7 @@ include tools/tools.mk
 FLOORPLAN_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
-.PHONY: synth floorplan place cts route eco final flow views check-floorplan check-route scan-check equiv FORCE
+.PHONY: synth floorplan place cts route eco final flow views release-views check-floorplan check-route scan-check equiv FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).def
@@ -206,13 +206,16 @@ VIEW_INPUTS = $(BUILD)/final/$(DESIGN).def flow/setup.tcl flow/views.tcl $(FUNC_
 VIEW_SESSION = env VIEW_DIR='$(VIEW_DIR)' VIEW_STEP=$(1) LIB_CORNERS='$(2)' $(LAYOUT) flow/views.tcl \
 	> $(VIEW_DIR)/log_$(1).txt 2>&1 || { tail -20 $(VIEW_DIR)/log_$(1).txt; exit 1; }
 
-$(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_func.sdc &: $(VIEW_INPUTS)
+$(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_func.sdc &: $(VIEW_INPUTS) scripts/view_header.py
 	@mkdir -p $(VIEW_DIR)
 	$(call VIEW_SESSION,slow,slow)
+	python3 scripts/view_header.py $(VIEW_DIR)/$(DESIGN)_SS.lib --target views
+	python3 scripts/view_header.py $(VIEW_DIR)/$(DESIGN).lef --target views
 
-$(VIEW_DIR)/$(DESIGN)_FF.lib: $(VIEW_INPUTS)
+$(VIEW_DIR)/$(DESIGN)_FF.lib: $(VIEW_INPUTS) scripts/view_header.py
 	@mkdir -p $(VIEW_DIR)
 	$(call VIEW_SESSION,fast,fast)
+	python3 scripts/view_header.py $@ --target views
 
 $(VIEW_DIR)/$(DESIGN)_shift.sdc: $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_DIR)
@@ -225,5 +228,13 @@ $(VIEW_DIR)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
 $(VIEW_DIR)/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).def
 	@mkdir -p $(VIEW_DIR)
 	cp $(BUILD)/final/$(DESIGN).spef $@
+
+# Committed copies of the abstract and the timing models, which sign-off's rebuilt
+# check compares with the ones just built
+RELEASE_VIEWS = $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_FF.lib
+
+release-views: $(addprefix $(VIEW_DIR)/,$(RELEASE_VIEWS))
+	@mkdir -p views
+	cp $^ views/
 
 FORCE:

@@ -80,3 +80,12 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.354]
 output_ns = [0.0, 0.354]
+
+# Committed hand-off views, copied by make release-views from make views
+[[rebuilt]]
+committed = "views/chest.lef"
+built = "build/views/chest.lef"
+
+[[rebuilt]]
+committed = "views/chest_*.lib"
+built = "build/views/chest_*.lib"
