@@ -60,9 +60,9 @@ never reads as a pass.
    * - ``flow/eco.tcl``
      - ``make eco``, part of ``make route`` and CI
      - hold slack of both modes at the fast corner alone, as sign-off times
-       it, after the stage has padded every data pin under 8 ps; the stage
-       stops on a miss left, a deficit that one delay cell cannot mend, or an
-       output port short of hold
+       it, after the stage has padded every data pin under 8 ps. The stage
+       stops on a remaining miss, on a deficit that one delay cell cannot mend
+       and on an output port short of hold
      - 0 ps
      - routed database, SDC of both modes
    * - ``scripts/vt_share.py``
@@ -99,7 +99,7 @@ late arrival of the rising edge at every register and macro clock pin,
 counted from the clock port. The insertion delay is the latest late arrival.
 The skew is taken between the middles of each pin's early and late arrival,
 latest minus earliest, so the spread between the early and late derates is
-not counted as skew. Clock gates are no sinks, since their outputs carry the
+not counted as skew. Clock gates are not sinks, since their outputs carry the
 clock on. The report also fails when a sink sees neither clock or when a macro
 gets no clock, because then the figures would leave those pins out.
 
@@ -155,14 +155,31 @@ Floorplan and utilization
 -------------------------
 
 ``scripts/check_floorplan.py`` reads the DEF and the kit's LEF sizes and
-holds them to the floorplan: a 1.6:1 die standing on its short edge,
-utilization from 61 % (the floorplan's 62 %, less a point of row rounding) to
-70 % (eight points of growth from repair and the tree), the corridor between
-the buffer rows at least 20 um, a 2 um halo around every macro, upright or
-mirrored macros only, every port on its edge, eight scan chains, and M7 as
-the flow's top routing layer. CI runs it on every placement, and
-``make utilization`` on the routed layout, where fill and decap cells are
-not counted.
+holds them to the floorplan. CI runs it on every placement, and
+``make utilization`` runs it on the routed layout, where fill and decap cells
+are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - rule
+   * - die
+     - 1.6:1, standing on its short edge
+   * - utilization
+     - 61 % (the floorplan's 62 %, less a point of row rounding) to 70 %
+       (eight points of growth from repair and the tree)
+   * - corridor between the buffer rows
+     - at least 20 um
+   * - macros
+     - a 2 um halo around each, upright or mirrored only
+   * - ports
+     - each on its edge
+   * - scan chains
+     - eight
+   * - flow's top routing layer
+     - M7
 
 
 Routed-result check
@@ -170,13 +187,20 @@ Routed-result check
 
 ``scripts/check_route.tcl`` opens the routed database in a fresh layout
 session, reads both modes' constraints between two marker lines, and writes
-one line for each finding: unconstrained endpoints and unclocked registers,
-warnings from reading the constraints, macros that are unplaced, outside the
-core, off the manufacturing grid, turned or overlapping, supply pins on no
-supply net, a supply grid in pieces, nets with pins and no wire, router DRC markers, and negative setup or hold slack in either mode
-at either corner. ``scripts/check_route.py`` fails on every finding that
-``signoff/pending`` does not list, on a findings file without its last line
-(a session that broke off), and on a line that it cannot read.
+one line for each of these findings:
+
+* unconstrained endpoints and unclocked registers
+* warnings from reading the constraints
+* macros that are unplaced, outside the core, off the manufacturing grid,
+  turned or overlapping
+* supply pins on no supply net, and a supply grid in pieces
+* nets with pins and no wire
+* router DRC markers
+* negative setup or hold slack in either mode at either corner
+
+``scripts/check_route.py`` fails on every finding that ``signoff/pending``
+does not list, on a findings file without its last line (a session that broke
+off), and on a line that it cannot read.
 
 
 Timing report settings

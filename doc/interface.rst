@@ -332,8 +332,8 @@ cycles' numbers. LANE_CYCLES is the largest number of ``clk`` cycles that one
 lane took for one stream pair (both chains), counted in the same way from the
 cycle in which it starts the pair's first pass to the cycle of its last write
 for the pair. Both saturate at their maximum, as does DISCARDS, and both are 0
-after an NDP that ends in a format error. A core-reset outcome leaves DISCARDS, NDP_CYCLES and
-LANE_CYCLES unchanged.
+after an NDP that ends in a format error. A core-reset outcome leaves DISCARDS,
+NDP_CYCLES and LANE_CYCLES unchanged.
 
 PENDING is set whenever a done is recorded, whatever its ERROR. ``irq`` is
 PENDING and ENABLE, from a register. A write to IRQ sets ENABLE from bit 1 and
@@ -343,7 +343,7 @@ Refusals
 ~~~~~~~~
 
 A refused access completes with ``pslverr`` high and changes nothing. A
-refused read returns 0. These are every refusal:
+refused read returns 0. The table lists every refusal.
 
 .. list-table::
    :header-rows: 1
@@ -378,8 +378,9 @@ Start and done
 A START crosses to the core as a four-phase request and acknowledge. The core
 samples the whole configuration (LTF_COUNT, CSD0 to CSD3, WINDOW and the LTF
 sign table) when it sees the request, arms the capture and stays busy until
-its done is acknowledged. Configuration writes are refused while BUSY is high, so an
-NDP always runs with the configuration present when its START was accepted.
+its done is acknowledged. Configuration writes are refused while BUSY is high,
+so an NDP always runs with the configuration present when its START was
+accepted.
 
 The core raises a done after the last output beat's transfer (ERROR 0), or at
 the beat that ends a capture with a format error (ERROR 1). The done crosses
@@ -389,9 +390,9 @@ PENDING, loading the results and clearing BUSY. A core reset during an NDP
 gives the third outcome, ERROR 2 (see Resets).
 
 The APB side records a done only once its start handshake is idle, which
-means that its start request is low and it sees the start acknowledge low. It then raises the done acknowledge
-and holds it until it sees both the done request and the core's busy level
-low. The core takes a new start request only after it has seen the done
+means that its start request is low and it sees the start acknowledge low. It
+then raises the done acknowledge and holds it until it sees both the done
+request and the core's busy level low. The core takes a new start request only after it has seen the done
 acknowledge fall, so a START accepted right after DONE waits in the start
 handshake until the done handshake has finished.
 
@@ -443,8 +444,8 @@ The APB registers keep their values, including the configuration. When the
 APB side sees the core in reset and an NDP is busy (a START accepted and not
 yet done), it records ERROR = 2, DONE and PENDING, raises ``irq`` if ENABLE
 is set, clears BUSY and drops its start request. If a done request is seen
-in the same ``pclk`` cycle, both are taken: DISCARDS, NDP_CYCLES and
-LANE_CYCLES are loaded from the done and ERROR reads 2. START is refused while
+in the same ``pclk`` cycle, both are taken. DISCARDS, NDP_CYCLES and
+LANE_CYCLES are then loaded from the done, and ERROR reads 2. START is refused while
 the APB side sees the core in reset.
 
 A beat with symbol index 0 counts as an NDP start after a core reset even
@@ -460,9 +461,8 @@ both handshakes to idle. A running NDP finishes with the configuration it
 sampled. So does one whose START was accepted just before the reset, because
 its request stays high for at least one ``pclk`` period, long enough for the
 core to take it. BUSY reads 1 through the synchronized core busy level until
-its done is recorded. The done
-is recorded after the reset (DONE, PENDING and the results), but ``irq`` stays
-low until software sets ENABLE again. A done that was recorded before the
+its done is recorded. The done is recorded after the reset (DONE, PENDING and
+the results), but ``irq`` stays low until software sets ENABLE again. A done that was recorded before the
 reset is lost with the registers and is not recorded again. The input and
 output streams are not affected.
 

@@ -1,23 +1,15 @@
 # Hold ECO on the routed block
-#
-# Sign-off times each corner in a session of its own, where the port budgets follow
-# the mean clock arrival at that corner alone. With both corners loaded, as the
-# earlier stages time, the budgets follow the register that lies nearest the mean at
-# both corners together, whose fast-corner arrival lay 8 ps after the fast mean (run
-# T8). Input paths then read 8 ps better in hold than sign-off reads them, and
-# sign-off found 11 endpoints behind s_axis_tdata up to 2.6 ps short. This stage
-# loads the fast corner alone (LIB_CORNERS=fast), times both modes on the extracted
-# routed wires, puts a delay cell in front of every data pin that has less than
-# ECO_HOLD_MARGIN of hold slack, and routes the change into the routed database.
-# The final stage then times setup at the slow corner on the result.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] write_views.tcl]
 
+# Load the fast corner alone, as sign-off times it. With both corners loaded the port
+# budgets follow a register 8 ps off the fast mean arrival, and input hold reads 8 ps
+# better than sign-off reads it (run T8).
 if {$lib_corners ne "fast"} {
   error "eco: the session must hold the fast corner alone, not '$lib_corners'"
 }
 set design $::env(DESIGN_TOP)
-# In the time unit of the libraries and the SDC, ps
+# Hold margin in ps
 set margin $::env(ECO_HOLD_MARGIN)
 
 read_db $::env(BUILD_DIR)/route/$design.odb
@@ -27,8 +19,7 @@ set folder [stage_folder eco]
 set block [ord::get_db_block]
 set_extraction_rules_file $::platform/rcx_patterns.rules
 
-# Data pins short of the margin, grouped by the net that feeds them, each with the
-# least slack among its pins
+# Data pins short of the margin, by net
 proc eco_targets {margin} {
   set targets [dict create]
   set ports 0
@@ -59,8 +50,9 @@ proc eco_targets {margin} {
   return $targets
 }
 
-# Delay cell for a deficit in ps: each step of the kit's hold buffers adds about
-# 10 ps at the fast corner (HB1 gave 11.8 ps at a light load in run T8).
+# Delay cell for a deficit
+# Each step of the kit's hold buffers adds about 10 ps at the fast corner (HB1 gave
+# 11.8 ps at a light load in run T8).
 proc eco_delay_cell {deficit} {
   foreach {limit cell} {10 HB1xp67_ASAP7_75t_R 20 HB2xp67_ASAP7_75t_R 30 HB3xp67_ASAP7_75t_R 40 HB4xp67_ASAP7_75t_R} {
     if {$deficit <= $limit} { return $cell }
@@ -69,11 +61,9 @@ proc eco_delay_cell {deficit} {
 }
 
 # Edits
-# One round on the extracted wires: new nets have no wires until they are routed,
-# so a second reading before routing would be wrong. Fill comes out so that the new
-# cells find room, and goes back after routing. Every cell that legalization moves,
-# and every new cell, has its nets' wires taken away, so that the router joins them
-# anew.
+# We extract and pick targets once only, because new nets have no wires until they
+# are routed. Fill is removed to make room for the new cells and goes back after
+# routing.
 extract_parasitics -for_timing
 set targets [eco_targets $margin]
 remove_fillers
@@ -99,6 +89,7 @@ puts "eco: $inserted nets short of $margin ps of hold get a delay cell ($cells_u
 detailed_placement
 check_placement -verbose
 
+# Moved and new cells lose their nets' wires so that the router joins them anew.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -136,8 +127,8 @@ write_views eco
 write_verilog $folder/$design.v
 write_verilog -remove_cells {TAPCELL* FILLER*} $folder/${design}_logic.v
 
-# Hold on the result, and the summary
-# Overflow is the routing stage's; the router's count is this stage's.
+# Hold and summary
+# Overflow comes from the routing stage.
 extract_parasitics -for_timing
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $folder/hold.txt
 set routed [dict create]

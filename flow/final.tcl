@@ -1,4 +1,4 @@
-# Final views of the routed block, with timing on extracted wires at both corners
+# Final views and extracted timing
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] write_views.tcl]
 
@@ -8,8 +8,6 @@ layout_settings
 set folder [stage_folder final]
 
 # Views
-# The database and DEF come before extraction. The second netlist leaves out taps
-# and fill, for the equivalence check.
 write_views final
 write_verilog $folder/$::env(DESIGN_TOP).v
 write_verilog -remove_cells {TAPCELL* FILLER*} $folder/$::env(DESIGN_TOP)_logic.v
@@ -27,8 +25,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/l
 report_wire_length -summary > $folder/wire_length.txt
 
 # Summary
-# Overflow is the routing stage's and the router's count the ECO's, as the ECO
-# stage's summary carries them; nothing is routed here.
+# Nothing is routed here, so overflow and router violations are copied from the
+# ECO summary.
 set routed [dict create]
 set summary [open $::env(BUILD_DIR)/eco/summary.txt]
 foreach line [split [read $summary] \n] {

@@ -1,12 +1,11 @@
-# Floorplan: outline, macros, pins and power grid
+# Floorplan
 source [file join [file dirname [info script]] setup.tcl]
 
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_TOP)
 
 # Scan flops
-# The swap comes before the outline, so that the utilization counts the larger scan
-# flops.
+# The swap comes first so that the utilization counts the larger scan flops.
 source [file join [file dirname [info script]] scan_swap.tcl]
 read_sdc $::env(FUNC_SDC)
 
@@ -16,11 +15,8 @@ proc um {value} { expr {double($value) / $::dbu} }
 proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
 # Outline, fixed at RTL freeze
-# At RTL freeze the synthesized cells and the macros gave this core at 62 %
-# utilization, snapped to the site and the rows: a 1.6:1 die standing on its short
-# edge, so the long west and east edges face the receive FFT and the report engine.
-# The outline stays fixed from then on; the script reports the utilization of the
-# netlist it is given at that outline, and the placement check holds it.
+# The core gave 62 % utilization at RTL freeze and stays fixed from then on. Later
+# netlists only report their utilization here.
 set core_width 154.494
 set core_height 250.020
 set margin 2.16
@@ -94,13 +90,8 @@ foreach lane $lanes {
 }
 
 # Corner-turn array
-# Four buffer macros in a 2 x 2 array, centred and flush with the south core edge.
-# Banks 0 and 2 form the west column and are mirrored, so every macro turns its pins
-# into the central channel where the port multiplexers and the despread unit sit. The
-# corridor between the rows carries the clock trunk and the input and output beats.
-# The channel takes a quarter of the core width: it holds the port multiplexers and
-# the despread unit, about a third of the cells, which spill over into the strip
-# above the array.
+# The west column is mirrored so that every bank turns its pins into the central
+# channel, where the port multiplexers and the despread unit sit.
 set halo 2.16
 set corridor 21.6
 set channel [snap [expr {max(20.0, 0.24 * $core_width)}] [expr {2 * $site_width}]]
@@ -124,11 +115,7 @@ foreach {bank x y orientation} [list \
 }
 
 # Lane stores
-# Each lane's three regfiles stand in a column beside the buffer column that holds
-# its streams, lane 0 west of banks 0 and 2 and lane 1 east of banks 1 and 3. The
-# column starts at the upper row, so the corridor stays open, and its pins face away
-# from the array, towards the lane logic. Neighbours are two halos apart, so no row
-# is left too short for a tap.
+# Neighbours are placed two halos apart to avoid a row too short for a tap.
 foreach lane $lanes {
   set orientation [expr {$lane == 0 ? "R0" : "MY"}]
   set y $upper_row
@@ -154,8 +141,7 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 
 # Pins
-# The clock pin sits on the west edge at the corridor's height, where the trunk
-# starts; the other pins follow the plan's sides.
+# The clock pin is placed at the corridor's height, where the trunk starts.
 place_pin -pin_name clk -layer M4 -location [list 0 [expr {$lower_row + $bank_height + $corridor / 2}]] -force_to_die_boundary
 source [file join [file dirname [info script]] pins.tcl]
 

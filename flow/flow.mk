@@ -1,4 +1,4 @@
-# Implementation flow stages, each into $(BUILD)/<stage>/
+# Flow stages
 
 DESIGN ?= chest
 BUILD ?= build
@@ -7,7 +7,7 @@ SHIFT_SDC ?= flow/constraints/chest_shift.sdc
 COMMON_SDC ?= flow/constraints/chest_common.sdc
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
-# The routed result: routing with its hold ECO
+# Routed result, after the hold ECO
 ROUTED = $(BUILD)/eco
 EQUIV_NETLIST ?= $(ROUTED)/$(DESIGN)_logic.v
 EQUIV_DIR ?= $(BUILD)/equiv
@@ -36,9 +36,8 @@ equiv: $(EQUIV_DIR)/result.txt
 views: $(VIEW_FILES)
 
 # Stage keys
-# Each stage depends on a key made from the hashes of its input files and the full
-# command that runs it. The key is only rewritten when it differs, so a stage runs
-# again when an input's content or a setting changes, not when a file is touched.
+# A key hashes the inputs and the command, and is rewritten only when it differs, so
+# a stage runs again on a changed input or setting but not on a touched file.
 # $(call stage_key,input files,command)
 define stage_key
 	@mkdir -p $(@D)
@@ -47,7 +46,7 @@ define stage_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Runs a stage with its log in the stage folder, and shows the log's end on failure.
+# Stage run with its log
 # $(call run_stage,stage,command)
 define run_stage
 	@mkdir -p $(BUILD)/$(1)
@@ -72,7 +71,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	python3 scripts/count_cells.py $@ -o $(BUILD)/synth/units.txt
 	@cat $(BUILD)/synth/units.txt
 
-# Floorplan: outline, macros, pins, power grid
+# Floorplan
 FLOORPLAN_INPUTS = $(BUILD)/synth/$(DESIGN).v $(FUNC_SDC) $(COMMON_SDC) \
 	flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 
@@ -83,7 +82,7 @@ $(BUILD)/floorplan/$(DESIGN).def: $(BUILD)/floorplan/inputs.sha
 	$(call run_stage,floorplan,$(LAYOUT) flow/floorplan.tcl)
 	@grep '^outline:' $(BUILD)/floorplan/log.txt
 
-# Placement: taps, global placement, scan chains, repair, detailed placement
+# Placement
 PLACE_INPUTS = $(BUILD)/floorplan/$(DESIGN).def $(FUNC_SDC) $(COMMON_SDC) \
 	flow/setup.tcl flow/write_views.tcl flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl
 
@@ -100,7 +99,7 @@ $(BUILD)/place/floorplan_check.txt: $(BUILD)/place/$(DESIGN).def scripts/check_f
 	@mv $@.new $@
 	@cat $@
 
-# Clock tree and repair at both corners
+# Clock tree
 CTS_INPUTS = $(BUILD)/place/$(DESIGN).def $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
 	flow/setup.tcl flow/write_views.tcl flow/cts.tcl
 
@@ -111,7 +110,7 @@ $(BUILD)/cts/$(DESIGN).def: $(BUILD)/cts/inputs.sha
 	$(call run_stage,cts,$(LAYOUT) flow/cts.tcl)
 	@cat $(BUILD)/cts/summary.txt
 
-# Routing: global route, repair, detailed route, fill
+# Routing
 ROUTE_INPUTS = $(BUILD)/cts/$(DESIGN).def $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
 	flow/setup.tcl flow/write_views.tcl flow/route.tcl
 
@@ -123,9 +122,9 @@ $(BUILD)/route/$(DESIGN).def: $(BUILD)/route/inputs.sha
 	python3 scripts/count_cells.py $(BUILD)/route/$(DESIGN)_logic.v -o $(BUILD)/route/units.txt
 	@cat $(BUILD)/route/summary.txt
 
-# Hold ECO on the routed database, timed at the fast corner alone as sign-off times
-# it. The margin covers the 4 ps by which this stage's extraction read the worst
-# input path better than sign-off did (run T8).
+# Hold ECO
+# The margin covers the 4 ps by which this stage read the worst input path better
+# than sign-off did (run T8).
 ECO_HOLD_MARGIN ?= 8
 ECO_INPUTS = $(BUILD)/route/$(DESIGN).def $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
 	flow/setup.tcl flow/write_views.tcl flow/eco.tcl
@@ -139,7 +138,7 @@ $(ROUTED)/$(DESIGN).def: $(ROUTED)/inputs.sha
 	python3 scripts/count_cells.py $(ROUTED)/$(DESIGN)_logic.v -o $(ROUTED)/units.txt
 	@cat $(ROUTED)/summary.txt
 
-# Routed-result check against the list of open items
+# Routed-result check
 PENDING = $(wildcard signoff/pending)
 CHECK_ROUTE_INPUTS = $(ROUTED)/$(DESIGN).def $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) flow/setup.tcl \
 	scripts/check_route.tcl scripts/check_route.py $(PENDING)
@@ -152,7 +151,7 @@ $(ROUTED)/check.txt: $(CHECK_ROUTE_INPUTS)
 	@mv $@.new $@
 	@cat $@
 
-# Shift simulation of every chain of the routed netlist
+# Scan shift simulation
 $(ROUTED)/scan_check.txt: $(ROUTED)/$(DESIGN).def scripts/scan_shift_check.py tests/scan/scan_shift_tb.sv
 	python3 scripts/scan_shift_check.py --netlist $(ROUTED)/$(DESIGN)_logic.v --chains $(BUILD)/scan/chains.txt \
 	  --models $(wildcard rtl/macros/*.v) --cells $(PLATFORM_DIR)/verilog/stdcell --simulator '$(SCAN_SIMULATOR)' \
@@ -160,7 +159,7 @@ $(ROUTED)/scan_check.txt: $(ROUTED)/$(DESIGN).def scripts/scan_shift_check.py te
 	@mv $@.new $@
 	@tail -3 $@
 
-# Final: extracted timing and views, GDS and the layout picture
+# Final views, GDS and picture
 FINAL_INPUTS = $(ROUTED)/$(DESIGN).def $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
 	flow/setup.tcl flow/write_views.tcl flow/final.tcl
 
@@ -180,9 +179,9 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def scripts/layout_pictur
 	env PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_HEIGHT=600 $(PICTURE) scripts/layout_picture.tcl > $(BUILD)/final/picture_log.txt 2>&1 || { tail -20 $(BUILD)/final/picture_log.txt; exit 1; }
 	@tail -1 $(BUILD)/final/picture_log.txt
 
-# Equivalence of the routed netlist, scan stitched, with the RTL
-# The checker runs in the real folder behind the build link, with its inputs one
-# folder below, and the result is written only when it proves the two equal.
+# Equivalence with the RTL
+# The checker runs in the real folder behind the build link, because it refuses a
+# path through a symbolic link.
 EQUIV_INPUTS = $(EQUIV_NETLIST) $(BUILD)/synth/$(DESIGN).v $(RTL_FILES) tools/equiv_job.py tools/tools.mk
 
 $(ROUTED)/$(DESIGN)_logic.v: $(ROUTED)/$(DESIGN).def ;
@@ -199,9 +198,7 @@ $(EQUIV_DIR)/result.txt: $(EQUIV_INPUTS)
 	$(EQUIV_RESULT) --folder $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) --status $$status --seconds $$(( $$(date +%s) - start ))
 	@cat $@
 
-# Hand-off views for chip integration: GDS, abstract LEF, Liberty at SS and FF,
-# netlist, SPEF and the SDC of both modes. Each Liberty model is written in a session
-# that has loaded only its own corner.
+# Hand-off views
 VIEW_INPUTS = $(BUILD)/final/$(DESIGN).def flow/setup.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC)
 VIEW_SESSION = env VIEW_DIR='$(VIEW_DIR)' VIEW_STEP=$(1) LIB_CORNERS='$(2)' $(LAYOUT) flow/views.tcl \
 	> $(VIEW_DIR)/log_$(1).txt 2>&1 || { tail -20 $(VIEW_DIR)/log_$(1).txt; exit 1; }
@@ -229,8 +226,8 @@ $(VIEW_DIR)/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).def
 	@mkdir -p $(VIEW_DIR)
 	cp $(BUILD)/final/$(DESIGN).spef $@
 
-# Committed copies of the abstract and the timing models, which sign-off's rebuilt
-# check compares with the ones just built
+# Committed views
+# Sign-off's rebuilt check compares these copies with the views just built.
 RELEASE_VIEWS = $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_FF.lib
 
 release-views: $(addprefix $(VIEW_DIR)/,$(RELEASE_VIEWS))

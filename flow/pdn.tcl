@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps, M7 straps as the block's supply pins
+# Power grid
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -6,8 +6,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cut pitches
-# The default via arrays between M6 and M7 put cuts 34 nm apart where the rules want
-# 45, so every M6-M7 connection takes a coarser cut pitch.
+# Every M6-M7 connection takes a coarser cut pitch, because the default via arrays
+# put cuts 34 nm apart where the rules want 45.
 set m6_m7_cuts {0.34 0.08}
 
 # Core grid
@@ -23,9 +23,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cuts
 
 # Corner-turn macros
-# M5 straps reach the macros' M4 supply stripes. M5 and M7 both run north-south, so
-# only M6 can join them: M6 straps cross the macro columns at twice the core pitch,
-# which leaves most M6 tracks over the columns to the lanes' read and write buses.
+# M6 straps cross the macro columns at twice the core pitch to leave most M6 tracks
+# there to the lane buses.
 define_pdn_grid -name corner_turn -macro -cells fakeram_256x128 -halo 1.08 -voltage_domains CORE
 add_pdn_stripe -grid corner_turn -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid corner_turn -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0

@@ -1,6 +1,4 @@
 # Pin sides
-# West: the core clock and reset and the input stream. East: the output stream.
-# North: APB, the interrupt and the test ports.
 proc port_names {patterns} {
   set names {}
   foreach port [get_ports $patterns] { lappend names [get_name $port] }

@@ -1,4 +1,4 @@
-# Placement: taps, timing-driven global placement, repair and legalization
+# Placement
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] write_views.tcl]
 
@@ -7,15 +7,13 @@ read_sdc $::env(FUNC_SDC)
 layout_settings
 
 # Taps
-# Taps every 25 um keep each cell within the kit's 30 um of a tap on both wells.
-# Row pieces under 14 um beside a macro would get none, so they go.
+# Row pieces under 14 um beside a macro are removed because they would get no tap.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 2.16 -halo_width_y 2.16 -row_min_width 14
 global_connect
 
 # Pins by a first placement
-# A quick placement that ignores the pins lets the pins follow their logic along
-# their sides; the clock pin stays where the floorplan fixed it.
+# The first placement ignores the pins so that the pins can follow their logic.
 set density 0.68
 global_placement -skip_io -density $density
 source [file join [file dirname [info script]] pins.tcl]

@@ -1,4 +1,4 @@
-# Routing: global route, repair on its wires, detailed route and fill
+# Routing
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] write_views.tcl]
 
@@ -8,21 +8,17 @@ layout_settings
 set folder [stage_folder route]
 
 # Layer capacity
-# M2 and M3 carry most pin access and the local wiring of the dense channel, and M4
-# is blocked over the macros, so they keep a larger share in reserve for detailed
-# routing; the upper layers give up less. With these shares the congestion map's
-# tightest gcell lies over the lane 1 regfile column at 106 % of what detailed
-# routing can fill, and no layer is over a third used.
+# M2 to M4 keep more in reserve for detailed routing, because they carry the pin
+# access and the dense channel, and M4 is blocked over the macros.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4 0.3
 set_global_routing_layer_adjustment M5-M7 0.15
 
 # Clock rule
-# Clock nets above the leaves get double spacing on M4 to M7, where the clock
-# routes; the leaf nets keep the default rule so that they reach the flops' pins.
-# Wider clock wires gain nothing here, since the router keeps the least width on
-# these layers where the cuts below would have to be as wide.
+# Leaf nets keep the default rule so that they can reach the flops' pins. Wider
+# clock wires would gain nothing, since the router keeps the least width where the
+# cuts below would have to be as wide.
 create_ndr -name clock_double -spacing {M4:M7 *2}
 set clock_rule_nets 0
 foreach net [[ord::get_db_block] getNets] {
@@ -33,9 +29,8 @@ foreach net [[ord::get_db_block] getNets] {
 puts "route: clock_double on $clock_rule_nets clock nets"
 
 # Global route
-# Overflow stops the stage; the congestion report names the crowded places. Edges
-# that exceed only the adjusted capacity, with real tracks free, are counted but
-# pass, since the adjustment is a reserve of our own.
+# Edges over the adjusted capacity that still have free tracks are counted but pass,
+# because the adjustment is our own reserve.
 set congestion $folder/congestion.rpt
 if {[catch {tee -variable routing_log [list global_route -congestion_report_file $congestion -verbose]} message]} {
   error "route: global route ends with overflow ($message); the crowded places are in $congestion"
@@ -64,8 +59,8 @@ estimate_parasitics -global_routing
 write_summary route [dict create overflow $overflow over_adjusted_tracks $over_adjusted] summary_global_route
 
 # Antennas
-# The kit's technology LEF has no antenna rules, so this finds nothing today; it
-# stays so that a rule change shows.
+# The kit's technology LEF has no antenna rules yet. The check stays so that a rule
+# change shows.
 set antenna_nets [check_antennas -report_file $folder/antenna.rpt]
 if {$antenna_nets} {
   error "route: $antenna_nets nets break antenna rules, and the kit has no diode cell"
@@ -82,15 +77,13 @@ if {[file exists $folder/drc.rpt]} {
 puts "route: $router_violations router violations"
 
 # Fill
-# Each threshold voltage has its own fill, since the implant layers must continue
+# Every threshold voltage has its own fill, since the implant layers must continue
 # along a row.
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
 # Views
-# The database and DEF come before extraction. The second netlist leaves out taps
-# and fill, for the equivalence check.
 write_views route
 write_verilog $folder/$::env(DESIGN_TOP).v
 write_verilog -remove_cells {TAPCELL* FILLER*} $folder/$::env(DESIGN_TOP)_logic.v

@@ -1,4 +1,4 @@
-# Scan stitching by location, with lockup latches and a scan enable tree
+# Scan stitching by location
 namespace eval scan {
   variable enable_port scan_en
   variable input_port scan_in
@@ -34,7 +34,7 @@ proc scan::signal_pins {inst direction} {
   return $pins
 }
 
-# A cell of one input and one output that holds no state: buffer, inverter or delay cell
+# Buffer, inverter or delay cell
 proc scan::is_repeater {inst} {
   set master [$inst getMaster]
   expr {![$master isSequential] && ![$master isBlock] &&
@@ -104,10 +104,9 @@ proc scan::data_source {inst} {
   return NULL
 }
 
-# Synchronizers
-# The stages of each synchronizer stay together in stage order, so that every stage
-# but the last feeds only the next one, and no chain ends on a first stage. A unit is
-# a list of flops that the chain keeps in that order.
+# Synchronizer units
+# The stages of a synchronizer are kept together in stage order, so that every stage
+# but the last feeds only the next one and no chain ends on a first stage.
 proc scan::synchronizer_units {flops} {
   variable synchronizer_patterns
   set groups [dict create]
@@ -175,7 +174,7 @@ proc scan::hilbert {order x y} {
   return $distance
 }
 
-# Removes the cells whose only load was a net that lost its last load
+# Drivers left without loads
 proc scan::remove_dead_driver {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set loads 0
@@ -273,10 +272,8 @@ proc scan::stitch {} {
   }
 
   # Order
-  # Each clock's flops run along a Hilbert curve over the core. The clock with the
-  # most flops fills the chains, and each other clock forms one block in the middle
-  # of a chain, counting down from the last, so that every scan port stays on the
-  # main clock and such a chain changes clock twice.
+  # Every other clock forms one block in the middle of a chain, so that all scan
+  # ports stay on the main clock.
   set core [$block getCoreArea]
   set order 10
   set cell_size [expr {max([$core dx], [$core dy]) / double(1 << $order) + 1e-9}]
@@ -343,8 +340,8 @@ proc scan::stitch {} {
   }
 
   # Segment starts
-  # No synchronizer follows a scan input or a lockup latch directly: the first flop
-  # of each segment of one clock is an ordinary one, taken from later in the segment.
+  # Each segment starts with an ordinary flop, so that no synchronizer follows a scan
+  # input or a lockup latch directly.
   set reordered {}
   foreach members $chains {
     set previous ""
@@ -368,9 +365,8 @@ proc scan::stitch {} {
   set chains $reordered
 
   # Stitch
-  # SDFH has only QN, so every flop inverts the bit it passes on. The polarity of an
-  # element is 1 where it holds the complement of the bit that entered at the scan
-  # input; the lockup latch passes its input unchanged.
+  # SDFH has only QN, so every flop inverts the bit it passes on. An element's
+  # polarity is 1 where it holds the complement of the bit at the scan input.
   set lockup_master [$db findMaster $lockup_cell]
   if {$lockup_master eq "NULL"} {
     error "scan: no cell $lockup_cell"
@@ -462,10 +458,8 @@ proc scan::stitch {} {
   odb::dbNet_destroy $tie_net
 
   # Scan enable tree
-  # Neighbours in a chain are neighbours on the die, so runs of the chain order make
-  # compact leaf groups. The clock gates' test enables are on scan_en too: each joins
-  # the order after the first register that its gated clock reaches, so it shares a
-  # leaf with its own registers.
+  # Each clock gate joins the order after the first register of its gated clock, so
+  # that it shares a leaf with its registers.
   set ::scan::removed_repeaters 0
   set enable_net [port_net $block $enable_port]
   set position [dict create]
@@ -531,7 +525,7 @@ proc scan::group_center {group} {
   list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
 }
 
-# One buffer at x, y that drives the group; returns its input pin.
+# Buffer for one group
 proc scan::add_buffer {block master name group x y} {
   set buffer [odb::dbInst_create $block $master "${name}_buffer"]
   set net [odb::dbNet_create $block $name]
@@ -545,10 +539,9 @@ proc scan::add_buffer {block master name group x y} {
   return [lindex [signal_pins $buffer INPUT] 0]
 }
 
-# Leaf groups from loads in placement order: a run of loads becomes a group until it
-# holds fanout loads or its bounding box would pass leaf_span um of half perimeter.
-# Where the order jumps across the die, a group of 32 spanned 75 um and gave 0.340 ns
-# of slew at SS at the scan enables (run T8).
+# Leaf groups
+# A group also ends at leaf_span um of half perimeter, because where the order jumps
+# across the die a group of 32 gave 0.340 ns of slew at SS (run T8).
 proc scan::leaf_groups {block sinks fanout} {
   variable leaf_span
   set span [expr {round($leaf_span * [$block getDefUnits])}]
@@ -576,10 +569,7 @@ proc scan::leaf_groups {block sinks fanout} {
   return $groups
 }
 
-# Buffer tree from a port to its loads, which come in placement order: leaf groups of
-# up to 32 loads (or leaf_fanout) within leaf_span each hang on a BUFx4, each level
-# above groups eight buffers of the level below on a BUFx8, and one BUFx12f at the
-# port drives the top level. Returns the buffer count and depth.
+# Buffer tree from a port
 proc scan::buffer_tree {block port_name sinks prefix {leaf_fanout 0}} {
   variable buffer_cell
   variable buffer_fanout
@@ -614,8 +604,8 @@ proc scan::buffer_tree {block port_name sinks prefix {leaf_fanout 0}} {
     set fanout $branch_fanout
     set master [find_master $branch_cell]
   }
-  # The root stands at the port, so the wire across the die hangs on a strong
-  # buffer rather than on the SoC's driver.
+  # The root is placed at the port so that the wire across the die hangs on a strong
+  # buffer, not on the SoC's driver.
   set term [$block findBTerm $port_name]
   set box [$term getBBox]
   set root [add_buffer $block [find_master $root_cell] "${prefix}_root" $sinks \
@@ -624,9 +614,8 @@ proc scan::buffer_tree {block port_name sinks prefix {leaf_fanout 0}} {
   incr level
   $root connect $port_net
   prune_repeaters $port_net
-  # The net is constant in every timed mode, so repair would size and buffer the
-  # tree for nothing but its limits, and power recovery would shrink its buffers to
-  # the smallest cell. The tree is built for its loads, and repair leaves it alone.
+  # Mark the tree do-not-touch. The net is constant in every timed mode, so repair
+  # would size it for its limits alone and power recovery would shrink it.
   $port_net setDoNotTouch 1
   foreach iterm [$port_net getITerms] {
     set cell [$iterm getInst]
@@ -649,8 +638,7 @@ proc scan::dont_touch_below {buffer prefix} {
   }
 }
 
-# Repeaters that placement's repair left on a port net with no loads behind them,
-# once the tree has taken their loads, are taken out.
+# Repeaters left without loads
 proc scan::prune_repeaters {net} {
   set pruned 0
   foreach iterm [$net getITerms] {
@@ -674,13 +662,10 @@ proc scan::prune_repeaters {net} {
   return $pruned
 }
 
-# Repeaters that placement's repair put on the net (buffers, inverter pairs and
-# delay cells) are taken out first, so that the tree sees every load and not only
-# the repeaters in front of them. On test_mode, repair strings them behind the one
-# inverter of synthesis that feeds the reset bypasses, so each load is found with
-# the parity of the inverters in front of it. Loads of even parity go back onto
-# the port net; loads of odd parity, the bypasses, get one inverter of their own,
-# which becomes a load of the tree.
+# Loads behind repair's repeaters
+# Repair's repeaters are removed so that the tree sees every load. On test_mode they
+# sit behind the inverter that feeds the reset bypasses, so each load keeps the
+# parity of the inverters in front of it, and odd loads get one inverter of their own.
 proc scan::repeater_loads {net parity} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -749,10 +734,8 @@ proc scan::unbuffered_loads {block net name} {
 }
 
 # Test mode tree
-# test_mode is constant in every timed mode, yet it reaches the test enables of the
-# source's own clock gates and the reset bypasses. Repair sizes a constant net last and for fanout
-# alone, so its loads are ordered along a Hilbert curve over the die and get a tree
-# like scan_en.
+# test_mode gets a tree like scan_en, because repair sizes a constant net last and
+# for fanout alone.
 proc scan::test_mode_tree {} {
   set block [ord::get_db_block]
   set net [port_net $block test_mode]
@@ -769,9 +752,8 @@ proc scan::test_mode_tree {} {
     lappend keyed [list [hilbert $order $column $row] $iterm]
   }
   set sinks [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
-  # The clock gates lie spread over the die, one or two beside each register bank,
-  # so a leaf of 32 of them spans a region: at 32 the routed slew at the test
-  # enables reached 0.344 ns at SS (run T6). Leaves of eight stay local.
+  # Use leaves of eight because the clock gates are spread over the die. Leaves of
+  # 32 gave 0.344 ns of routed slew at SS (run T6).
   lassign [buffer_tree $block test_mode $sinks test_mode_tree 8] buffers level
   puts "scan stitch: [llength $sinks] test_mode loads, $buffers buffers in $level levels"
 }

@@ -1,4 +1,4 @@
-# Scan flop swap: every DFFHQN becomes the SDFH of its drive and threshold voltage
+# Scan flop swap
 namespace eval scan {
   variable enable_port scan_en
   variable tie_cell TIELOx1_ASAP7_75t_R
@@ -31,9 +31,8 @@ proc scan::swap {} {
   set enable_net [port_net $block $enable_port]
 
   # Low tie for all scan inputs
-  # Stitching gives every scan input its own driver after global placement and then
-  # removes this cell. One net of all flops adds little to the placement, since the
-  # scan enable net already joins them.
+  # This tie is temporary. Stitching gives every scan input its own driver after
+  # global placement and then removes it.
   set tie_master [$db findMaster $tie_cell]
   if {$tie_master eq "NULL"} {
     error "scan: no cell $tie_cell"
@@ -61,8 +60,8 @@ proc scan::swap {} {
   }
 
   # Swap
-  # The SDFH has the same QN = !D in functional mode, but more pins, so the instance
-  # is made anew under its old name rather than given a new master.
+  # The SDFH has more pins, so the instance is made anew under its old name rather
+  # than given a new master.
   set counts [dict create]
   foreach inst $flops {
     set old_master [[$inst getMaster] getName]
@@ -104,12 +103,10 @@ proc scan::swap {} {
     dict incr counts "$old_master -> $new_name"
   }
 
-  # Clock gates: test enable
-  # Synthesis ties the test enable of the gates that it infers low, so in shift their
-  # registers would get no clock. These gates stand for the enables of their
-  # registers, so they take scan_en: open while the chains shift, and gating as the
-  # enable says in every other cycle, test mode included. With test_mode they would
-  # load their registers on every clock in test mode and change the function there.
+  # Clock gate test enables
+  # Synthesis ties these low, so their registers would get no clock in shift. We use
+  # scan_en, not test_mode, because test_mode would load the registers on every clock
+  # in test mode and change the function there.
   set opened 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} { continue }

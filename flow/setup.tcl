@@ -1,4 +1,4 @@
-# Views and corners shared by the layout stages
+# Views and corners of the layout stages
 set platform $::env(PLATFORM_DIR)
 set macro_names $::env(MACRO_NAMES)
 
@@ -12,9 +12,7 @@ foreach macro $macro_names {
 }
 
 # Timing views
-# The slow corner times setup and the fast one hold. The macros have a typical view
-# only, which both corners take; the SDC derates it. LIB_CORNERS loads fewer corners,
-# for a session that writes one corner's timing model.
+# The macros have a typical view only, which both corners load.
 set lib_corners {slow fast}
 if {[info exists ::env(LIB_CORNERS)] && $::env(LIB_CORNERS) ne ""} {
   set lib_corners $::env(LIB_CORNERS)
@@ -36,9 +34,9 @@ foreach corner $lib_corners {
   }
 }
 
-# Cells, layers and wire estimates, once the design is loaded
-# Clock wires are estimated on M5, where the tree is to run, rather than by the
-# platform's mean over all layers.
+# Cells, layers and wire estimates
+# Clock wires are estimated on M5, where the tree runs, not by the platform's mean
+# over all layers.
 proc layout_settings {} {
   set_dont_use $::env(LAYOUT_DONT_USE)
   unset_dont_use $::env(HOLD_CELLS)

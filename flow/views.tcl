@@ -1,12 +1,4 @@
-# Hand-off views of the routed block for chip integration
-#
-# VIEW_STEP chooses what one session writes:
-#   slow   Liberty model at the slow corner, abstract LEF, netlist and the functional SDC
-#   fast   Liberty model at the fast corner
-#   shift  the scan shift SDC
-# Each Liberty model comes from a session that has loaded only its own corner, since
-# with both corners loaded the fast model takes the slow clock-to-output delays and
-# hides hold misses at the SoC level.
+# Hand-off views of the routed block
 source [file join [file dirname [info script]] setup.tcl]
 
 set step $::env(VIEW_STEP)
@@ -18,11 +10,8 @@ read_db $::env(BUILD_DIR)/final/$design.odb
 layout_settings
 
 # Constraints without the port drive
-# The functional constraints drive every input with a kit buffer. A timing model
-# written with that drive counts the buffer into every input arc, and the SoC adds
-# its own driver on top, so the model is written from a run-time copy of the
-# constraints without set_driving_cell. The load on the outputs stays: the model
-# tables span the load, and the SDC written for the SoC keeps its figure.
+# The model is written from a copy of the constraints without set_driving_cell.
+# Otherwise every input arc would count the kit buffer and the SoC's own driver.
 proc undriven_constraints {sdc folder} {
   set copy_folder [file join $folder constraints]
   file mkdir $copy_folder
@@ -61,7 +50,7 @@ switch -- $step {
 }
 set_propagated_clock [all_clocks]
 
-# Parasitics of the routed wires, as the final stage extracted them
+# Routed parasitics
 read_spef $::env(BUILD_DIR)/final/$design.spef
 
 set corners {}
@@ -71,6 +60,8 @@ foreach scene [sta::scenes] {
   }
   lappend corners $name
 }
+# Each Liberty model needs a session with its own corner alone. With both corners
+# loaded the fast model takes the slow clock-to-output delays and hides hold misses.
 if {$step in {slow fast} && $corners ne $step} {
   error "views: the session holds corners '$corners', not only '$step'"
 }

@@ -1,10 +1,9 @@
-# Stage results: database, DEF, clock figures and a summary, and the modes they are timed in
+# Stage results and timing modes
 
 # Both modes behind the tree
-# The functional constraints become mode func and scan shift mode shift, each timed
-# at both corners, so that hold repair also sees the shift paths that the functional
-# mode holds still, such as the resets straight from their pins. Reading mode func
-# drops whatever constraints the session had.
+# Both modes are loaded so that hold repair also sees the shift paths (such as the
+# resets straight from their pins). Reading mode func drops the session's earlier
+# constraints.
 proc library_names {corner} {
   concat [lmap library [get_libs *_${corner}_*] {get_name $library}] [lmap library [get_libs fake*] {get_name $library}]
 }
@@ -29,9 +28,8 @@ proc stage_folder {stage} {
 }
 
 # Cell count and area
-# Fill, decap and tap cells are left out of the count and the area, as sign-off counts
-# placed cells; utilization takes taps and macros in, as the placer does. The SLVT
-# share counts the same cells, against the 32 % leakage cap.
+# Fill, decap and taps are left out of the count as sign-off counts them, but
+# utilization takes taps and macros in, as the placer does.
 proc design_size {} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -64,10 +62,8 @@ proc design_size {} {
 }
 
 # Clock arrivals
-# Every edge-triggered register and every macro clock pin counts, since the macros
-# hang on the register tree. The arrival of a pin is the middle of its early and late
-# arrival, so the derates do not count as skew; the insertion delay is the latest late
-# arrival.
+# A pin's arrival is the middle of its early and late arrival, so the derates do not
+# count as skew.
 proc clock_sinks {} {
   set sinks [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -121,10 +117,6 @@ proc write_clock_report {stage {name clock}} {
 }
 
 # Summary
-# Setup is read at the slow corner and hold at the fast one, with the hold of the
-# other corner beside it; the shift mode, where loaded, adds its worst hold. Extra
-# figures (overflow, router violations) come from the stage. A stage may write a
-# summary of an inner step under another name.
 proc write_summary {stage {extra {}} {name summary}} {
   set summary [dict create stage $stage]
   set scale 1e12
@@ -157,8 +149,8 @@ proc write_summary {stage {extra {}} {name summary}} {
   }
 }
 
-# Cells added since the last global connection (tree, repair and fill) get their
-# supply pins joined before the views are written.
+# Cells added by the tree, repair and fill need their supply pins joined before the
+# views are written.
 proc write_views {stage} {
   global_connect
   set folder [stage_folder $stage]

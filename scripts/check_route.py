@@ -8,8 +8,8 @@ from pathlib import Path
 
 CHECKS = ("constrained", "sdc", "macros", "grid", "routing", "slack", "clocks")
 
-# Notices that reading two modes prints whatever the constraints say: a mode is
-# created before its scenes, and a command that names no scene takes the first.
+# Notices that reading two modes always prints, because a mode is created before its
+# scenes and a command that names no scene takes the first.
 MODE_NOTICES = {"STA-1556", "STA-3373"}
 
 

@@ -1,4 +1,4 @@
-# Routed-database findings for the CI check, one line each: check, item, detail
+# Routed-database findings for the CI check
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] .. flow write_views.tcl]
 
@@ -11,8 +11,8 @@ proc item {check name detail} {
 }
 
 # Constraints of both modes
-# The markers let the check read the warnings of exactly these commands from the log.
-# The timing graph is built first, so that the libraries' own warnings come before.
+# The timing graph is built before the markers, so that the libraries' own warnings
+# stay outside them.
 layout_settings
 report_worst_slack -max
 puts "check: constraints begin"
@@ -37,8 +37,6 @@ foreach mode {func shift} {
 set_mode func
 
 # Macros
-# Each lies inside the core, on the manufacturing grid, upright or mirrored about
-# its vertical axis, fixed, and clear of every other macro.
 set tech [[ord::get_db] getTech]
 set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
 set core [$block getCoreArea]
@@ -73,7 +71,6 @@ foreach inst $macros {
 }
 
 # Supplies
-# Every supply pin is on a supply net, and each supply net is one connected grid.
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]
@@ -92,7 +89,6 @@ foreach net [$block getNets] {
 }
 
 # Unrouted nets
-# A signal net that joins two or more pins needs wire.
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} { continue }
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
@@ -102,8 +98,7 @@ foreach net [$block getNets] {
 }
 
 # Router rules
-# The router's checker runs afresh on the wires as they stand. A checker that stops,
-# as on a pin that it cannot reach, is a finding too.
+# A checker that stops (on a pin that it cannot reach, for example) is a finding too.
 set drc_file [file rootname $::env(CHECK_ITEMS)].drc.rpt
 file delete $drc_file
 if {[catch {detailed_route -check_only -output_drc $drc_file -verbose 0} message]} {
@@ -140,8 +135,6 @@ foreach scene [sta::scenes] {
 }
 
 # Clock targets
-# Insertion delay and skew over every register and macro clock pin, which the
-# sign-off run does not measure: at most 380 ps and 60 ps at each corner.
 set insertion_limit 380.0
 set skew_limit 60.0
 dict for {key entry} [clock_figures] {

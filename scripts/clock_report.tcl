@@ -1,4 +1,4 @@
-# Clock insertion delay and skew at every register and macro clock pin, at each corner
+# Clock insertion delay and skew
 source [file join [file dirname [info script]] timing_session.tcl]
 
 set max_insertion_ps 380
@@ -25,9 +25,8 @@ foreach master $macro_masters {
 set macros [lmap cell $macro_cells {get_full_name $cell}]
 
 # Clock source arrivals
-# Each arrival is an early and late pair in ps. The insertion delay counts from the
-# clock port, so the port's own arrival is taken off; it is zero unless the
-# constraints give the clock a source latency.
+# The port's own arrival is taken off, which matters only if the constraints give the
+# clock a source latency.
 proc rising_arrivals {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   set found {}
@@ -49,9 +48,8 @@ foreach clock $clocks {
 }
 
 # Sinks
-# The register clock pins leave out a macro clock that has no timing check in the
-# macro's Liberty (the regfiles' write clocks), so every macro input that carries a
-# clock is added.
+# Every macro input that carries a clock is added, because the register clock pins
+# leave out the regfiles' write clocks, which have no timing check in their Liberty.
 set sink_pins [all_registers -clock_pins]
 foreach cell $macro_cells {
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
@@ -62,9 +60,8 @@ foreach cell $macro_cells {
 }
 
 # Arrivals
-# The insertion delay is the latest late arrival of the rising edge. The skew is taken
-# between the middles of each pin's early and late arrival, so the derates' spread is
-# not counted as skew.
+# Skew is taken between the middles of each pin's early and late arrival, so the
+# derates' spread does not count as skew.
 set unclocked {}
 set clocked_macros {}
 foreach pin $sink_pins {

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Count the standard cells of a flat gate netlist by unit and by threshold voltage.
-
-Macros are counted on a line of their own and left out of every other figure, as
-sign-off counts synthesized cells. A cell whose name carries a path (u_despread/acc_re[3]) belongs to the unit named by
-the path's first level. A gate with a made-up name (_1234_) belongs to the unit of the
-first named cell that its output reaches, so logic counts with the registers it feeds.
-"""
+"""Count the standard cells of a flat gate netlist by unit and by threshold voltage."""
 import argparse
 import collections
 import re
@@ -46,6 +40,8 @@ def assign_units(cells):
     for name, cell in cells.items():
         for net in cell["inputs"]:
             loads[net].append(name)
+    # A gate with a made-up name (_1234_) takes the unit of the first named cell that
+    # its output reaches, so logic counts with the registers it feeds.
     units = {name: unit_of_name(name) for name in cells if not name.startswith("_")}
 
     def resolve(start):
@@ -99,6 +95,7 @@ def main():
     macros = 0
     for name, cell in cells.items():
         match = FLAVOR.search(cell["master"])
+        # Macros are counted apart, as sign-off counts synthesized cells.
         if not match:
             macros += 1
             continue

@@ -1,10 +1,9 @@
 # Flat timing of the block
-# chest is hardened as one flat level with no partitions inside it, so there is no
-# hierarchy to join: flat timing is the level's own timing. The report says so, and
-# gives the worst setup and hold slack and the total negative slack at each corner
-# of the constraints it was given (FUNC_SDC, or TIMING_SDC for the shift mode).
 source [file join [file dirname [info script]] timing_session.tcl]
 
+# Partitions
+# The block is one flat level, so its flat timing is its own timing unless a hardened
+# block other than an SRAM is found.
 set block [ord::get_db_block]
 set partitions 0
 foreach inst [$block getInsts] {

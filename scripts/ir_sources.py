@@ -62,9 +62,8 @@ def read_straps(path):
 
 
 # Landings
-# Each net's M8 straps run a pitch apart, and the two nets' straps alternate, so VDD
-# lies a quarter pitch above the die's bottom edge and VSS three quarters. The SoC
-# fixes the real offset.
+# VDD is taken a quarter pitch above the die's bottom edge and VSS three quarters,
+# since the two nets' M8 straps alternate. The SoC fixes the real offset.
 def landings(die_bottom, straps, pitch, offset):
     points = []
     base = die_bottom + offset

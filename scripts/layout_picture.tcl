@@ -1,4 +1,4 @@
-# Small picture of the final layout: macros, cells and the wiring on M1 to M4
+# Small picture of the final layout
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $::env(LAYOUT_VT) {
@@ -9,8 +9,8 @@ foreach macro $::env(MACRO_NAMES) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Supplies, fill and the upper layers are left out: at this size the M5 to M7
-# straps and long wires cover the whole die and hide the floorplan below.
+# Supplies, fill and M5 and above are hidden, because at this size their straps
+# and long wires cover the floorplan.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set resolution [expr {double([$die dy]) / [$block getDefUnits] / $::env(PICTURE_HEIGHT)}]

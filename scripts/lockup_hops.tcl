@@ -1,4 +1,4 @@
-# Hold of the scan hops between clk and pclk, in shift mode at the fast corner
+# Hold of the scan hops between clk and pclk
 source [file join [file dirname [info script]] timing_session.tcl]
 
 if {$corners ne "fast" && [llength $corners] != 1} {
@@ -10,8 +10,6 @@ if {![file isfile $chain_file]} {
 }
 
 # Hops from the chain order
-# Each lockup latch sits between the last flop of one clock's segment and the first
-# flop of the next, so both of its hops are named by the chain file.
 set order {}
 set chain_of {}
 set file [open $chain_file]
@@ -42,7 +40,7 @@ if {![llength $hops]} {
 }
 
 # Slack of each hop
-# A hop with no timed hold path counts as a miss, since an exception that covers it
+# A hop with no timed hold path counts as a miss, because an exception that covers it
 # would leave the shift unchecked there.
 proc hold_path {from_pin to_pin} {
   set paths [find_timing_paths -path_delay min -from $from_pin -to $to_pin -group_path_count 1]

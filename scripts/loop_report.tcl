@@ -1,10 +1,9 @@
-# Worst setup and hold slack of the despread accumulator loop registers, at each corner
+# Despread accumulator loop slack
 source [file join [file dirname [info script]] timing_session.tcl]
 
 # Loop registers
-# Flat synthesis names them u_despread/acc_i[0][0][0][3]$_DFF_P_ and the like, and a
-# hierarchical netlist u_despread/acc_i_reg... or u_despread.acc_...; LOOP_REGISTERS
-# takes another pattern.
+# The pattern matches the flat names of synthesis (u_despread/acc_i[0][0][0][3]$_DFF_P_)
+# and hierarchical ones (u_despread.acc_).
 set pattern {^u_despread[/.]acc_}
 if {[info exists ::env(LOOP_REGISTERS)] && $::env(LOOP_REGISTERS) ne ""} {
   set pattern $::env(LOOP_REGISTERS)
@@ -25,8 +24,8 @@ if {[llength $data_pins] != [llength $registers]} {
 puts "loop report: [llength $registers] registers match $pattern"
 
 # Worst paths
-# Each figure is the worst path into the loop registers' data pins and the worst one
-# that starts at a loop register too, which is the loop itself.
+# The loop rows take only paths that start at a loop register, which is the loop
+# itself.
 proc worst_path {corner delay args} {
   set worst {}
   foreach end [find_timing_paths {*}$args -path_delay $delay -scenes $corner -group_path_count 1] {

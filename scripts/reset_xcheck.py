@@ -104,9 +104,7 @@ def main():
                 raise CheckError("FLOW_HOME is not set and --cells is not given")
             cells = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "verilog" / "stdcell"
 
-        # Kit cells
-        # The RTL instantiates a few kit cells (clock gates) by name, and a netlist is
-        # made of them. The models are the kit's, copied for each threshold voltage used.
+        # Kit cell models
         if args.netlist:
             _, instances = scan_shift_check.read_netlist(args.netlist, design.get("top", "chest"))
         else:

@@ -32,8 +32,8 @@ def main():
             sys.exit(f"stream: missing file {path}")
 
     # Routing, pins and labels from the DEF
-    # The technology file's own LEF list is relative to the flow's folder, so the
-    # LEFs are given here in full.
+    # The LEFs are given in full, because the technology file's own list is relative
+    # to the flow's folder.
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
@@ -46,8 +46,6 @@ def main():
         sys.exit(f"stream: the DEF has no design {args.top}")
 
     # Cell layouts
-    # Each cell that the LEFs define loses its abstract and takes the kit's layout. A
-    # cell found in no GDS file stops the stream unless it may stay empty.
     libraries = []
     for path in args.gds:
         library = db.Layout()

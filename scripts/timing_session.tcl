@@ -1,8 +1,7 @@
-# Layout, functional constraints and parasitics for the project's own timing reports
+# Timing session of the project's reports
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
-# TIMING_SDC, where set, takes the place of the functional constraints, for a report
-# in another mode.
+# Constraints of another mode
 if {[info exists ::env(TIMING_SDC)] && $::env(TIMING_SDC) ne ""} {
   set ::env(FUNC_SDC) $::env(TIMING_SDC)
 }
@@ -21,9 +20,6 @@ if {[file extension $layout] eq ".odb"} {
 }
 
 # Clocks
-# A placement before the tree is timed with ideal clocks (IDEAL_CLOCKS=1), since its
-# clock nets are still one unbuffered net each. Otherwise the tree is built, and the
-# constraints' port budgets count from the registers' clock arrival.
 set ideal_clocks [expr {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS) eq "1"}]
 set ::clock_tree_built [expr {!$ideal_clocks}]
 read_sdc $::env(FUNC_SDC)
@@ -33,10 +29,8 @@ if {!$ideal_clocks} {
 }
 
 # Parasitics
-# SPEF_FILES holds one file for every corner, or pairs of corner and file.
-# EXTRACTED_SPEF has the routed wires extracted into that file, which is then read
-# back, since only one of the two tools hands its extraction to the timer directly.
-# With neither, the wires are estimated from the placement.
+# An extraction is written out and read back, because only one of the two layout
+# tools hands its extraction to the timer directly.
 set spef_files [expr {[info exists ::env(SPEF_FILES)] ? $::env(SPEF_FILES) : ""}]
 set extracted_spef [expr {[info exists ::env(EXTRACTED_SPEF)] ? $::env(EXTRACTED_SPEF) : ""}]
 if {$extracted_spef ne ""} {

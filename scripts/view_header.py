@@ -22,7 +22,7 @@ def main():
     if not lines or not WRITER_LINE.match(lines[0]):
         sys.exit(f"{args.view}: the first line is not the writer's generated-by line")
 
-    # Generated file: the header must stay identical between builds, so it names no date or version
+    # The header names no date or version, so that it stays identical between builds.
     lines[0] = COMMENT[suffix].format(f"Generated file, written by 'make {args.target}' from the routed chest block; do not edit.")
     with open(args.view, "w") as view:
         view.write("\n".join(lines))

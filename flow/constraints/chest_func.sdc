@@ -7,14 +7,14 @@ set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-# The SoC ties test_mode and scan_en low outside test, so the reset synchronizers are in
-# the path and every scan flop takes its functional input.
+# The SoC ties both low outside test, so the reset synchronizers are in the path and
+# every scan flop takes its functional input.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] chest_common.sdc]
 
-# Port budgets count from the registers' mean clock arrival once the tree is built.
+# Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]
@@ -42,30 +42,28 @@ set_output_delay {*}$apb_clock -max 2500 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # North edge: scan data
-# The chains carry nothing in this mode, but their scan pins are still timed, so the
-# ports get half a core period as a bound.
+# The scan ports get half a core period as a bound, because their pins are still
+# timed in this mode although the chains carry nothing.
 set_input_delay {*}$core_clock -max 354 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 354 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # Resets
-# rst_n and presetn are asynchronous and each enters the first stage of its own
-# three-stage synchronizer. The wire to that stage is bounded by one core period,
-# and hold has no meaning against a pin with no clock. Each pin gets a zero input
-# delay on its own domain's clock only so that the timer has a startpoint to bound;
-# the set_max_delay below replaces the clock's requirement.
+# rst_n and presetn are asynchronous and enter their own three-stage synchronizers.
+# We bound the wire to the first stage by one core period and drop hold, which has
+# no meaning for a pin with no clock. The zero input delay only gives the timer a
+# startpoint, and set_max_delay replaces its clock's requirement.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$apb_clock 0 [get_ports presetn]
 set_max_delay 709 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings between clk and pclk
-# Start and done cross as four-phase handshakes through two-stage synchronizers, and
-# the configuration and results cross as data held stable for the whole handshake.
-# The clocks are asynchronous, so we bound each crossing path by one core period of
-# data delay, which keeps the held data ahead of its synchronized request, and drop
-# hold, which no edge pair defines.
+# Start and done cross as four-phase handshakes, and their data is held stable for
+# the whole handshake. We bound each crossing path by one core period to keep the
+# data ahead of its synchronized request, and drop hold, which no edge pair of
+# asynchronous clocks defines.
 set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 709 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

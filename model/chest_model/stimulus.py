@@ -64,8 +64,8 @@ def quantize(values):
 
 def make_ndp(rng, ltf_count, taps, csd, amplitude=4096.0, noise=2.0, sign_table=None,
              window=None, common_phase=None):
-    """taps[(s, c)] = [(delay, gain)] for s < ltf_count; csd is the register step;
-    noise is the standard deviation of I and Q in LSB."""
+    """taps[(s, c)] = [(delay, gain)] for s < ltf_count. csd is the register step,
+    and noise is the standard deviation of I and Q in LSB."""
     matrix = np.array(p_matrix(ltf_count))
     if sign_table is None:
         sign_table = random_sign_table(rng)

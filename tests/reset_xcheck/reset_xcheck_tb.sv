@@ -1,4 +1,4 @@
-// Four-state reset check of chest from an all-unknown state, with m_axis_tready low
+// Four-state reset harness of chest
 module reset_xcheck_tb;
 
     timeunit 1ps;
@@ -27,6 +27,7 @@ module reset_xcheck_tb;
     logic [255:0] m_axis_tdata;
     logic         m_axis_tlast;
     logic         m_axis_tvalid;
+    // The output is held stalled, so that the gated output bank must still see its reset
     logic         m_axis_tready = 1'b0;
     logic         pclk = 1'b0;
     logic         presetn = 1'b1;

@@ -1,4 +1,4 @@
-// Control bench: APB registers, both crossings and the sequencer, with stub units
+// Control unit bench with stub units
 module tb_ctrl;
 
     localparam int LANES = 2;
@@ -17,7 +17,7 @@ module tb_ctrl;
 
     // Clocks
     // The two periods have no common multiple within a run, so the phase of
-    // pclk against clk drifts through every value; the seed moves its start.
+    // pclk against clk drifts through every value. The seed moves its start.
     logic clk = 1'b0;
     logic pclk = 1'b0;
     int   pclk_offset_ps;
@@ -274,10 +274,9 @@ module tb_ctrl;
     end
 
     // Stub units
-    // Each unit answers its start after a programmed number of cycles. The
-    // capture stub presents the last tone's transfer on the input port four
-    // cycles before its done, and the readout stub's done stands for the
-    // registered transfer of the last output beat, as in the real units.
+    // As in the real units, the capture stub shows the last tone's transfer
+    // four cycles before its done, and the readout stub's done stands for the
+    // registered transfer of the last output beat.
     int          capture_delay = 40;
     int          phase_delay = 10;
     int          despread_delay = 30;

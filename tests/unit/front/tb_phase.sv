@@ -1,4 +1,4 @@
-// Unit bench of the phase unit: pilot correlation and CORDIC against the model
+// Phase unit bench against the model
 `timescale 1ns/1ps
 
 module tb_phase;

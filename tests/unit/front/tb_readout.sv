@@ -1,4 +1,4 @@
-// Unit bench of the readout against the model's beats, with random backpressure
+// Readout unit bench with random backpressure
 `timescale 1ns/1ps
 
 module tb_readout;
