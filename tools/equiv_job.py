@@ -81,11 +81,10 @@ def write_job(arguments):
             fail(f"missing library {library}")
 
     # Job
-    # Registers are free (mode replace): the reference's registers carry generated
-    # names, and the inferred clock gates add latches that the RTL lacks. With two
-    # clocks the pulse rule is off, so glitches and crossings are not judged here.
-    # golden_x stays free, the stricter reading: the x of the reference's case
-    # defaults never show at an output.
+    # Registers are matched by behaviour (mode replace), because the reference's
+    # registers carry generated names and the inferred clock gates add latches. With
+    # two clocks the pulse rule is off, so glitches and crossings are left to timing.
+    # golden_x stays free, which is the stricter reading.
     lines = [
         "input_paths:",
         f"  - {quoted_list(['in/reference.v', 'in/reference.v.boxes'])}",

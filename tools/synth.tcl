@@ -1,4 +1,4 @@
-# Synthesis of the chest block for gatesyn; tools.mk passes the inputs in the environment.
+# Synthesis of the chest block for gatesyn
 set top $::env(DESIGN_TOP)
 set out $::env(SYNTH_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -7,8 +7,8 @@ file mkdir $out
 set_thread_count $::env(THREADS)
 
 # Libraries, slow corner
-# Standard cells first, since the first library sets the units (ps, fF). The macros
-# come last so that no cell of theirs shadows a kit cell.
+# Standard cells go first because the first library sets the units (ps, fF), and the
+# macros last so that no cell of theirs shadows a kit cell.
 set cell_libs {}
 foreach vt $::env(SYNTH_VT) {
   foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
@@ -19,9 +19,7 @@ read_liberty {*}$cell_libs
 read_liberty {*}$::env(MACRO_LIBS)
 
 # Cells kept out
-# DFFHQx4 and the falling-edge, asynchronous and scan flops have no place in the scan
-# plan: every register must be a DFFHQN that the scan step swaps for an SDFH. Only
-# one clock-gate cell is used, the one that the RTL instantiates.
+# Every register must be a DFFHQN, because the scan step swaps it for an SDFH.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use $::env(CLOCK_GATE_CELL)
 
@@ -33,16 +31,16 @@ foreach vt $::env(SYNTH_VT) {
 read_lef {*}$::env(MACRO_LEFS)
 
 # Sources
-# The macros stay instances of their Liberty cells, also where the file list brings
-# their simulation models.
+# The macros are black boxes, because the file list also brings their simulation
+# models.
 set boxes {}
 foreach macro $::env(MACRO_NAMES) { lappend boxes -blackbox $macro }
 read_rtl -top $top {*}$boxes {*}$::env(RTL_FILES)
 set_flatten_separator /
 
 # Register rules
-# Registers keep their names, their polarity and their twins, so that sign-off's
-# register matching and the equivalence check pair them one to one.
+# Registers keep their names, polarity and twins, so that sign-off's register
+# matching and the equivalence check can pair them one to one.
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
@@ -52,8 +50,9 @@ set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits 4
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-# Instantiated clock gates stay, also one whose enable is constant.
-# Registers (tagged $_DFF..) are passed over, since they have no cell yet.
+# Instantiated clock gates
+# Gates are kept even with a constant enable. Registers ($_DFF..) have no cell yet
+# and are skipped.
 set wrapped_gates {}
 foreach cell [get_cells -hierarchical *] {
   if {[string match {*$_*} [get_full_name $cell]]} { continue }
@@ -62,8 +61,9 @@ foreach cell [get_cells -hierarchical *] {
 puts "clock gates in the source: [llength $wrapped_gates]"
 if {[llength $wrapped_gates]} { set_dont_touch $wrapped_gates }
 
-# The reset synchronizers' test bypass stays one cell, so case analysis on
-# test_mode cuts the reset pins off every register but the first stages.
+# Reset bypass cells
+# Each test bypass stays one cell, so that case analysis on test_mode cuts the reset
+# pins off every register but the first stages.
 set bypass_cells {}
 foreach cell [get_cells -hierarchical *u_bypass] {
   if {[string match AOI22x1_ASAP7_75t_* [get_property $cell ref_name]]} { lappend bypass_cells $cell }
@@ -72,9 +72,8 @@ if {[llength $bypass_cells] != 2} { error "expected two reset bypass cells, foun
 set_dont_touch $bypass_cells
 
 # Leakage
-# SLVT cells count a tenth larger than their RVT twins (4 % by default), which keeps
-# a netlist that meets its clock well under the 32 % SLVT cap and leaves room for
-# repair in layout.
+# SLVT cells are priced a tenth larger than their RVT twins (4 % by default) to keep
+# the netlist well under the 32 % SLVT cap and leave room for repair.
 set_layout_estimate -figures [list leak_price $::env(LEAK_PRICE)]
 
 synthesize -stages $out/stages

@@ -1,4 +1,4 @@
-# Tool invocations of the flow; flow/flow.mk includes this file.
+# Tool invocations of the flow
 
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 THREADS ?= 8
@@ -19,8 +19,8 @@ SYNTHESIS = env DESIGN_TOP='$(DESIGN)' RTL_FILES='$(RTL_FILES)' SDC_FILE='$(FUNC
 	gatesyn --run-record $(BUILD)/synth/record.json tools/synth.tcl
 
 # Layout
-# Repair keeps to the cells that synthesis may use, but hold repair also gets the
-# kit's delay cells, which the bar on the smallest sizes would take away.
+# Hold repair gets the kit's delay cells back, because the bar on the smallest sizes
+# would take them away.
 LAYOUT_VT ?= L R SL
 LAYOUT_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 HOLD_CELLS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
@@ -30,17 +30,17 @@ LAYOUT = env DESIGN_TOP='$(DESIGN)' PLATFORM_DIR='$(PLATFORM_DIR)' BUILD_DIR='$(
 	LAYOUT_VT='$(LAYOUT_VT)' LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' HOLD_CELLS='$(HOLD_CELLS)' \
 	laypnr -threads $(THREADS) -exit
 
-# Routed-result check: a fresh layout session on the routed database
+# Routed-result check
 CHECK_ROUTE = env DESIGN_TOP='$(DESIGN)' PLATFORM_DIR='$(PLATFORM_DIR)' FUNC_SDC='$(FUNC_SDC)' SHIFT_SDC='$(SHIFT_SDC)' MACRO_NAMES='$(MACRO_NAMES)' \
 	LAYOUT_VT='$(LAYOUT_VT)' LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' HOLD_CELLS='$(HOLD_CELLS)' \
 	CHECK_DB='$(ROUTED)/$(DESIGN).odb' CHECK_ITEMS='$(ROUTED)/check_items.txt' \
 	laypnr -threads $(THREADS) -exit
 
-# Scan shift simulation of a netlist with the kit's cell models
+# Scan shift simulation
 SCAN_SIMULATOR = poppy sim -nospecify --threads $(THREADS) -f {files} --top {top}
 
-# GDS: the DEF's wiring with the kit's cell layouts, by KLayout's Python module. The
-# macros have no layout in the kit and stay empty cells.
+# GDS by KLayout's Python module
+# The macros stay empty cells, because the kit has no layout for them.
 PYTHON_EXE ?= /opt/eda/bin/python3
 GDS_ALLOW_EMPTY ?= fake(ram|regfile)_.*
 STREAM = $(PYTHON_EXE) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -48,14 +48,13 @@ STREAM = $(PYTHON_EXE) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap
 	$(foreach vt,$(LAYOUT_VT),--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	--allow-empty '$(GDS_ALLOW_EMPTY)'
 
-# Layout picture: OpenROAD draws without a display; laypnr draws nothing.
+# Layout picture
+# OpenROAD draws the picture, because laypnr draws nothing.
 PICTURE = env QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' LAYOUT_VT='$(LAYOUT_VT)' MACRO_NAMES='$(MACRO_NAMES)' \
 	openroad -exit -no_init
 
 # Equivalence of a netlist with the RTL
-# The check runs in functional mode: test_mode and scan_en are held at 0, and the
-# scan outputs are left out of both the reference and a copy of the netlist. The
-# run needs about half a minute; its own budget and the time-out behind it keep a
+# The run needs about half a minute. Its budget and the time-out behind it keep a
 # run that finds no answer under ten minutes.
 EQUIV_CLOCKS ?= clk pclk
 EQUIV_CONSTANTS ?= test_mode=0 scan_en=0
@@ -77,7 +76,7 @@ EQUIV_CHECK = timeout -k 10 $(EQUIV_TIME_OUT_S) eqcheck --config job.yaml
 
 EQUIV_RESULT = python3 tools/equiv_job.py result
 
-# Own checks beside sign-off
+# Project checks
 SIMULATOR ?= poppy sim -nospecify --threads $(THREADS) -f {files} --top {top}
 CHECK_TIMEOUT ?= 1800
 TIMING_REPORT = env DESIGN_TOP='$(DESIGN)' PLATFORM_DIR='$(PLATFORM_DIR)' MACRO_NAMES='$(MACRO_NAMES)' \
