@@ -5,6 +5,7 @@ PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)/model
 
 include flow/flow.mk
+include tests/formal/formal.mk
 
 .PHONY: all ci test model-test unit-test bench function early signoff clean
 
@@ -35,7 +36,7 @@ early: $(BUILD)/place/$(DESIGN).def
 test: model-test unit-test bench
 
 # Every step stops make on failure, so reaching the last line means all passed.
-CI_STEPS = model-test unit-test function route check-route early scan-check equiv
+CI_STEPS = model-test unit-test formal-lane-cycles function route check-route early scan-check equiv
 
 ci:
 	$(MAKE) $(CI_STEPS)
@@ -47,7 +48,7 @@ CHECKS = $(BUILD)/checks
 
 .PHONY: checks clock-report loop-report flat-timing lockup-hops utilization vt-share ir-sources reset-xcheck
 
-checks: clock-report loop-report flat-timing lockup-hops utilization vt-share ir-sources reset-xcheck scan-check
+checks: clock-report loop-report flat-timing lockup-hops utilization vt-share ir-sources reset-xcheck scan-check formal-lane-cycles
 
 clock-report loop-report: $(ROUTED)/$(DESIGN).def
 	@mkdir -p $(CHECKS)

@@ -1,0 +1,12 @@
+// Core clock for the miter, one edge a solver step
+module clock_source (
+    output reg clk
+);
+
+    initial clk = 1'b0;
+
+    always @($global_clock) begin
+        clk <= !clk;
+    end
+
+endmodule
