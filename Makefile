@@ -46,11 +46,11 @@ ci:
 CHECK_LAYOUT ?= $(ROUTED)/$(DESIGN).def
 CHECKS = $(BUILD)/checks
 
-.PHONY: checks clock-report loop-report flat-timing lockup-hops utilization vt-share ir-sources reset-xcheck
+.PHONY: checks clock-report clock-insertion loop-report flat-timing lockup-hops liberty-boundary utilization vt-share ir-sources reset-xcheck
 
-checks: clock-report loop-report flat-timing lockup-hops utilization vt-share ir-sources reset-xcheck scan-check formal-lane-cycles
+checks: clock-report clock-insertion loop-report flat-timing lockup-hops liberty-boundary utilization vt-share ir-sources reset-xcheck scan-check formal-lane-cycles
 
-clock-report loop-report: $(ROUTED)/$(DESIGN).def
+clock-report loop-report clock-insertion: $(ROUTED)/$(DESIGN).def
 	@mkdir -p $(CHECKS)
 	@LAYOUT_FILE=$(CHECK_LAYOUT) EXTRACTED_SPEF=$(CHECKS)/$@.spef $(TIMING_REPORT) scripts/$(subst -,_,$@).tcl \
 	  > $(CHECKS)/$@.log 2>&1; status=$$?; tail -14 $(CHECKS)/$@.log; exit $$status
@@ -73,6 +73,17 @@ lockup-hops: $(ROUTED)/$(DESIGN).def
 	@LAYOUT_FILE=$(CHECK_LAYOUT) TIMING_SDC=$(SHIFT_SDC) LIB_CORNERS=fast SCAN_CHAINS=$(BUILD)/scan/chains.txt \
 	  EXTRACTED_SPEF=$(CHECKS)/lockup-hops.spef $(TIMING_REPORT) scripts/lockup_hops.tcl \
 	  > $(CHECKS)/lockup-hops.log 2>&1; status=$$?; grep -v '^\[WARNING' $(CHECKS)/lockup-hops.log | tail -9; exit $$status
+
+# Port timing of the hand-off Liberty models in a one-cell wrapper, a session a corner
+liberty-boundary: $(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_DIR)/$(DESIGN)_FF.lib scripts/liberty_boundary.tcl
+	@mkdir -p $(CHECKS)/liberty-boundary
+	@for corner in SS FF; do \
+	  log=$(CHECKS)/liberty-boundary/$$corner.log; \
+	  MODEL_LIB=$(VIEW_DIR)/$(DESIGN)_$$corner.lib MODEL_CORNER=$$corner BOUNDARY_DIR=$(CHECKS)/liberty-boundary \
+	    $(TIMING_REPORT) scripts/liberty_boundary.tcl > $$log 2>&1; status=$$?; \
+	  grep -v '^\[\|^read \|^generated-by' $$log | tail -12; \
+	  test $$status -eq 0 && grep -q '^liberty boundary passed' $$log || exit 1; \
+	done
 
 # Utilization, keep-outs, pin sides, macro orientation, chains and layers on the routed layout
 utilization: $(ROUTED)/$(DESIGN).def

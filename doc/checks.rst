@@ -37,6 +37,18 @@ never reads as a pass.
        at both corners, in the functional and the shift mode
      - 0 ps
      - layout, SDC of each mode, parasitics
+   * - ``scripts/clock_insertion.tcl``
+     - ``make clock-insertion``
+     - mean, earliest and latest clock arrival at the registers, the
+       reference of the port budgets, at both corners
+     - figures for the integration notes
+     - layout, functional SDC, parasitics
+   * - ``scripts/liberty_boundary.tcl``
+     - ``make liberty-boundary``
+     - boundary setup at SS and hold at FF of every port group, with the
+       block's Liberty model as one cell in a wrapper under the port budgets
+     - 0 ps, and every port timed
+     - hand-off Liberty models, the kit's Liberty
    * - ``scripts/lockup_hops.tcl``
      - ``make lockup-hops``
      - hold slack of both hops of every lockup latch and of every scan input
@@ -149,6 +161,24 @@ out of it, in the shift mode with the fast corner loaded alone, as sign-off
 times it. It then takes every hold path between ``clk`` and ``pclk`` that
 ends at a scan input. A hop without a timed hold path fails, as does any
 negative slack and a chain file without a lockup latch.
+
+
+Liberty boundary
+----------------
+
+``scripts/liberty_boundary.tcl`` reads a hand-off model the way the SoC's
+timer will. One session loads the kit's cells and the block's model of one
+corner, writes a wrapper netlist with the block as its only cell, and applies
+the port budgets of *Interface*, section Port budgets, at the wrapper's
+ports with ideal clocks, since the model holds the clock tree. It reports the
+worst setup and hold slack of each port group and fails on a negative slack,
+on a port without a setup or hold path, on a model pin that belongs to no
+group, on a model of the wrong corner and on a model that the timer cannot
+read. ``make liberty-boundary`` runs it at SS and then at FF. Note that the
+model's figures read better than the block's own, because the timer takes
+the model's shortest or longest clock tree path, not the mean arrival that
+the budgets count from (*Integration notes*, section Liberty boundary
+timing).
 
 
 Floorplan and utilization
@@ -383,6 +413,15 @@ Each check was run once on an input made bad on purpose.
      - the routed database of run T9 with the functional hold uncertainty
        raised from 8 to 60 ps in a copy of the constraints
      - stops: 372 output ports short of hold, which the stage does not pad
+   * - clock insertion
+     - a placement before the clock tree, timed with ideal clocks
+     - refuses to report
+   * - Liberty boundary
+     - the SS model with the setup arc of ``s_axis_tdata[5]`` removed, the
+       receive-side input budget raised to 420 ps, a model cut in half, a
+       missing model, and the SS model given as FF
+     - 1 of 69 ports without a setup path, -20.2 ps setup at
+       ``s_axis_tuser[1]``, unreadable, missing, wrong corner
    * - lockup hops
      - the routed layout of the shift-exception fix with the earlier shift
        constraints, which dropped every hold check from ``pclk`` to ``clk``

@@ -1,0 +1,264 @@
+# Port timing of the block's Liberty model in a one-cell wrapper, as the SoC times it
+
+proc fail {message} {
+  puts "liberty boundary FAILED: $message"
+  exit 1
+}
+
+foreach name {PLATFORM_DIR LAYOUT_VT DESIGN_TOP MODEL_LIB MODEL_CORNER BOUNDARY_DIR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set design $::env(DESIGN_TOP)
+set corner $::env(MODEL_CORNER)
+set model $::env(MODEL_LIB)
+if {$corner ni {SS FF}} {
+  fail "MODEL_CORNER must be SS or FF, not '$corner'"
+}
+if {![file isfile $model] || [file size $model] == 0} {
+  fail "no model at $model"
+}
+
+# Kit cells of the model's corner
+set platform $::env(PLATFORM_DIR)
+set kit_releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+foreach vt $::env(LAYOUT_VT) {
+  dict for {group release} $kit_releases {
+    set files [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${release}.lib*]
+    if {[llength $files] != 1} {
+      fail "no kit library ${group} ${vt}VT at $corner in $platform/lib/NLDM"
+    }
+    read_liberty [lindex $files 0]
+  }
+}
+
+# Block model
+if {[catch {read_liberty $model} message]} {
+  fail "the timer cannot read $model: $message"
+}
+set library ${design}_$corner
+if {[llength [get_libs -quiet $library]] == 0} {
+  fail "$model holds no library $library, so it is not the $corner model of $design"
+}
+set model_pins [get_lib_pins -quiet $library/$design/*]
+if {[llength $model_pins] == 0} {
+  fail "library $library has no cell $design with pins"
+}
+
+# Wrapper netlist
+# Some timers list a bus beside its bits, so the buses are rebuilt from the bits.
+set scalars {}
+set buses [dict create]
+set pin_names {}
+foreach pin $model_pins {
+  if {[$pin is_bus]} {
+    continue
+  }
+  set name [get_name $pin]
+  set direction [get_property $pin direction]
+  lappend pin_names $name
+  if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+    if {[dict exists $buses $bus]} {
+      lassign [dict get $buses $bus] direction low high
+      set low [expr {min($low, $bit)}]
+      set high [expr {max($high, $bit)}]
+    } else {
+      set low $bit
+      set high $bit
+    }
+    dict set buses $bus [list $direction $low $high]
+  } else {
+    lappend scalars [list $name $direction]
+  }
+}
+
+set declarations {}
+set connections {}
+foreach scalar $scalars {
+  lassign $scalar name direction
+  lappend declarations "  $direction $name;"
+  lappend connections ".$name\($name\)"
+}
+dict for {bus range} $buses {
+  lassign $range direction low high
+  lappend declarations "  $direction \[$high:$low\] $bus;"
+  lappend connections ".$bus\($bus\)"
+}
+set port_names [concat [lmap scalar $scalars {lindex $scalar 0}] [dict keys $buses]]
+
+file mkdir $::env(BOUNDARY_DIR)
+set wrapper [file join $::env(BOUNDARY_DIR) ${design}_boundary_$corner.v]
+set out [open $wrapper w]
+puts $out "module ${design}_boundary ([join $port_names {, }]);"
+puts $out [join $declarations \n]
+puts $out "  $design u_$design ([join $connections {, }]);"
+puts $out "endmodule"
+close $out
+
+read_verilog $wrapper
+link_design ${design}_boundary
+puts "liberty boundary: $model as $library, [llength $pin_names] pins, in $wrapper"
+
+# Clocks at the wrapper
+# The clocks stay ideal. The model's arcs count from its clock pins with the tree
+# inside, and the timer takes the model's clock tree path off again at the pin, so
+# the block's registers sit at the ideal edge like the neighbours'. Note that it
+# takes the shortest path where the block captures for setup or launches for hold,
+# which reads a port better than a tree balanced to the mean would.
+create_clock -name clk -period 709 [get_ports clk]
+create_clock -name pclk -period 5000 [get_ports pclk]
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_clock_groups -asynchronous -group clk -group pclk
+
+proc model_tree_paths {clock} {
+  with_output_to_variable text [list report_clock_latency -include_internal_latency -clock $clock]
+  set rise [string range $text 0 [string first "fall ->" $text]]
+  if {![regexp {([-0-9.]+)\s+([-0-9.]+) latency} $rise -> shortest longest]} {
+    fail "the model gives no clock tree path for $clock"
+  }
+  list $shortest $longest
+}
+
+foreach clock {clk pclk} {
+  lassign [model_tree_paths $clock] shortest longest
+  puts [format "liberty boundary: %s clock tree path in the model %.1f to %.1f ps, spread %.1f ps" \
+    $clock $shortest $longest [expr {$longest - $shortest}]]
+}
+
+# Test controls
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drive, load and variation
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port budgets by interface (ps)
+# The scan ports carry nothing in functional mode and get half a core period, as in
+# the block's functional constraints. The resets are asynchronous and have a setup
+# arc only, so they are timed for setup alone, with the pin changing at the clock edge.
+set groups {
+  s_axis  clk   320   {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}  {s_axis_tready}                       {setup hold}
+  m_axis  clk   285   {m_axis_tready}                                         {m_axis_tdata* m_axis_tlast m_axis_tvalid} {setup hold}
+  apb     pclk  2500  {psel penable pwrite paddr* pwdata*}                      {prdata* pready pslverr irq}           {setup hold}
+  scan    clk   354   {scan_in*}                                              {scan_out*}                            {setup hold}
+  rst_n   clk   0     {rst_n}                                                 {}                                     {setup}
+  presetn pclk  0     {presetn}                                               {}                                     {setup}
+}
+proc matching_ports {patterns} {
+  set names {}
+  foreach name $::pin_names {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  if {![llength $names]} {
+    return {}
+  }
+  get_ports $names
+}
+
+set grouped [list clk pclk test_mode scan_en]
+foreach {group clock budget inputs outputs checks} $groups {
+  set input_ports [matching_ports $inputs]
+  set output_ports [matching_ports $outputs]
+  if {[llength $input_ports]} {
+    set_input_delay -clock $clock -max $budget $input_ports
+    set_input_delay -clock $clock -min 0 $input_ports
+  }
+  if {[llength $output_ports]} {
+    set_output_delay -clock $clock -max $budget $output_ports
+    set_output_delay -clock $clock -min 0 $output_ports
+  }
+  foreach port [concat $input_ports $output_ports] {
+    lappend grouped [get_name $port]
+  }
+}
+
+set ungrouped {}
+foreach name $pin_names {
+  if {$name ni $grouped} {
+    lappend ungrouped $name
+  }
+}
+
+# Worst slack by interface
+# An input is found at the start of its paths and an output at their end.
+set units_per_ps [sta::time_sta_ui 1e-12]
+proc port_slacks {ports side delay} {
+  set slacks [dict create]
+  if {![llength $ports]} {
+    return $slacks
+  }
+  set paths [find_timing_paths -$side $ports -path_delay $delay \
+    -group_path_count [expr {4 * [llength $ports]}] -endpoint_path_count 1]
+  foreach path $paths {
+    set point [expr {$side eq "from" ? "startpoint" : "endpoint"}]
+    set port [get_full_name [get_property $path $point]]
+    set slack [expr {[get_property $path slack] / $::units_per_ps}]
+    if {![dict exists $slacks $port] || $slack < [dict get $slacks $port]} {
+      dict set slacks $port $slack
+    }
+  }
+  return $slacks
+}
+
+set misses {}
+if {[llength $ungrouped]} {
+  lappend misses "[llength $ungrouped] model pins belong to no interface, e.g. [lrange $ungrouped 0 4]"
+}
+puts [format "%-8s %-5s %5s %6s %9s %-22s %6s %9s %-22s" \
+  group clock ports timed setup_ps "worst setup" timed hold_ps "worst hold"]
+foreach {group clock budget inputs outputs checks} $groups {
+  set input_ports [matching_ports $inputs]
+  set output_ports [matching_ports $outputs]
+  set names [lmap port [concat $input_ports $output_ports] {get_name $port}]
+  if {![llength $names]} {
+    lappend misses "$group: no wrapper port matches [concat $inputs $outputs]"
+    continue
+  }
+  set columns {}
+  foreach {check delay} {setup max hold min} {
+    if {$check ni $checks} {
+      lappend columns - - -
+      continue
+    }
+    set slacks [dict merge [port_slacks $input_ports from $delay] [port_slacks $output_ports to $delay]]
+    set untimed {}
+    foreach name $names {
+      if {![dict exists $slacks $name]} {
+        lappend untimed $name
+      }
+    }
+    if {[llength $untimed]} {
+      lappend misses "$group: [llength $untimed] of [llength $names] ports have no $check path, e.g. [lrange $untimed 0 4]"
+    }
+    if {![dict size $slacks]} {
+      lappend columns 0 - -
+      continue
+    }
+    lassign [lsort -real -stride 2 -index 1 $slacks] worst_port worst
+    lappend columns [dict size $slacks] [format %.1f $worst] $worst_port
+    if {$worst < 0} {
+      lappend misses [format "%s: %s slack %.1f ps at %s" $group $check $worst $worst_port]
+    }
+  }
+  puts [format "%-8s %-5s %5d %6s %9s %-22s %6s %9s %-22s" $group $clock [llength $names] {*}$columns]
+}
+
+foreach miss $misses {
+  puts "liberty boundary: $miss"
+}
+if {[llength $misses]} {
+  fail "[llength $misses] of the checks above at $corner"
+}
+puts "liberty boundary passed at $corner: every port of every interface timed, no negative slack"
