@@ -72,6 +72,23 @@ module buffer #(
         end
     end
 
+`ifndef SYNTHESIS
+    // Capture must never enable a macro that derotation has claimed or
+    // holds, because its write would be lost or rotated as stale data. The
+    // check waits for the first reset, since the start state means nothing.
+    bit reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end else if (reset_seen) begin
+            assert ((capture_ce & (derotate_active | select_derotate)) == 4'b0000)
+                else $error("capture enables macro(s) %b while derotation owns them",
+                            capture_ce & (derotate_active | select_derotate));
+        end
+    end
+`endif
+
     // Macros and their input multiplexers
     for (genvar m = 0; m < 4; m++) begin : g_macro
         localparam int LANE = m % LANES;
