@@ -53,13 +53,16 @@
     "plusargs": [
       "+test=workload",
       "+test=ltf +seed=1",
-      "+test=window +seed=2",
-      "+test=twotap +seed=3",
-      "+test=pilots +seed=4",
+      "+test=window +seed=2 +reset=both +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=twotap +seed=3 +reset=core +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=pilots +seed=4 +reset=apb +verilator+rand+reset+2 +verilator+seed+4",
       "+test=backpressure +seed=5",
       "+test=format +seed=6",
       "+test=apb +seed=7",
-      "+test=resets +seed=8"
+      "+test=resets +seed=8",
+      "+test=derotation +seed=9 +reset=apb +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=random_start +seed=31 +reset=both +verilator+rand+reset+2 +verilator+seed+31",
+      "+test=random_start +seed=12 +reset=core +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -359,6 +359,7 @@ module chest_tb;
   typedef struct packed {
     logic        last;
     logic [15:0] tag;
+    logic [15:0] delay;
     logic [66:0] beat;
   } in_item_t;
 
@@ -369,6 +370,7 @@ module chest_tb;
   bit       in_pause = 1'b0;
   bit       in_present_at_release = 1'b0;
   int       in_gap_percent = 0;
+  int       in_idle = 0;
   longint   in_accepted = 0;
 
   task automatic drive_input();
@@ -386,6 +388,7 @@ module chest_tb;
   endtask
 
   // A beat seen valid and ready at a falling edge is taken at the next rising edge and replaced at the falling edge after it.
+  // A queued beat with a delay waits that many idle cycles after the beat before it.
   initial forever begin
     @(negedge clk);
     if (in_take) begin
@@ -394,10 +397,15 @@ module chest_tb;
       if (in_current.last)
         tag_in_last[in_current.tag] = clk_cycle;
       in_current_valid = 1'b0;
+      in_idle = 0;
     end
-    if (!in_current_valid && checking && !in_pause && in_queue.size() > 0 && random_input(100) >= in_gap_percent) begin
-      in_current = in_queue.pop_front();
-      in_current_valid = 1'b1;
+    if (!in_current_valid && checking && !in_pause && in_queue.size() > 0) begin
+      if (in_idle < int'(in_queue[0].delay))
+        in_idle++;
+      else if (random_input(100) >= in_gap_percent) begin
+        in_current = in_queue.pop_front();
+        in_current_valid = 1'b1;
+      end
     end
     drive_input();
     in_take = in_current_valid && s_axis_tready === 1'b1;
@@ -420,13 +428,15 @@ module chest_tb;
     in_queue.delete();
     in_current_valid = 1'b0;
     in_take = 1'b0;
+    in_idle = 0;
     drive_input();
   endtask
 
-  task automatic push_beat(input logic [66:0] beat, input int tag, input bit last);
+  task automatic push_beat(input logic [66:0] beat, input int tag, input bit last, input int delay = 0);
     in_item_t item;
     item.last = last;
     item.tag = 16'(tag);
+    item.delay = 16'(delay);
     item.beat = beat;
     in_queue.push_back(item);
   endtask
@@ -442,6 +452,23 @@ module chest_tb;
     beats = 512 * ltf_of(n);
     for (int i = first; i < beats; i++)
       push_beat(stored_beat(n, i), tag, i == beats - 1);
+  endtask
+
+  // Every beat waits spacing idle cycles, and the two gap tones of each symbol wait their own gaps instead.
+  task automatic send_shaped(input int tag, input int spacing, input int tone_a, input int gap_a, input int tone_b = -1, input int gap_b = 0);
+    int n;
+    int beats;
+    int delay;
+    n = tag_ndp[tag];
+    beats = 512 * ltf_of(n);
+    for (int i = 0; i < beats; i++) begin
+      delay = spacing;
+      if (i % 512 == tone_a)
+        delay = gap_a;
+      if (i % 512 == tone_b)
+        delay = gap_b;
+      push_beat(stored_beat(n, i), tag, i == beats - 1, delay);
+    end
   endtask
 
   task automatic wait_input_idle(input int limit = DONE_WAIT_LIMIT);
@@ -679,6 +706,8 @@ module chest_tb;
   logic [31:0] apb_rdata = '0;
   logic        apb_slverr = 1'b0;
   bit          apb_aborted = 1'b0;
+  logic        apb_irq_setup = 1'b0;
+  logic        apb_irq_access = 1'b0;
 
   // Setup is driven at a falling edge, or at once when a reset has just ended, so that the next rising edge takes it.
   task automatic apb_transfer();
@@ -693,8 +722,10 @@ module chest_tb;
     pwrite = apb_write;
     paddr = apb_addr;
     pwdata = apb_write ? apb_wdata : 32'(random_control(32'h7fff_ffff));
+    apb_irq_setup = irq;
     @(posedge pclk);
     @(negedge pclk);
+    apb_irq_access = irq;
     if (presetn !== 1'b1) begin
       psel = 1'b0;
       apb_aborted = 1'b1;
@@ -788,13 +819,18 @@ module chest_tb;
       error($sformatf("ID %08h read in the first cycle after a reset, expected %08h with LANES in bits [3:0]", data, ID_BASE));
   endtask
 
-  task automatic program_body(input int ndp);
-    reg_write(REG_LTF_COUNT, ndp_word(ndp, 0));
+  // After an APB reset only the registers that differ from their reset values need a write.
+  task automatic program_body(input int ndp, input bit changed_only = 1'b0);
+    if (!changed_only || ndp_word(ndp, 0) != 32'h1)
+      reg_write(REG_LTF_COUNT, ndp_word(ndp, 0));
     for (int i = 0; i < 4; i++)
-      reg_write(8'(REG_CSD0 + 4 * i), ndp_word(ndp, 1 + i));
-    reg_write(REG_WINDOW, ndp_word(ndp, 5));
+      if (!changed_only || ndp_word(ndp, 1 + i) != 32'h0)
+        reg_write(8'(REG_CSD0 + 4 * i), ndp_word(ndp, 1 + i));
+    if (!changed_only || ndp_word(ndp, 5) != WINDOW_DEFAULT)
+      reg_write(REG_WINDOW, ndp_word(ndp, 5));
     for (int i = 0; i < 16; i++)
-      reg_write(8'(REG_LTF_SIGN0 + 4 * i), ndp_word(ndp, 6 + i));
+      if (!changed_only || ndp_word(ndp, 6 + i) != 32'h0)
+        reg_write(8'(REG_LTF_SIGN0 + 4 * i), ndp_word(ndp, 6 + i));
   endtask
 
   task automatic wait_irq_body(input string what, input int limit);
@@ -974,6 +1010,61 @@ module chest_tb;
                       what, irq_register, status, irq));
   endtask
 
+  // START is written back to back from before the done until it is accepted. irq follows PENDING by one
+  // pclk cycle, so an irq that rises on the accepted setup edge shows that START took effect in the first
+  // cycle after DONE was set. A miss moves the next polling by one cycle.
+  int restart_hits = 0;
+  int restart_misses = 0;
+  bit restart_shift = 1'b0;
+
+  task automatic earliest_start_body(input string what);
+    int tries;
+    bit accepted;
+    if (restart_shift)
+      pclk_cycles(1);
+    tries = 0;
+    accepted = 1'b0;
+    while (!accepted) begin
+      apb_call(1'b1, REG_CTRL, 32'h1, 1'b0, 1'b0, '0, '0, 1'b0);
+      accepted = !apb_aborted && apb_slverr === 1'b0;
+      tries++;
+      if (tries > OUTCOME_WAIT_LIMIT / 2)
+        fail($sformatf("%s: START refused %0d times after the done", what, tries));
+    end
+    if (apb_irq_setup === 1'b0 && apb_irq_access === 1'b1)
+      restart_hits++;
+    else begin
+      restart_misses++;
+      restart_shift = !restart_shift;
+    end
+    note($sformatf("%s: START accepted at attempt %0d, %s cycle after DONE", what, tries,
+                   pick(apb_irq_setup === 1'b0 && apb_irq_access === 1'b1, "in the first", "after the first")));
+  endtask
+
+  // The START that follows a done at once clears DONE and ERROR, so we check the rest of that done here.
+  task automatic check_restart_body(input int tag, input bit format_error, input int discards_expected);
+    logic [31:0] status;
+    logic [31:0] ndp_cycles;
+    logic [31:0] lane_cycles;
+    reg_read(REG_STATUS, status);
+    if (status[3:0] !== 4'b0001)
+      error($sformatf("%s: STATUS %08h after the next START, expected BUSY 1, DONE 0, ERROR 0", tag_name(tag), status));
+    if (int'(status[31:16]) != discards_expected)
+      error($sformatf("%s: STATUS.DISCARDS %0d, expected %0d", tag_name(tag), status[31:16], discards_expected));
+    if (format_error) begin
+      reg_read(REG_NDP_CYCLES, ndp_cycles);
+      reg_read(REG_LANE_CYCLES, lane_cycles);
+      if (ndp_cycles !== 32'h0 || lane_cycles !== 32'h0)
+        error($sformatf("%s: NDP_CYCLES %0d and LANE_CYCLES %0d after a format error, expected 0", tag_name(tag), ndp_cycles, lane_cycles));
+    end else begin
+      if (pending_beats(tag) != 0)
+        error($sformatf("%s: done with %0d output beat(s) outstanding", tag_name(tag), pending_beats(tag)));
+      check_cycles_body(tag);
+    end
+    reg_expect(REG_IRQ, {30'b0, irq_enabled, 1'b1});
+    clear_pending_body(tag_name(tag));
+  endtask
+
   // operation service, for the same reason as the APB service
   typedef enum int {
     OP_LOAD,
@@ -987,7 +1078,9 @@ module chest_tb;
     OP_RUN_NDP,
     OP_GOOD_NDP,
     OP_STALL_AT,
-    OP_RESET_OUTCOME
+    OP_RESET_OUTCOME,
+    OP_EARLIEST_START,
+    OP_CHECK_RESTART
   } operation_t;
 
   bit         op_request = 1'b0;
@@ -1002,7 +1095,7 @@ module chest_tb;
     wait (op_request);
     case (op_code)
       OP_LOAD: load_case_body(op_text, op_result);
-      OP_PROGRAM: program_body(op_arg0);
+      OP_PROGRAM: program_body(op_arg0, op_arg1 != 0);
       OP_FIRST_ACCESS: first_access_body();
       OP_WAIT_IRQ: wait_irq_body(op_text, op_arg0);
       OP_WAIT_PENDING: wait_pending_body(op_text, op_arg0);
@@ -1013,6 +1106,8 @@ module chest_tb;
       OP_GOOD_NDP: good_ndp_body(op_arg0, op_arg1 != 0, op_arg2, op_result);
       OP_STALL_AT: stall_at_body(op_arg0, op_arg1, op_arg2 != 0);
       OP_RESET_OUTCOME: reset_outcome_body(op_text, op_arg0, op_result);
+      OP_EARLIEST_START: earliest_start_body(op_text);
+      OP_CHECK_RESTART: check_restart_body(op_arg0, op_arg1 != 0, op_arg2);
       default: fail("unknown operation");
     endcase
     op_request = 1'b0;
@@ -1034,8 +1129,8 @@ module chest_tb;
     first = op_result;
   endtask
 
-  task automatic program_ndp(input int ndp);
-    operation(OP_PROGRAM, ndp);
+  task automatic program_ndp(input int ndp, input bit changed_only = 1'b0);
+    operation(OP_PROGRAM, ndp, int'(changed_only));
   endtask
 
   task automatic first_access();
@@ -1079,6 +1174,14 @@ module chest_tb;
   task automatic reset_outcome(input string what, input int allowed_other, output int code);
     operation(OP_RESET_OUTCOME, allowed_other, 0, 0, what);
     code = op_result;
+  endtask
+
+  task automatic earliest_start(input string what);
+    operation(OP_EARLIEST_START, 0, 0, 0, what);
+  endtask
+
+  task automatic check_restart(input int tag, input bit format_error, input int discards_expected);
+    operation(OP_CHECK_RESTART, tag, int'(format_error), discards_expected);
   endtask
 
   task automatic run_case(input string name);
@@ -1544,6 +1647,7 @@ module chest_tb;
     int threshold;
     int latency;
     int sweep;
+    int sweep_pclk;
     logic [31:0] data;
     logic [31:0] status;
     logic [66:0] bad_beat;
@@ -1818,6 +1922,42 @@ module chest_tb;
     wait_done(tag_name(tag));
     check_done(tag, 0, -1, discards);
 
+    // An APB reset from the pclk edge that completes START to past the end of the start handshake. The NDP
+    // runs with the configuration it sampled and its done is recorded after the reset, with irq held low
+    // until ENABLE is set again.
+    sweep_pclk = int'(real'(sweep) * clk_ns / pclk_ns) + 3;
+    for (int d = 0; d < sweep_pclk; d++) begin
+      new_tag(one, tag);
+      program_ndp(one);
+      expect_output(tag);
+      fork
+        start();
+        begin
+          wait (psel === 1'b1 && penable === 1'b0);
+          @(posedge pclk);
+          @(posedge pclk);
+          repeat (d) @(posedge pclk);
+          #(real'(random_control(int'(pclk_ns * 1000.0))) / 1000.0);
+          reset_pulse(1'b0, 1'b1);
+          first_access();
+        end
+      join
+      reg_expect(REG_STATUS, 32'h1, 32'h0000_000f);
+      reg_expect(REG_IRQ, 32'h0);
+      reg_expect(REG_WINDOW, WINDOW_DEFAULT);
+      send_input(tag);
+      wait_pending($sformatf("APB reset %0d pclk cycle(s) after START", d));
+      if (irq !== 1'b0)
+        error($sformatf("APB reset %0d pclk cycle(s) after START: irq high with IRQ.ENABLE clear", d));
+      reg_expect(REG_STATUS, 32'h2, 32'h0000_000f);
+      enable_irq();
+      pclk_cycles(3);
+      if (irq !== 1'b1)
+        error($sformatf("APB reset %0d pclk cycle(s) after START: no interrupt once IRQ.ENABLE is set", d));
+      check_done(tag, 0, 0, discards);
+    end
+    note($sformatf("resets: APB reset swept over %0d pclk cycles from the completion of START", sweep_pclk));
+
     // A core reset in each phase after capture returns the core to idle, so the next NDP keeps the schedule of the first.
     load_case("ltf2", two);
     in_gap_percent = 0;
@@ -1921,6 +2061,153 @@ module chest_tb;
     run_ndp(one);
   endtask
 
+  // Capture and derotation share a macro only in turn. Each case ends a symbol late after its last pilot,
+  // or as early as the input allows, and every restart comes in the first cycle after DONE.
+  task automatic shaped_ndp(input int ndp, input int spacing, input int tone_a, input int gap_a, input int tone_b, input int gap_b);
+    int tag;
+    int discards;
+    new_tag(ndp, tag);
+    program_ndp(ndp);
+    expect_output(tag);
+    start();
+    send_shaped(tag, spacing, tone_a, gap_a, tone_b, gap_b);
+    wait_done(tag_name(tag));
+    check_done(tag, 0, 0, discards);
+  endtask
+
+  task automatic wait_last_output(input int tag);
+    while (tag_out_last[tag] < 0)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_last_input(input int tag);
+    while (tag_in_last[tag] < 0)
+      @(negedge clk);
+  endtask
+
+  task automatic test_derotation();
+    int two;
+    int four;
+    int paced;
+    int full;
+    int bad;
+    int good;
+    int discards;
+    logic [66:0] beat;
+    load_case("ltf2", two);
+    load_case("ltf4", four);
+    enable_irq();
+    in_gap_percent = 0;
+    out_ready_percent = 100;
+
+    // long gaps among tones 501 to 511 of every symbol
+    shaped_ndp(two, 0, 501, 40, 511, 300);
+    shaped_ndp(four, 0, 501, 300, 511, 40);
+
+    // one beat every three cycles, then a full-rate NDP started in the first cycle after DONE
+    new_tag(two, paced);
+    new_tag(two, full);
+    program_ndp(two);
+    expect_output(paced);
+    expect_output(full);
+    start();
+    send_shaped(paced, 2, -1, 0);
+    send_input(full);
+    wait_last_output(paced);
+    earliest_start("restart after a paced NDP");
+    check_restart(paced, 1'b0, 0);
+
+    // tlast on the tone after the last pilot, a restart, and a good NDP whose first beat is held
+    new_tag(two, bad);
+    new_tag(two, good);
+    for (int i = 0; i <= 512 + 501; i++) begin
+      beat = stored_beat(two, i);
+      beat[66] = beat[66] || i == 512 + 501;
+      push_beat(beat, bad, i == 512 + 501);
+    end
+    expect_output(good);
+    send_input(good);
+    wait_last_output(full);
+    earliest_start("restart after a full-rate NDP");
+    check_restart(full, 1'b0, 0);
+    wait_last_input(bad);
+    earliest_start("restart after tlast on tone 501");
+    check_restart(bad, 1'b1, 1);
+    wait_done(tag_name(good));
+    check_done(good, 0, 0, discards);
+
+    // LTF count 4 paced, then a format error while symbol 1 is derotated, then a good NDP
+    new_tag(four, paced);
+    new_tag(four, bad);
+    new_tag(four, good);
+    program_ndp(four);
+    expect_output(paced);
+    start();
+    send_shaped(paced, 2, -1, 0);
+    for (int i = 0; i < 1024 + 200; i++) begin
+      beat = stored_beat(four, i);
+      beat[66] = beat[66] || i == 1024 + 199;
+      push_beat(beat, bad, i == 1024 + 199);
+    end
+    expect_output(good);
+    send_input(good);
+    wait_last_output(paced);
+    earliest_start("restart after a paced NDP");
+    check_restart(paced, 1'b0, 0);
+    wait_last_input(bad);
+    earliest_start("restart after a format error in derotation");
+    check_restart(bad, 1'b1, 1);
+    wait_done(tag_name(good));
+    check_done(good, 0, 0, discards);
+
+    // The polling grid can miss the first cycle after DONE, so short NDPs follow until a restart hits it.
+    if (restart_hits == 0) begin
+      int one;
+      int previous;
+      int next;
+      load_case("ltf1", one);
+      new_tag(one, previous);
+      program_ndp(one);
+      expect_output(previous);
+      start();
+      send_input(previous);
+      for (int attempt = 0; attempt < 8 && restart_hits == 0; attempt++) begin
+        new_tag(one, next);
+        expect_output(next);
+        send_input(next);
+        wait_last_output(previous);
+        earliest_start("restart after an NDP of LTF count 1");
+        check_restart(previous, 1'b0, 0);
+        previous = next;
+      end
+      wait_done(tag_name(previous));
+      check_done(previous, 0, 0, discards);
+    end
+    note($sformatf("derotation: %0d of %0d restarts in the first cycle after DONE", restart_hits, restart_hits + restart_misses));
+    if (restart_hits == 0)
+      error("derotation: no START took effect in the first cycle after DONE");
+  endtask
+
+  // The first NDP's beats wait from before power-up, and its tone 0 is presented in the first cycle after
+  // the core reset. Only the registers that differ from their reset values are written, and START comes
+  // before the interrupt enable, so that the NDP reaches despread soon after the reset.
+  int held_tag = -1;
+
+  task automatic test_random_start();
+    int two;
+    int discards;
+    program_ndp(tag_ndp[held_tag], 1'b1);
+    expect_output(held_tag);
+    start();
+    enable_irq();
+    wait_done(tag_name(held_tag));
+    check_done(held_tag, 0, 0, discards);
+    load_case("ltf2", two);
+    in_gap_percent = 10;
+    out_ready_percent = 90;
+    run_ndp(two);
+  endtask
+
   // watchdog
   int watchdog_cycles = 200000;
 
@@ -1932,6 +2219,84 @@ module chest_tb;
     fail($sformatf("watchdog: test %s not finished after %0d clk cycles", test_name, watchdog_cycles));
   end
 
+  // Power-up. With +reset=MODE every reset is exactly 20 ns and starts once both clocks run: both resets
+  // together, or the core's or the APB side's alone, with the other domain reset after it.
+  string reset_mode = "";
+
+  task automatic power_up_core();
+    if (held_tag >= 0)
+      in_present_at_release = 1'b1;
+    rst_n = 1'b0;
+    #(20.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic power_up_apb();
+    presetn = 1'b0;
+    psel = 1'b0;
+    penable = 1'b0;
+    #(20.0);
+    presetn = 1'b1;
+  endtask
+
+  task automatic power_up();
+    logic [31:0] status;
+    logic [31:0] irq_register;
+    if (reset_mode == "") begin
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      fork
+        #(30.0 + real'(random_control(10000)) / 1000.0) rst_n = 1'b1;
+        #(30.0 + real'(random_control(10000)) / 1000.0) presetn = 1'b1;
+      join
+      pclk_cycles(8);
+      return;
+    end
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #(0.001);
+    note($sformatf("power-up %s: prdata %08h and m_axis_tdata[31:0] %08h before any reset", reset_mode, prdata, m_axis_tdata[31:0]));
+    #(6.0);
+    random_phase();
+    case (reset_mode)
+      "both": begin
+        fork
+          power_up_core();
+          power_up_apb();
+        join
+        first_access();
+      end
+      "core": begin
+        power_up_core();
+        #(1.0 + real'(random_control(9000)) / 1000.0);
+        power_up_apb();
+        first_access();
+      end
+      "apb": begin
+        power_up_apb();
+        first_access();
+        #(1.0 + real'(random_control(9000)) / 1000.0);
+        power_up_core();
+        reg_read(REG_STATUS, status, 1'b0, 1'b1);
+        if (status[0] !== 1'b0)
+          error($sformatf("power-up: STATUS %08h in the first cycle after the core reset, expected BUSY 0", status));
+      end
+      default: fail($sformatf("unknown reset mode %s", reset_mode));
+    endcase
+
+    // Only in mode apb did the core run from its start state after the APB reset, and a done it raised then may be recorded.
+    pclk_cycles(8);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_IRQ, irq_register);
+    if (status[0] !== 1'b0 || irq_register[1] !== 1'b0 || (reset_mode != "apb" && (status !== 32'h0 || irq_register !== 32'h0)))
+      error($sformatf("power-up %s: STATUS %08h, IRQ %08h", reset_mode, status, irq_register));
+    if (irq_register[0] === 1'b1) begin
+      note($sformatf("power-up %s: a done of the core's start state was recorded, STATUS %08h", reset_mode, status));
+      reg_write(REG_IRQ, 32'h1);
+      reg_expect(REG_IRQ, 32'h0);
+    end
+  endtask
+
   // clocks, reset and the test
   initial begin
     int clk_ps;
@@ -1939,6 +2304,7 @@ module chest_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_ns));
+    void'($value$plusargs("reset=%s", reset_mode));
     clk_ps = $rtoi(clk_ns * 1000.0 + 0.5);
     if (clk_ps < 2)
       clk_ps = 2;
@@ -1963,7 +2329,7 @@ module chest_tb;
 
     case (test_name)
       "workload": watchdog_cycles = 150000;
-      "resets": watchdog_cycles = 300000;
+      "resets": watchdog_cycles = 400000;
       default: watchdog_cycles = 120000;
     endcase
 
@@ -1986,13 +2352,13 @@ module chest_tb;
     join_none
 
     // initial resets
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    fork
-      #(30.0 + real'(random_control(10000)) / 1000.0) rst_n = 1'b1;
-      #(30.0 + real'(random_control(10000)) / 1000.0) presetn = 1'b1;
-    join
-    pclk_cycles(8);
+    if (test_name == "random_start") begin
+      int one;
+      load_case("ltf1", one);
+      new_tag(one, held_tag);
+      send_input(held_tag);
+    end
+    power_up();
     checking = 1'b1;
 
     case (test_name)
@@ -2005,6 +2371,8 @@ module chest_tb;
       "format": test_format();
       "apb": test_apb();
       "resets": test_resets();
+      "derotation": test_derotation();
+      "random_start": test_random_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
