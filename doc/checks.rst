@@ -169,7 +169,7 @@ Liberty boundary
 ``scripts/liberty_boundary.tcl`` reads a hand-off model the way the SoC's
 timer will. One session loads the kit's cells and the block's model of one
 corner, writes a wrapper netlist with the block as its only cell, and applies
-the port budgets of *Interface*, section Port budgets, at the wrapper's
+the port budgets of *chest integration notes*, section Port budgets, at the wrapper's
 ports with ideal clocks, since the model holds the clock tree. It reports the
 worst setup and hold slack of each port group and fails on a negative slack,
 on a port without a setup or hold path, on a model pin that belongs to no
@@ -177,7 +177,7 @@ group, on a model of the wrong corner and on a model that the timer cannot
 read. ``make liberty-boundary`` runs it at SS and then at FF. Note that the
 model's figures read better than the block's own, because the timer takes
 the model's shortest or longest clock tree path, not the mean arrival that
-the budgets count from (*Integration notes*, section Liberty boundary
+the budgets count from (*chest integration notes*, section Liberty boundary
 timing).
 
 

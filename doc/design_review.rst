@@ -6,7 +6,8 @@ concrete cases through it, and fixed as below. A second review of the fixed
 plan gave the cases S1 to S6. Rows A1 to A3 are the architecture changes made
 after the first trial synthesis, each with the measured size that forced it.
 Rows L1 to L5 are faults that the layout runs and their sign-off found in
-the flow's scan, tree and timing scripts.
+the flow's scan, tree and timing scripts. Row D1 comes from a review of the
+specification as built, and rows V1 to V5 from the review of run T9.
 Bench runs are named by their plusargs, model tests are functions in
 ``tests/test_model.py``, unit benches are folders in ``tests/unit/``, and
 trial synthesis and placement are recorded in ``runs/``.
@@ -237,3 +238,76 @@ trial synthesis and placement are recorded in ``runs/``.
        pairs, and an NDP of LTF count 4 measures 6,087 cycles of the 6,200
        allowed, a margin of 113 cycles that stays a known risk.
      - run T1, run T2 (whole-block count), the bench's FIGURE ndp_cycles
+   * - D1
+     - The specification started the common-phase CORDIC after the last pilot
+       of a symbol (tone 500) and let derotation take the symbol's macro once
+       its phase was valid, with nothing that waits for capture's last write.
+       With LTF count 2, full rate to tone 500 of symbol 1 and then a 40-cycle
+       gap, the phase would be valid while capture still had words 250 to 255
+       of macro 1 to write, and those words would be lost.
+     - high
+     - None needed in the RTL. The phase unit closes a symbol only at the end
+       that capture reports, the cycle after it writes word 255, so
+       ``theta_valid[n]`` rises 18 cycles after that write at every input
+       rate. The specification now states this rule, and that a format error
+       freezes phase and derotation until a START clears every phase-valid
+       bit but symbol 0's.
+     - test=derotation (gaps among tones 501 to 511 at LTF counts 2 and 4,
+       paced input, START in the first cycle after DONE), the buffer's
+       assertion in every RTL run, seen to fail on an RTL copy that ends the
+       symbol at tone 500
+   * - V1
+     - The shift constraints dropped every hold check from ``pclk`` to
+       ``clk``, with the reason that no chain crosses the clocks, but chain 7
+       changes clock twice. The hop from lockup latch ``scan_lockup_1`` to the
+       first ``clk`` flop after it went untimed in shift, where the ``clk``
+       tree's insertion is 182 ps at FF and the ``pclk`` tree's 73 ps.
+     - medium
+     - The exception now covers only the D pins of ``clk`` flops, which
+       every scan flop ignores while ``scan_en`` is high. The hop out of
+       ``scan_lockup_1`` reads +4,963 ps of hold slack at FF, since the latch
+       passes its bit on the falling edge. The layout did not change.
+     - ``make lockup-hops`` (fails with the old constraints), sign-off slack
+       in the shift mode, run T10
+   * - V2
+     - Mutant 24 of the sign-off mutant check (the reset term of the despread
+       clock gate's enable inverted) survived every run, since from a start
+       of zeros the despread unit is idle anyway.
+     - medium
+     - Runs that power up from a random register state, with each reset at
+       20 ns alone and together. From seed 31 the despread unit wakes busy,
+       and the mutant fails the first output beat.
+     - test=random_start (seeds 31 and 12), test=window, test=twotap and
+       test=pilots from random starts, sign-off mutants
+   * - V3
+     - Mutant 105 (``chain`` stuck at 1 in the lane control's
+       ``pair_cycles``) survived every run.
+     - low
+     - None in the design. It is proven equivalent at the block's ports by
+       k-induction on a miter of the sequencer, the lane clock gate and the
+       lane control, from a reset at power-up.
+     - ``make formal-lane-cycles`` (fails on chain stuck at 0), in CI
+   * - V4
+     - Mutant 108 (``!in_flight`` stuck at 1 in the phase unit's
+       ``closing``) survived every run, and no case ended a symbol within a
+       few cycles of its last pilot.
+     - low
+     - None in the design. At the full rate tone 511 comes 11 cycles after
+       tone 500, and the last product of that pilot is in on the edge on
+       which the symbol end is taken, so ``in_flight`` is never high while a
+       symbol end is pending. An early ``tlast`` after tone 500 is a format
+       error and raises no symbol end. The mutant stays a listed survivor.
+     - test=derotation (full rate through tones 500 to 511, and ``tlast`` on
+       tone 501 followed by a good NDP)
+   * - V5
+     - The bench swept a core reset over every cycle of the start and done
+       handshakes, but an APB reset only across the done, and no run started
+       from a random register state.
+     - medium
+     - An APB reset of 20 ns swept over every pclk cycle of the start
+       handshake, each with the outcome of *chest ports and registers*,
+       section Where requests meet, and power-ups from a random state with
+       both resets together and each alone, each followed by an access in
+       the first cycle after release and an exact NDP.
+     - test=resets, test=random_start, test=window, test=twotap,
+       test=pilots, test=derotation

@@ -290,7 +290,9 @@ products of a pilot pair in eight cycles.
 Common phase
 ------------
 
-After the last pilot of symbol n >= 1, ``u_phase`` runs an iterative vectoring
+Capture reports the end of symbol n in the cycle after it writes word 255 of
+macro n. For n >= 1, ``u_phase`` then waits until no product of the symbol's
+last pilot pair is left in its multiplier and runs an iterative vectoring
 CORDIC on (X, Y) = (Re corr_n, Im corr_n), with the angle z in units of
 2 pi / 65536:
 
@@ -314,10 +316,12 @@ A[i]   8192  4836  2555  1297  651  326  163  81   41   20   10   5    3    1
 =====  ====  ====  ====  ====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
 X grows by the CORDIC gain of about 1.65, so 41-bit X and Y never overflow,
-and z fits 17 bits signed. One iteration a cycle gives theta_n about 20 cycles
-after the symbol's last tone, and the unit raises ``theta_valid[n]`` with it.
-Symbol 0 is the reference and counts as valid from the start. Symbols n >= L
-are unused.
+and z fits 17 bits signed. One iteration a cycle gives theta_n, and the unit
+raises ``theta_valid[n]`` with it, 18 cycles after capture's write of word 255
+of macro n (20 cycles after tone 511 is taken), at every input rate. The last
+pilot is tone 500, so at the full rate its products are in before the symbol
+ends. Symbol 0 is the reference and counts as valid from the start. Symbols
+n >= L are unused.
 
 
 Derotation in place
@@ -331,7 +335,9 @@ in its own macro and written back in the capture layout:
    d_n[k, c] = rot(y_n[k, c], theta_n, 15)         n = 1 .. L - 1
 
 ``u_derotate`` starts on symbol n as soon as ``theta_valid[n]`` is set and it
-has finished symbol n - 1. It looks up the symbol's coefficient once, reads one
+has finished symbol n - 1, so derotation never takes macro n before capture
+has written its last word there. Its active bit rises one cycle after that,
+and the buffer's registered select one cycle later still. It looks up the symbol's coefficient once, reads one
 word of macro n every two cycles and passes its four samples through two
 complex rotators, one for each chain, tone 2a in one cycle and tone 2a + 1 in
 the next. It writes the rotated word back to the same address nine cycles after
@@ -344,6 +350,15 @@ symbol is derotated after capture. At the full input rate a symbol's 524
 cycles are a little longer than the next symbol's 512 beats, so a symbol can
 wait a few cycles after its phase is valid until the unit has finished the one
 before.
+
+A format error ends the NDP, and two cycles later the capture and phase
+clocks stop, so the phase unit and derotation hold their state and the
+phase-valid bits keep their values while the block is idle. A new START
+clears every phase-valid bit but that of symbol 0 and stops derotation and
+its macro enables, on the first edge of the phase clock, which is the edge on
+which capture is armed. Capture then writes only macro 0 for the first 512
+beats, so a derotation held from an earlier NDP never meets it. START is
+refused while BUSY, so this clearing only ever follows DONE.
 
 
 Despread and cyclic-shift removal
@@ -924,8 +939,10 @@ voltages, which is why the outline is larger than planned.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 46fc978: the files that ``design.json`` lists
-have not changed since. At that RTL, run T4 synthesized 111,247 standard
+The RTL is frozen at commit 46fc978. The files that ``design.json`` lists
+have not changed since, except for a simulation-only assertion in the buffer
+(capture never enables a macro that derotation owns), which synthesis does
+not read, so the synthesized netlist is unchanged. At that RTL, run T4 synthesized 111,247 standard
 cells (19,550 registers) and seven macros, placed 116,515 and routed 119,489, taps, fill and decap
 not counted. The outline that 62 % starting utilization gives at 1.6:1 for
 those cells is fixed from then on, and ``flow/floorplan.tcl`` writes it as
@@ -1241,11 +1258,14 @@ with the case's expected beat and checks every register read. Its runs:
    * - test=ltf
      - cases ltf1, ltf2 and ltf4, unused streams zero
    * - test=window
-     - case window
+     - case window, after a power-up from a random start with both resets
+       together
    * - test=twotap
-     - case twotap, both taps kept
+     - case twotap, both taps kept, after a power-up from a random start with
+       the core reset first
    * - test=pilots
-     - cases flat and streams, every pilot tone compared
+     - cases flat and streams, every pilot tone compared, after a power-up
+       from a random start with the APB reset first
    * - test=backpressure
      - random gaps in ``s_axis_tvalid`` and long and random stalls of
        ``m_axis_tready``, data unchanged
@@ -1262,8 +1282,19 @@ with the case's expected beat and checks every register read. Its runs:
        20 ns, in mid-traffic and in
        every phase of an NDP, a core reset swept over every cycle of the start
        and done handshakes, a core reset during long backpressure, an APB reset
-       during a running NDP, and an access or beat in the first cycle after
-       each reset ends
+       during a running NDP, an APB reset swept over every pclk cycle of the
+       start handshake, and an access or beat in the first cycle after each
+       reset ends
+   * - test=derotation
+     - LTF counts 2 and 4 with long gaps among tones 501 to 511 of every
+       symbol, both paced at one beat every three cycles, and a START in the
+       first cycle after DONE (after a paced NDP, a full-rate NDP, a
+       ``tlast`` on tone 501 and a format error during derotation), each NDP
+       compared beat by beat
+   * - test=random_start
+     - a power-up from a random start (both resets, or the core reset alone
+       first), an NDP whose first tone waits at the core reset's release,
+       then an NDP of LTF count 2
 
 Unit benches in ``tests/unit/`` check the units against the model's
 intermediate results:

@@ -36,10 +36,10 @@ project check passed on the same layout (`runs/t9_signoff_pass.rst`).
 `signoff/pending` is gone, since nothing is open there. The RTL is frozen at
 commit 46fc978, where run T4 synthesized 111,247 standard cells and placed 116,515;
 the outline that 62 % starting utilization gives at 1.6:1 for them is fixed
-since (core 154.494 x 250.020 um, die 158.814 x 254.340 um; *Specification*,
+since (core 154.494 x 250.020 um, die 158.814 x 254.340 um; *chest specification*,
 section RTL freeze), and an RTL change now needs a reason from a report, a
 review or a failing test. The hand-off views are built by `make views`
-(*Integration notes*, section Hand-off views).
+(*chest integration notes*, section Hand-off views).
 
 These items stay open outside sign-off:
 
