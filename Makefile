@@ -98,9 +98,11 @@ ir-sources: $(ROUTED)/$(DESIGN).def
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --simulator '$(SIMULATOR)' --design $(DESIGN_JSON) --work $(CHECKS)/reset_xcheck
 
-# Sign-off of the whole block, then the own checks
+# Sign-off of the whole block, then the own checks (SIGNOFF_FLAGS=--release for a release)
+SIGNOFF_FLAGS ?=
+
 signoff: flow views
-	signoff run signoff/chest.toml -j 4
+	signoff run signoff/chest.toml -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 clean:
