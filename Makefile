@@ -46,9 +46,9 @@ ci:
 CHECK_LAYOUT ?= $(ROUTED)/$(DESIGN).def
 CHECKS = $(BUILD)/checks
 
-.PHONY: checks clock-report clock-insertion loop-report flat-timing lockup-hops liberty-boundary utilization vt-share ir-sources reset-xcheck
+.PHONY: checks clock-report clock-insertion loop-report flat-timing lockup-hops port-slack liberty-boundary utilization vt-share ir-sources reset-xcheck
 
-checks: clock-report clock-insertion loop-report flat-timing lockup-hops liberty-boundary utilization vt-share ir-sources reset-xcheck scan-check formal-lane-cycles
+checks: clock-report clock-insertion loop-report flat-timing lockup-hops port-slack liberty-boundary utilization vt-share ir-sources reset-xcheck scan-check formal-lane-cycles
 
 clock-report loop-report clock-insertion: $(ROUTED)/$(DESIGN).def
 	@mkdir -p $(CHECKS)
@@ -73,6 +73,17 @@ lockup-hops: $(ROUTED)/$(DESIGN).def
 	@LAYOUT_FILE=$(CHECK_LAYOUT) TIMING_SDC=$(SHIFT_SDC) LIB_CORNERS=fast SCAN_CHAINS=$(BUILD)/scan/chains.txt \
 	  EXTRACTED_SPEF=$(CHECKS)/lockup-hops.spef $(TIMING_REPORT) scripts/lockup_hops.tcl \
 	  > $(CHECKS)/lockup-hops.log 2>&1; status=$$?; grep -v '^\[WARNING' $(CHECKS)/lockup-hops.log | tail -9; exit $$status
+
+# Port groups of the routed block, a session a corner, beside the Liberty models' figures
+port-slack: $(ROUTED)/$(DESIGN).def
+	@mkdir -p $(CHECKS)
+	@for corner in slow fast; do \
+	  log=$(CHECKS)/port-slack_$$corner.log; \
+	  LAYOUT_FILE=$(CHECK_LAYOUT) LIB_CORNERS=$$corner EXTRACTED_SPEF=$(CHECKS)/port-slack.spef \
+	    $(TIMING_REPORT) scripts/port_slack.tcl > $$log 2>&1; status=$$?; \
+	  grep -v '^\[WARNING' $$log | tail -6; \
+	  test $$status -eq 0 || exit 1; \
+	done
 
 # Port timing of the hand-off Liberty models in a one-cell wrapper, a session a corner
 liberty-boundary: $(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_DIR)/$(DESIGN)_FF.lib scripts/liberty_boundary.tcl

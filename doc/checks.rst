@@ -43,6 +43,12 @@ never reads as a pass.
        reference of the port budgets, at both corners
      - figures for the integration notes
      - layout, functional SDC, parasitics
+   * - ``scripts/port_slack.tcl``
+     - ``make port-slack``
+     - worst setup and hold slack of each port group (``s_axis``,
+       ``m_axis``, APB, scan) on the routed block, one corner a session
+     - 0 ps, and every group timed
+     - layout, functional SDC, parasitics
    * - ``scripts/liberty_boundary.tcl``
      - ``make liberty-boundary``
      - boundary setup at SS and hold at FF of every port group, with the
@@ -416,6 +422,10 @@ Each check was run once on an input made bad on purpose.
    * - clock insertion
      - a placement before the clock tree, timed with ideal clocks
      - refuses to report
+   * - port slack
+     - the routed layout with the receive-side input budget raised from 320
+       to 420 ps in a copy of the functional constraints
+     - -58.7 ps setup on ``s_axis`` at SS
    * - Liberty boundary
      - the SS model with the setup arc of ``s_axis_tdata[5]`` removed, the
        receive-side input budget raised to 420 ps, a model cut in half, a

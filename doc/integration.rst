@@ -361,9 +361,10 @@ and 145.9 to 168.4 ps and 52.5 to 61.3 ps at FF (estimates, since the macro
 clock pins count), at a clock slew of zero.
 
 The table sets the model's worst slack by interface beside the block's own.
-The block's figures come from the flow's timing session with one corner
-loaded and the functional constraints, whose budgets count from the mean
-clock arrival, on the extracted wires of the build of commit ab7a3f1.
+The block's figures come from ``make port-slack``, which times the routed
+block with one corner loaded and the functional constraints, whose budgets
+count from the mean clock arrival, on the extracted wires of the build of
+commit ab7a3f1.
 Sign-off reports no figure by interface, so its whole-block figures of run T9
 stand in the last row.
 
