@@ -36,7 +36,7 @@ early: $(BUILD)/place/$(DESIGN).def
 test: model-test unit-test bench
 
 # Every step stops make on failure, so reaching the last line means all passed.
-CI_STEPS = model-test unit-test formal-lane-cycles function route check-route early scan-check equiv
+CI_STEPS = model-test unit-test formal-lane-cycles formal-symbol-close function route check-route early scan-check equiv
 
 ci:
 	$(MAKE) $(CI_STEPS)
@@ -48,7 +48,7 @@ CHECKS = $(BUILD)/checks
 
 .PHONY: checks clock-report clock-insertion loop-report flat-timing lockup-hops port-slack liberty-boundary utilization vt-share ir-sources reset-xcheck
 
-checks: clock-report clock-insertion loop-report flat-timing lockup-hops port-slack liberty-boundary utilization vt-share ir-sources reset-xcheck scan-check formal-lane-cycles
+checks: clock-report clock-insertion loop-report flat-timing lockup-hops port-slack liberty-boundary utilization vt-share ir-sources reset-xcheck scan-check formal-lane-cycles formal-symbol-close
 
 clock-report loop-report clock-insertion: $(ROUTED)/$(DESIGN).def
 	@mkdir -p $(CHECKS)

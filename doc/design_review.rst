@@ -296,9 +296,12 @@ trial synthesis and placement are recorded in ``runs/``.
        tone 500, and the last product of that pilot is in on the edge on
        which the symbol end is taken, so ``in_flight`` is never high while a
        symbol end is pending. An early ``tlast`` after tone 500 is a format
-       error and raises no symbol end. The mutant stays a listed survivor.
+       error and raises no symbol end. A k-induction proof shows that
+       ``pending`` and ``in_flight`` are never high together, so the mutant is
+       equivalent at the ports.
      - test=derotation (full rate through tones 500 to 511, and ``tlast`` on
-       tone 501 followed by a good NDP)
+       tone 501 followed by a good NDP), ``make formal-symbol-close`` (fails
+       with ``!in_flight`` stuck at 0), in CI
    * - V5
      - The bench swept a core reset over every cycle of the start and done
        handshakes, but an APB reset only across the done, and no run started
