@@ -4,7 +4,7 @@ chest,bench_ndp_cycles,6087
 chest,cell_area_um2,18243.9
 chest,core_area_um2,38626.6
 chest,die_area_um2,40392.8
-chest,excepted_endpoints,1865
+chest,excepted_endpoints,1864
 chest,exceptions,11
 chest,hold_slack_ns,0.009636
 chest,max_delays_ns,0.709
