@@ -11,11 +11,11 @@ The block has one denoise lane and seven SRAM macros, the four 256x128 macros
 of the corner-turn buffer and the lane's one 128x64 and two 64x64 two-clock
 macros. The die is 158.814 x 254.340 um, fixed at RTL freeze (*chest
 specification*, section RTL freeze), and the routed block holds 119,283
-standard cells (run T9).
+standard cells (run T12).
 
-Unless a figure names run T9, it was measured on the build of commit ab7a3f1,
-which has the same layout as run T9. Every figure that rests on the macros'
-typical-only Liberty is marked as an estimate.
+Every figure here comes from run T12, the release run of 1.0, from its
+sign-off or from the project checks on its layout. Every figure that rests on
+the macros' typical-only Liberty is marked as an estimate.
 
 
 Ports by edge
@@ -199,7 +199,7 @@ Throughput
 ----------
 
 The testbench's sustained workload runs back-to-back NDPs of LTF count 4. In
-run T9 the worst NDP took 6,087 cycles from its last input tone to its last
+run T12 the worst NDP took 6,087 cycles from its last input tone to its last
 output beat, against the limit of 6,200, and the longest stream pair took
 1,117 lane cycles, against 1,200. The margin of 113 cycles an NDP is a known
 risk.
@@ -213,7 +213,7 @@ wide, 15 of each net with one VDD and VSS pair every 10.8 um. M8 and M9
 belong to the SoC. For the block's static IR analysis we assume that the
 SoC's M8 straps of each net run horizontally at a 20 um pitch and land on
 every M7 strap of the same net that they cross, which gives 195 VDD and 180
-VSS landings (run T9). The SoC must confirm this pitch. The analysis puts
+VSS landings (run T12). The SoC must confirm this pitch. The analysis puts
 ideal sources at those landings, so the block's drop is measured from the
 landings to the cells. The drop in the SoC's grid above the landings adds to
 it and must fit the SoC's own share of the chip's budget.
@@ -241,7 +241,7 @@ it and must fit the SoC's own share of the chip's budget.
      - 30.3 mW
      -
 
-All five figures are from the sign-off run of run T9. The drop analysis takes
+All five figures are from the sign-off of run T12. The drop analysis takes
 the workload's activity for the logic and 4 mW for each 256x128 macro and
 2 mW for each two-clock macro, so both drop figures rest on the macros' stated
 power and are estimates. The worst drop is at the lane's upper buffer macros.
@@ -329,7 +329,10 @@ model of the SoC's driver. The SoC times its own drivers in front of them.
        reads them, port budgets as numbers, without the port drive
      - ``build/views/chest_func.sdc``, ``build/views/chest_shift.sdc``
 
-The routed DEF stays in ``build/final/chest.def``, with a netlist without
+The LEF and both Liberty models of release 1.0 are also committed in
+``views/``, as ``make release-views`` copies them, and sign-off's rebuilt
+check holds them equal to the ones just built. The routed DEF stays in
+``build/final/chest.def``, with a netlist without
 taps and fill beside it (``chest_logic.v``). The sources of the constraints
 are ``flow/constraints/chest_func.sdc``, ``chest_shift.sdc`` and
 ``chest_common.sdc``.
@@ -363,9 +366,8 @@ clock pins count), at a clock slew of zero.
 The table sets the model's worst slack by interface beside the block's own.
 The block's figures come from ``make port-slack``, which times the routed
 block with one corner loaded and the functional constraints, whose budgets
-count from the mean clock arrival, on the extracted wires of the build of
-commit ab7a3f1.
-Sign-off reports no figure by interface, so its whole-block figures of run T9
+count from the mean clock arrival, on the extracted wires of run T12.
+Sign-off reports no figure by interface, so its whole-block figures of run T12
 stand in the last row.
 
 .. list-table::
@@ -402,7 +404,7 @@ stand in the last row.
      -
      -
      -
-   * - whole block, sign-off (run T9)
+   * - whole block, sign-off (run T12)
      -
      - +18.1 ps
      -
@@ -431,7 +433,7 @@ reasons:
 * The whole-block figures of sign-off come from internal paths: the worst
   setup path runs inside the lane's control and the worst hold path between
   neighbours of a scan chain, so neither is a boundary figure. Sign-off's port
-  skew of 10.4 ps (run T9) is the spread of the clock at the port registers,
+  skew of 10.4 ps (run T12) is the spread of the clock at the port registers,
   against the 20.2 ps of the whole tree.
 
 OpenSTA itself reads the same wrapper within 9 ps of the layout tool's timer,

@@ -4,11 +4,11 @@ Runs
 Each run that decided something has a record in this folder. Slack is at
 the slow corner unless marked, hold at the fast corner. ``signoff.csv`` is
 generated: the sign-off command writes it when run with ``--record`` (last on
-run T9), and its record check compares later runs with it.
+run T11, for the exceptions check), and its record check compares later runs with it.
 
 Cell counts are of standard cells, with the macros left out and taps, fill
 and decap not counted, as sign-off counts synthesized cells. Synthesis's own
-report adds the macros, so it reads seven more for runs T2 to T9 (111,254 at
+report adds the macros, so it reads seven more for runs T2 to T12 (111,254 at
 the RTL freeze) and ten more for run T1, and the records of runs T1 to T3
 quote that count.
 
@@ -108,6 +108,38 @@ quote that count.
    * - T9
      - b1a8b72
      - GDS, whole sign-off with record, SIGNOFF PASS
+     - 111,247 synthesized, 119,283 routed
+     - +18.1 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 18,244 cells
+   * - T10
+     - 231c608
+     - GDS from a clean clone, whole sign-off at the release bars, record
+       failed on one moved figure
+     - 111,247 synthesized, 119,283 routed
+     - +18.1 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 18,244 cells
+   * - T11
+     - eaabba4
+     - GDS from a clean clone, record renewed for the exceptions check
+     - 111,247 synthesized, 119,283 routed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 18,244 cells
+   * - T12
+     - ef6c63e
+     - GDS from a clean clone, whole sign-off at the release bars, SIGNOFF
+       PASS, release 1.0
      - 111,247 synthesized, 119,283 routed
      - +18.1 (sign-off)
      - 0
