@@ -46,7 +46,7 @@ ci:
 CHECK_LAYOUT ?= $(ROUTED)/$(DESIGN).def
 CHECKS = $(BUILD)/checks
 
-.PHONY: checks clock-report clock-insertion loop-report flat-timing lockup-hops port-slack liberty-boundary utilization vt-share ir-sources reset-xcheck
+.PHONY: unit-breakdown checks clock-report clock-insertion loop-report flat-timing lockup-hops port-slack liberty-boundary utilization vt-share ir-sources reset-xcheck
 
 checks: clock-report clock-insertion loop-report flat-timing lockup-hops port-slack liberty-boundary utilization vt-share ir-sources reset-xcheck scan-check formal-lane-cycles formal-symbol-close
 
@@ -97,6 +97,11 @@ liberty-boundary: $(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_DIR)/$(DESIGN)_FF.lib scri
 	done
 
 # Utilization, keep-outs, pin sides, macro orientation, chains and layers on the routed layout
+# Cells of despread, derotation and the lane by part, from the synthesized netlist
+unit-breakdown: $(BUILD)/synth/$(DESIGN).v
+	$(PYTHON) scripts/unit_breakdown.py $< -o $(BUILD)/synth/parts.txt
+	@cat $(BUILD)/synth/parts.txt
+
 utilization: $(ROUTED)/$(DESIGN).def
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_LAYOUT) $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) --flow flow
 
