@@ -11,4 +11,5 @@ block at 1.41 GHz.
    interface
    integration
    design_review
+   area_recovery
    checks
