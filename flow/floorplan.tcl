@@ -39,6 +39,18 @@ foreach inst [$block getInsts] {
 }
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# Outline this netlist would get at freeze
+# The core holds cells and macros at 62 %, and the die stands 1.6:1 on its short edge.
+# Width rounds up to sites and height to rows, so the utilization comes out just under.
+set sized_area [expr {($cell_area + $macro_area) / 0.62}]
+set sized_width [expr {(-1.2 * $margin + sqrt(1.44 * $margin * $margin + 6.4 * $sized_area)) / 3.2}]
+set sized_width [snap $sized_width $site_width]
+set sized_height [snap [expr {1.6 * ($sized_width + 2 * $margin) - 2 * $margin}] $row_height]
+puts [format "sized outline at 62 %%: core %.3f x %.3f um, die %.3f x %.3f um (%.3f:1), utilization %.1f %%" \
+  $sized_width $sized_height [expr {$sized_width + 2 * $margin}] [expr {$sized_height + 2 * $margin}] \
+  [expr {($sized_height + 2 * $margin) / ($sized_width + 2 * $margin)}] \
+  [expr {100 * ($cell_area + $macro_area) / ($sized_width * $sized_height)}]]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um (%.3f:1), utilization %.1f %%" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_height / $die_width}] \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

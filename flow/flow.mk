@@ -80,7 +80,7 @@ $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
 
 $(BUILD)/floorplan/$(DESIGN).def: $(BUILD)/floorplan/inputs.sha
 	$(call run_stage,floorplan,$(LAYOUT) flow/floorplan.tcl)
-	@grep '^outline:' $(BUILD)/floorplan/log.txt
+	@grep -E "^(sized )?outline" $(BUILD)/floorplan/log.txt
 
 # Placement
 PLACE_INPUTS = $(BUILD)/floorplan/$(DESIGN).def $(FUNC_SDC) $(COMMON_SDC) \
