@@ -5,6 +5,8 @@
 // one word of macro n every two cycles, pass its four samples through two
 // rotators in two cycles, and write the rotated word back to the same address
 // nine cycles after its read. Symbol 0 is the reference and is never touched.
+// The phase table and the two rotators are despread's, for stream 0, which
+// are free until despread starts.
 module derotate (
     input  logic              clk,
     input  logic              rst,
@@ -18,7 +20,15 @@ module derotate (
     output logic [3:0][127:0] mem_wdata,
     input  logic [3:0][127:0] mem_rdata,
     output logic [3:0]        active,
-    output logic              done
+    output logic              done,
+
+    // despread's stream 0 table and rotators
+    output logic              rotate,
+    output logic [9:0]        rotate_phase,
+    output logic [1:0][15:0]  rotate_in_i,
+    output logic [1:0][15:0]  rotate_in_q,
+    input  logic [1:0][15:0]  rotate_out_i,
+    input  logic [1:0][15:0]  rotate_out_q
 );
 
     localparam int ROTATOR_LATENCY = 4;
@@ -104,13 +114,8 @@ module derotate (
         end
     end
 
-    // Coefficient of the symbol, held while it runs
-    logic [9:0]         phase;
-    logic signed [15:0] cosine;
-    logic signed [15:0] sine;
-    logic [7:0][2:0]    cos_digits;
-    logic [8:0][2:0]    difference_digits;
-    logic [8:0][2:0]    total_digits;
+    // Phase of the symbol, held while it runs
+    logic [9:0] phase;
 
     always_ff @(posedge clk) begin
         if (begin_symbol) begin
@@ -118,21 +123,8 @@ module derotate (
         end
     end
 
-    phase_rom u_rom (
-        .clk    (clk),
-        .phase  (phase),
-        .cosine (cosine),
-        .sine   (sine)
-    );
-
-    rotator_digits u_digits (
-        .clk               (clk),
-        .cosine            (cosine),
-        .sine              (sine),
-        .cos_digits        (cos_digits),
-        .difference_digits (difference_digits),
-        .total_digits      (total_digits)
-    );
+    assign rotate = running;
+    assign rotate_phase = phase;
 
     // Buffer port: reads on even steps, writes on odd steps
     logic       read_command;
@@ -195,22 +187,13 @@ module derotate (
     logic [1:0][15:0] rotated_i;
     logic [1:0][15:0] rotated_q;
 
-    for (genvar c = 0; c < 2; c++) begin : g_rotator
-        rotator_core #(
-            .WIDTH (16),
-            .SHIFT (15)
-        ) u_core (
-            .clk               (clk),
-            .in_i              (samples[c][15:0]),
-            .in_q              (samples[c][31:16]),
-            .extra_shift       (2'd0),
-            .cos_digits        (cos_digits),
-            .difference_digits (difference_digits),
-            .total_digits      (total_digits),
-            .out_i             (rotated_i[c]),
-            .out_q             (rotated_q[c])
-        );
+    for (genvar c = 0; c < 2; c++) begin : g_chain
+        assign rotate_in_i[c] = samples[c][15:0];
+        assign rotate_in_q[c] = samples[c][31:16];
     end
+
+    assign rotated_i = rotate_out_i;
+    assign rotated_q = rotate_out_q;
 
     // Write word: tone 2a held one cycle, loaded with tone 2a + 1 on even steps
     logic [63:0]  first_tone;

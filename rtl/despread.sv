@@ -7,7 +7,9 @@
 // second, two signed samples a cycle into their own register. Eight ramp
 // rotators then remove each stream's cyclic shift and rescale by 1/LTF count,
 // pilot tones are filled from their neighbours, and each 4-tone group is
-// written back in place in the stream layout.
+// written back in place in the stream layout. While derotation runs, which
+// is always before despread starts, stream 0's table and its two rotators
+// turn derotation's samples instead.
 module despread (
     input  logic              clk,
     input  logic              rst,
@@ -19,7 +21,15 @@ module despread (
     output logic [3:0][7:0]   mem_addr,
     output logic [3:0][127:0] mem_wdata,
     input  logic [3:0][127:0] mem_rdata,
-    output logic              done
+    output logic              done,
+
+    // derotation on stream 0's rotators
+    input  logic              rotate,
+    input  logic [9:0]        rotate_phase,
+    input  logic [1:0][15:0]  rotate_in_i,
+    input  logic [1:0][15:0]  rotate_in_q,
+    output logic [1:0][15:0]  rotate_out_i,
+    output logic [1:0][15:0]  rotate_out_q
 );
 
     localparam int ROM_LATENCY = 2;
@@ -228,6 +238,8 @@ module despread (
     logic signed [15:0] rom_sin [4];
 
     for (genvar s = 0; s < 4; s++) begin : g_rom
+        logic [9:0] table_phase;
+
         always_ff @(posedge clk) begin
             if (count == 10'(RAMP_PHASE_ZERO - 1)) begin
                 rom_phase[s] <= '0;
@@ -236,9 +248,16 @@ module despread (
             end
         end
 
+        // Derotation holds its symbol's phase on stream 0's table
+        if (s == 0) begin : g_shared
+            assign table_phase = rotate ? rotate_phase : rom_phase[s];
+        end else begin : g_own
+            assign table_phase = rom_phase[s];
+        end
+
         phase_rom u_rom (
             .clk    (clk),
-            .phase  (rom_phase[s]),
+            .phase  (table_phase),
             .cosine (rom_cos[s]),
             .sine   (rom_sin[s])
         );
@@ -268,14 +287,30 @@ module despread (
         for (genvar c = 0; c < 2; c++) begin : g_chain
             logic signed [ACC_WIDTH-1:0] ramp_in_i;
             logic signed [ACC_WIDTH-1:0] ramp_in_q;
+            logic signed [ACC_WIDTH-1:0] despread_in_i;
+            logic signed [ACC_WIDTH-1:0] despread_in_q;
+            logic [1:0]                  shift;
 
             always_ff @(posedge clk) begin
                 ramp_hold_i[s][c] <= acc_i[s][1][c];
                 ramp_hold_q[s][c] <= acc_q[s][1][c];
             end
 
-            assign ramp_in_i = ramp_odd[2*s+c] ? ramp_hold_i[s][c] : acc_i[s][0][c];
-            assign ramp_in_q = ramp_odd[2*s+c] ? ramp_hold_q[s][c] : acc_q[s][0][c];
+            assign despread_in_i = ramp_odd[2*s+c] ? ramp_hold_i[s][c] : acc_i[s][0][c];
+            assign despread_in_q = ramp_odd[2*s+c] ? ramp_hold_q[s][c] : acc_q[s][0][c];
+
+            // Derotation samples enter sign-extended and unscaled
+            if (s == 0) begin : g_shared
+                assign ramp_in_i = rotate ? ACC_WIDTH'($signed(rotate_in_i[c])) : despread_in_i;
+                assign ramp_in_q = rotate ? ACC_WIDTH'($signed(rotate_in_q[c])) : despread_in_q;
+                assign shift = rotate ? 2'd0 : scale_shift;
+                assign rotate_out_i[c] = ramp_i[s][c];
+                assign rotate_out_q[c] = ramp_q[s][c];
+            end else begin : g_own
+                assign ramp_in_i = despread_in_i;
+                assign ramp_in_q = despread_in_q;
+                assign shift = scale_shift;
+            end
 
             rotator_core #(
                 .WIDTH           (ACC_WIDTH),
@@ -285,7 +320,7 @@ module despread (
                 .clk               (clk),
                 .in_i              (ramp_in_i),
                 .in_q              (ramp_in_q),
-                .extra_shift       (scale_shift),
+                .extra_shift       (shift),
                 .cos_digits        (cos_digits),
                 .difference_digits (difference_digits),
                 .total_digits      (total_digits),

@@ -29,6 +29,9 @@ despread_sources=(
 )
 derotate_sources=(
     "${arith_sources[@]}"
+    "$rtl/compressor_3to2.sv"
+    "$rtl/accumulate_pair.sv"
+    "$rtl/despread.sv"
     "$rtl/derotate.sv"
     "${memory_sources[@]}"
 )

@@ -34,6 +34,9 @@ module tb_arith;
     logic                     narrow_valid;
     logic signed [15:0]       narrow_i;
     logic signed [15:0]       narrow_q;
+    logic                     shared_valid;
+    logic signed [15:0]       shared_i;
+    logic signed [15:0]       shared_q;
 
     complex_rotator #(
         .WIDTH           (19),
@@ -68,6 +71,26 @@ module tb_arith;
         .out_valid   (narrow_valid),
         .out_i       (narrow_i),
         .out_q       (narrow_q)
+    );
+
+    // Derotation on a despread rotator: the narrow sample sign-extended into
+    // the wide core with no extra shift must give the narrow result
+    complex_rotator #(
+        .WIDTH           (19),
+        .SHIFT           (15),
+        .MAX_EXTRA_SHIFT (2)
+    ) u_shared (
+        .clk         (clk),
+        .rst         (rst),
+        .in_valid    (in_valid),
+        .in_i        (19'($signed(in_i[15:0]))),
+        .in_q        (19'($signed(in_q[15:0]))),
+        .cosine      (cosine),
+        .sine        (sine),
+        .extra_shift (2'd0),
+        .out_valid   (shared_valid),
+        .out_i       (shared_i),
+        .out_q       (shared_q)
     );
 
     // Prefix adders
@@ -128,8 +151,13 @@ module tb_arith;
         if (!rst && wide_valid) begin
             int base;
             base = 8 * checked;
-            if (!narrow_valid) begin
+            if (!narrow_valid || !shared_valid) begin
                 fail("rotator valid bits differ");
+            end
+            if (shared_i !== rotation_words[base+6][15:0] || shared_q !== rotation_words[base+7][15:0]) begin
+                fail($sformatf("shared rotation %0d gave (%0d, %0d), expected (%0d, %0d)", checked,
+                               shared_i, shared_q, $signed(rotation_words[base+6][15:0]),
+                               $signed(rotation_words[base+7][15:0])));
             end
             if (wide_i !== rotation_words[base+4][15:0] || wide_q !== rotation_words[base+5][15:0]) begin
                 fail($sformatf("wide rotation %0d gave (%0d, %0d), expected (%0d, %0d)", checked,

@@ -18,23 +18,58 @@ module tb_derotate;
     logic [3:0][127:0] mem_rdata;
     logic [3:0]        active;
     logic              done;
+    logic              rotate;
+    logic [9:0]        rotate_phase;
+    logic [1:0][15:0]  rotate_in_i;
+    logic [1:0][15:0]  rotate_in_q;
+    logic [1:0][15:0]  rotate_out_i;
+    logic [1:0][15:0]  rotate_out_q;
+    logic [3:0]        despread_ce;
+    logic              despread_done;
 
     always #0.5 clk = ~clk;
 
     derotate u_dut (
-        .clk         (clk),
-        .rst         (rst),
-        .start       (start),
-        .ltf_count   (ltf_count),
-        .theta       (theta),
-        .theta_valid (theta_valid),
-        .mem_ce      (mem_ce),
-        .mem_we      (mem_we),
-        .mem_addr    (mem_addr),
-        .mem_wdata   (mem_wdata),
-        .mem_rdata   (mem_rdata),
-        .active      (active),
-        .done        (done)
+        .clk          (clk),
+        .rst          (rst),
+        .start        (start),
+        .ltf_count    (ltf_count),
+        .theta        (theta),
+        .theta_valid  (theta_valid),
+        .mem_ce       (mem_ce),
+        .mem_we       (mem_we),
+        .mem_addr     (mem_addr),
+        .mem_wdata    (mem_wdata),
+        .mem_rdata    (mem_rdata),
+        .active       (active),
+        .done         (done),
+        .rotate       (rotate),
+        .rotate_phase (rotate_phase),
+        .rotate_in_i  (rotate_in_i),
+        .rotate_in_q  (rotate_in_q),
+        .rotate_out_i (rotate_out_i),
+        .rotate_out_q (rotate_out_q)
+    );
+
+    // Despread stays idle and lends its stream 0 table and rotators
+    despread u_despread (
+        .clk          (clk),
+        .rst          (rst),
+        .start        (1'b0),
+        .ltf_count    (3'd4),
+        .csd          ('0),
+        .mem_ce       (despread_ce),
+        .mem_we       (),
+        .mem_addr     (),
+        .mem_wdata    (),
+        .mem_rdata    (mem_rdata),
+        .done         (despread_done),
+        .rotate       (rotate),
+        .rotate_phase (rotate_phase),
+        .rotate_in_i  (rotate_in_i),
+        .rotate_in_q  (rotate_in_q),
+        .rotate_out_i (rotate_out_i),
+        .rotate_out_q (rotate_out_q)
     );
 
     string        folder;
@@ -98,6 +133,9 @@ module tb_derotate;
     always @(posedge clk) begin
         cycle <= cycle + 1;
         active_before <= active;
+        if (!rst && (despread_ce !== 4'b0000 || despread_done !== 1'b0)) begin
+            fail("idle despread enabled a macro or signalled done");
+        end
         if (checking && !rst) begin
             if ($countones(active) > 1) begin
                 fail($sformatf("active %b names more than one macro", active));

@@ -16,21 +16,31 @@ module tb_despread;
     logic [3:0][7:0]   mem_addr;
     logic [3:0][127:0] mem_wdata;
     logic [3:0][127:0] mem_rdata;
+    logic              rotate;
+    logic [9:0]        rotate_phase;
+    logic [1:0][15:0]  rotate_in_i;
+    logic [1:0][15:0]  rotate_in_q;
 
     always #0.5 clk = ~clk;
 
     despread u_dut (
-        .clk       (clk),
-        .rst       (rst),
-        .start     (start),
-        .ltf_count (ltf_count),
-        .csd       (csd),
-        .mem_ce    (mem_ce),
-        .mem_we    (mem_we),
-        .mem_addr  (mem_addr),
-        .mem_wdata (mem_wdata),
-        .mem_rdata (mem_rdata),
-        .done      (done)
+        .clk          (clk),
+        .rst          (rst),
+        .start        (start),
+        .ltf_count    (ltf_count),
+        .csd          (csd),
+        .mem_ce       (mem_ce),
+        .mem_we       (mem_we),
+        .mem_addr     (mem_addr),
+        .mem_wdata    (mem_wdata),
+        .mem_rdata    (mem_rdata),
+        .done         (done),
+        .rotate       (rotate),
+        .rotate_phase (rotate_phase),
+        .rotate_in_i  (rotate_in_i),
+        .rotate_in_q  (rotate_in_q),
+        .rotate_out_i (),
+        .rotate_out_q ()
     );
 
     string        folder;
@@ -147,12 +157,33 @@ module tb_despread;
         // Inputs change on the falling edge
         rst = 1'b1;
         start = 1'b0;
+        rotate = 1'b0;
+        rotate_phase = '0;
+        rotate_in_i = '0;
+        rotate_in_q = '0;
         repeat (5) @(negedge clk);
         rst = 1'b0;
         repeat (3) @(negedge clk);
         if (mem_ce !== 4'b0000 || done !== 1'b0) begin
             fail("buffer port or done active after reset");
         end
+
+        // A derotation on the shared rotators first, as in the block, which
+        // must leave no trace in the despread run
+        rotate = 1'b1;
+        rotate_phase = 10'($urandom);
+        repeat ($urandom_range(20, 60)) begin
+            rotate_in_i = $urandom;
+            rotate_in_q = $urandom;
+            @(negedge clk);
+            if (mem_ce !== 4'b0000 || done !== 1'b0) begin
+                fail("buffer port or done active during derotation");
+            end
+        end
+        rotate = 1'b0;
+        rotate_in_i = $urandom;
+        rotate_in_q = $urandom;
+        repeat (3) @(negedge clk);
 
         // The configuration only counts in the start cycle
         start = 1'b1;
