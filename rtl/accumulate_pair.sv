@@ -1,6 +1,6 @@
 // One step of a despread accumulator: total (or zero) plus two signed samples
 module accumulate_pair #(
-    parameter int WIDTH = 19
+    parameter int WIDTH = 18
 ) (
     input  logic signed [WIDTH-1:0] total,
     input  logic                    hold,

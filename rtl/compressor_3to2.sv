@@ -1,6 +1,6 @@
 // Row of full adders reducing three operands to a sum and a carry vector
 module compressor_3to2 #(
-    parameter int WIDTH = 19
+    parameter int WIDTH = 18
 ) (
     input  logic [WIDTH-1:0] a,
     input  logic [WIDTH-1:0] b,

@@ -34,7 +34,7 @@ module despread (
 
     localparam int ROM_LATENCY = 2;
     localparam int ROTATOR_LATENCY = 4;
-    localparam int ACC_WIDTH = 19;
+    localparam int ACC_WIDTH = 18;
 
     // Schedule in cycles after start. Reads go out on even counts and writes
     // on odd counts, so the write load must fall on an even count.

@@ -7,7 +7,7 @@
 // levels above are radix-2 Kogge-Stone, following "Exploration of High-Speed
 // Modulo 2^n - 1 Adders", Sections II.C and III, for an integer adder.
 module prefix_adder #(
-    parameter int WIDTH = 19
+    parameter int WIDTH = 18
 ) (
     input  logic [WIDTH-1:0] a,
     input  logic [WIDTH-1:0] b,

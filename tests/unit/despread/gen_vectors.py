@@ -95,15 +95,15 @@ def arith_case(folder, seed, count, corrupt):
         phi = rng.randrange(1024)
         extra = 3 * index // count
         if rng.random() < 0.1:
-            x = (rng.choice((-262144, 262143, -131072, 131072)), rng.choice((-262144, 262143, 0)))
+            x = (rng.choice((-131072, 131071, -65536, 65536)), rng.choice((-131072, 131071, 0)))
         else:
-            x = (rng.randint(-131072, 131072), rng.randint(-131072, 131072))
+            x = (rng.randint(-131072, 131071), rng.randint(-131072, 131071))
         wide = arith.rot(x, phi, 15 + extra)
         if corrupt and len(lines) == count // 2:
             wide = (wide[0] ^ 1, wide[1])
         narrow_x = (arith.to_signed16(x[0]), arith.to_signed16(x[1]))
         narrow = arith.rot(narrow_x, phi, 15)
-        fields = [phi, extra, x[0] & 0x7FFFF, x[1] & 0x7FFFF, wide[0] & 0xFFFF, wide[1] & 0xFFFF,
+        fields = [phi, extra, x[0] & 0x3FFFF, x[1] & 0x3FFFF, wide[0] & 0xFFFF, wide[1] & 0xFFFF,
                   narrow[0] & 0xFFFF, narrow[1] & 0xFFFF]
         lines.append(f"{fields[0]:03x} {fields[1]:01x} {fields[2]:05x} {fields[3]:05x} "
                      f"{fields[4]:04x} {fields[5]:04x} {fields[6]:04x} {fields[7]:04x}\n")

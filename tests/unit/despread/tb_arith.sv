@@ -25,8 +25,8 @@ module tb_arith;
     );
 
     logic                     in_valid;
-    logic signed [18:0]       in_i;
-    logic signed [18:0]       in_q;
+    logic signed [17:0]       in_i;
+    logic signed [17:0]       in_q;
     logic [1:0]               extra_shift;
     logic                     wide_valid;
     logic signed [15:0]       wide_i;
@@ -39,7 +39,7 @@ module tb_arith;
     logic signed [15:0]       shared_q;
 
     complex_rotator #(
-        .WIDTH           (19),
+        .WIDTH           (18),
         .SHIFT           (15),
         .MAX_EXTRA_SHIFT (2)
     ) u_wide (
@@ -76,15 +76,15 @@ module tb_arith;
     // Derotation on a despread rotator: the narrow sample sign-extended into
     // the wide core with no extra shift must give the narrow result
     complex_rotator #(
-        .WIDTH           (19),
+        .WIDTH           (18),
         .SHIFT           (15),
         .MAX_EXTRA_SHIFT (2)
     ) u_shared (
         .clk         (clk),
         .rst         (rst),
         .in_valid    (in_valid),
-        .in_i        (19'($signed(in_i[15:0]))),
-        .in_q        (19'($signed(in_q[15:0]))),
+        .in_i        (18'($signed(in_i[15:0]))),
+        .in_q        (18'($signed(in_q[15:0]))),
         .cosine      (cosine),
         .sine        (sine),
         .extra_shift (2'd0),
@@ -94,10 +94,10 @@ module tb_arith;
     );
 
     // Prefix adders
-    logic [18:0] add_a19;
-    logic [18:0] add_b19;
-    logic [18:0] add_sum19;
-    logic        add_carry19;
+    logic [17:0] add_a18;
+    logic [17:0] add_b18;
+    logic [17:0] add_sum18;
+    logic        add_carry18;
     logic [39:0] add_a40;
     logic [39:0] add_b40;
     logic [39:0] add_sum40;
@@ -108,12 +108,12 @@ module tb_arith;
     logic        add_carry3;
     logic        add_carry_in;
 
-    prefix_adder #(.WIDTH(19)) u_add19 (
-        .a         (add_a19),
-        .b         (add_b19),
+    prefix_adder #(.WIDTH(18)) u_add18 (
+        .a         (add_a18),
+        .b         (add_b18),
         .carry_in  (add_carry_in),
-        .sum       (add_sum19),
-        .carry_out (add_carry19)
+        .sum       (add_sum18),
+        .carry_out (add_carry18)
     );
 
     prefix_adder #(.WIDTH(40)) u_add40 (
@@ -187,17 +187,17 @@ module tb_arith;
 
         // Adders against the built-in sum
         for (int i = 0; i < 100000; i++) begin
-            add_a19 = 19'($urandom);
-            add_b19 = (i % 5 == 0) ? ~add_a19 : 19'($urandom);
+            add_a18 = 18'($urandom);
+            add_b18 = (i % 5 == 0) ? ~add_a18 : 18'($urandom);
             add_a40 = {$urandom, $urandom};
             add_b40 = (i % 5 == 0) ? ~add_a40 : {$urandom, $urandom};
             add_a3 = 3'($urandom);
             add_b3 = 3'($urandom);
             add_carry_in = 1'($urandom);
             #0.1;
-            if ({add_carry19, add_sum19} !== 20'(add_a19) + 20'(add_b19) + 20'(add_carry_in)) begin
-                fail($sformatf("19-bit adder: %h + %h + %0d gave %h", add_a19, add_b19, add_carry_in,
-                               {add_carry19, add_sum19}));
+            if ({add_carry18, add_sum18} !== 19'(add_a18) + 19'(add_b18) + 19'(add_carry_in)) begin
+                fail($sformatf("18-bit adder: %h + %h + %0d gave %h", add_a18, add_b18, add_carry_in,
+                               {add_carry18, add_sum18}));
             end
             if ({add_carry40, add_sum40} !== 41'(add_a40) + 41'(add_b40) + 41'(add_carry_in)) begin
                 fail($sformatf("40-bit adder: %h + %h + %0d gave %h", add_a40, add_b40, add_carry_in,
@@ -253,8 +253,8 @@ module tb_arith;
                     int j;
                     j = i - ROM_LATENCY;
                     in_valid = 1'b1;
-                    in_i = rotation_words[8*j+2][18:0];
-                    in_q = rotation_words[8*j+3][18:0];
+                    in_i = rotation_words[8*j+2][17:0];
+                    in_q = rotation_words[8*j+3][17:0];
                 end
                 @(negedge clk);
             end
