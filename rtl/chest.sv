@@ -224,8 +224,8 @@ module chest #(
         .gated_clk   (phase_clk)
     );
 
-    // Derotation runs on despread's stream 0 rotators, so their clock also
-    // runs while derotation works on a symbol.
+    // Derotation runs on despread's datapath, so despread's clock also runs
+    // while derotation works on a symbol.
     logic rotate;
 
     clock_gate u_gate_despread (
@@ -363,53 +363,52 @@ module chest #(
     // Derotation in place
     // Symbol n turns in its own macro as soon as its phase is known, while
     // later symbols are still being captured; it shares the phase clock.
-    logic [9:0]       rotate_phase;
-    logic [1:0][15:0] rotate_in_i;
-    logic [1:0][15:0] rotate_in_q;
-    logic [1:0][15:0] rotate_out_i;
-    logic [1:0][15:0] rotate_out_q;
+    logic [9:0]   rotate_phase;
+    logic [3:0]   rotate_load;
+    logic [3:0]   rotate_select;
+    logic         rotate_odd;
+    logic [127:0] rotate_word;
 
     derotate u_derotate (
-        .clk          (phase_clk),
-        .rst          (rst),
-        .start        (phase_start),
-        .ltf_count    (ltf_count),
-        .theta        (theta),
-        .theta_valid  (theta_valid),
-        .mem_ce       (derotate_ce),
-        .mem_we       (derotate_we),
-        .mem_addr     (derotate_addr),
-        .mem_wdata    (derotate_wdata),
-        .mem_rdata    (buffer_rdata),
-        .active       (derotate_active),
-        .done         (derotate_done),
-        .rotate       (rotate),
-        .rotate_phase (rotate_phase),
-        .rotate_in_i  (rotate_in_i),
-        .rotate_in_q  (rotate_in_q),
-        .rotate_out_i (rotate_out_i),
-        .rotate_out_q (rotate_out_q)
+        .clk           (phase_clk),
+        .rst           (rst),
+        .start         (phase_start),
+        .ltf_count     (ltf_count),
+        .theta         (theta),
+        .theta_valid   (theta_valid),
+        .mem_ce        (derotate_ce),
+        .mem_we        (derotate_we),
+        .mem_addr      (derotate_addr),
+        .active        (derotate_active),
+        .done          (derotate_done),
+        .rotate        (rotate),
+        .rotate_phase  (rotate_phase),
+        .rotate_load   (rotate_load),
+        .rotate_select (rotate_select),
+        .rotate_odd    (rotate_odd)
     );
+
+    assign derotate_wdata = {4{rotate_word}};
 
     // Despread
     despread u_despread (
-        .clk          (despread_clk),
-        .rst          (rst),
-        .start        (despread_start),
-        .ltf_count    (ltf_count),
-        .csd          (csd),
-        .mem_ce       (despread_ce),
-        .mem_we       (despread_we),
-        .mem_addr     (despread_addr),
-        .mem_wdata    (despread_wdata),
-        .mem_rdata    (buffer_rdata),
-        .done         (despread_done),
-        .rotate       (rotate),
-        .rotate_phase (rotate_phase),
-        .rotate_in_i  (rotate_in_i),
-        .rotate_in_q  (rotate_in_q),
-        .rotate_out_i (rotate_out_i),
-        .rotate_out_q (rotate_out_q)
+        .clk           (despread_clk),
+        .rst           (rst),
+        .start         (despread_start),
+        .ltf_count     (ltf_count),
+        .csd           (csd),
+        .mem_ce        (despread_ce),
+        .mem_we        (despread_we),
+        .mem_addr      (despread_addr),
+        .mem_wdata     (despread_wdata),
+        .mem_rdata     (buffer_rdata),
+        .done          (despread_done),
+        .rotate        (rotate),
+        .rotate_phase  (rotate_phase),
+        .rotate_load   (rotate_load),
+        .rotate_select (rotate_select),
+        .rotate_odd    (rotate_odd),
+        .rotate_word   (rotate_word)
     );
 
     // Denoise lanes

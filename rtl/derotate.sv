@@ -5,8 +5,9 @@
 // one word of macro n every two cycles, pass its four samples through two
 // rotators in two cycles, and write the rotated word back to the same address
 // nine cycles after its read. Symbol 0 is the reference and is never touched.
-// The phase table and the two rotators are despread's, for stream 0, which
-// are free until despread starts.
+// The datapath is despread's (read registers, stream 0's phase table and
+// rotators, stream 0's write register), which is free until despread starts,
+// so this unit only sequences it.
 module derotate (
     input  logic              clk,
     input  logic              rst,
@@ -17,18 +18,15 @@ module derotate (
     output logic [3:0]        mem_ce,
     output logic [3:0]        mem_we,
     output logic [3:0][7:0]   mem_addr,
-    output logic [3:0][127:0] mem_wdata,
-    input  logic [3:0][127:0] mem_rdata,
     output logic [3:0]        active,
     output logic              done,
 
-    // despread's stream 0 table and rotators
+    // despread's datapath
     output logic              rotate,
     output logic [9:0]        rotate_phase,
-    output logic [1:0][15:0]  rotate_in_i,
-    output logic [1:0][15:0]  rotate_in_q,
-    input  logic [1:0][15:0]  rotate_out_i,
-    input  logic [1:0][15:0]  rotate_out_q
+    output logic [3:0]        rotate_load,
+    output logic [3:0]        rotate_select,
+    output logic              rotate_odd
 );
 
     localparam int ROTATOR_LATENCY = 4;
@@ -158,57 +156,21 @@ module derotate (
         address <= read_command ? read_address : write_address;
     end
 
-    // Read words, macro outputs straight into registers, loaded in the cycle
-    // after the macro's read
-    logic [3:1]         read_pending;
-    logic [3:1][127:0]  read_word;
-    logic [127:0]       selected_word;
-    logic [1:0][31:0]   samples;
+    // Read word of the macro, loaded in despread in the cycle after the read
+    logic [3:1] read_pending;
 
     always_ff @(posedge clk) begin
         for (int m = 1; m < 4; m++) begin
             read_pending[m] <= chip_enable[m] && !write_enable[m];
-            if (read_pending[m]) begin
-                read_word[m] <= mem_rdata[m];
-            end
         end
     end
 
-    always_comb begin
-        selected_word = '0;
-        for (int m = 1; m < 4; m++) begin
-            selected_word = selected_word | ({128{working[m]}} & read_word[m]);
-        end
-    end
-
-    // Tone 2a on odd steps, tone 2a + 1 on even steps; rotator c takes chain c
-    assign samples = step[0] ? selected_word[63:0] : selected_word[127:64];
-
-    logic [1:0][15:0] rotated_i;
-    logic [1:0][15:0] rotated_q;
-
-    for (genvar c = 0; c < 2; c++) begin : g_chain
-        assign rotate_in_i[c] = samples[c][15:0];
-        assign rotate_in_q[c] = samples[c][31:16];
-    end
-
-    assign rotated_i = rotate_out_i;
-    assign rotated_q = rotate_out_q;
-
-    // Write word: tone 2a held one cycle, loaded with tone 2a + 1 on even steps
-    logic [63:0]  first_tone;
-    logic [127:0] write_word;
-
-    always_ff @(posedge clk) begin
-        first_tone <= {rotated_q[1], rotated_i[1], rotated_q[0], rotated_i[0]};
-        if (!step[0]) begin
-            write_word <= {rotated_q[1], rotated_i[1], rotated_q[0], rotated_i[0], first_tone};
-        end
-    end
+    assign rotate_load = {read_pending, 1'b0};
+    assign rotate_select = {working, 1'b0};
+    assign rotate_odd = step[0];
 
     for (genvar m = 0; m < 4; m++) begin : g_port
         assign mem_addr[m] = address;
-        assign mem_wdata[m] = write_word;
     end
 
 endmodule

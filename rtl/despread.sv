@@ -8,8 +8,8 @@
 // rotators then remove each stream's cyclic shift and rescale by 1/LTF count,
 // pilot tones are filled from their neighbours, and each 4-tone group is
 // written back in place in the stream layout. While derotation runs, which
-// is always before despread starts, stream 0's table and its two rotators
-// turn derotation's samples instead.
+// is always before despread starts, its words pass through the same read
+// registers, stream 0's table and rotators and stream 0's write register.
 module despread (
     input  logic              clk,
     input  logic              rst,
@@ -23,13 +23,13 @@ module despread (
     input  logic [3:0][127:0] mem_rdata,
     output logic              done,
 
-    // derotation on stream 0's rotators
+    // derotation datapath
     input  logic              rotate,
     input  logic [9:0]        rotate_phase,
-    input  logic [1:0][15:0]  rotate_in_i,
-    input  logic [1:0][15:0]  rotate_in_q,
-    output logic [1:0][15:0]  rotate_out_i,
-    output logic [1:0][15:0]  rotate_out_q
+    input  logic [3:0]        rotate_load,
+    input  logic [3:0]        rotate_select,
+    input  logic              rotate_odd,
+    output logic [127:0]      rotate_word
 );
 
     localparam int ROM_LATENCY = 2;
@@ -166,13 +166,30 @@ module despread (
 
     // Read words, macro outputs straight into registers. A word is loaded in
     // the odd cycle after its read and held for the two cycles of its symbols.
+    // Derotation loads the word of its macro in the cycle after that read.
     logic [3:0][127:0] read_word;
 
     always_ff @(posedge clk) begin
-        if (busy && odd) begin
-            read_word <= mem_rdata;
+        for (int n = 0; n < 4; n++) begin
+            if ((busy && odd) || rotate_load[n]) begin
+                read_word[n] <= mem_rdata[n];
+            end
         end
     end
+
+    // Derotation samples: tone 2a on odd steps, tone 2a + 1 on even steps,
+    // chain c to rotator c
+    logic [127:0]      rotate_read;
+    logic [1:0][31:0]  rotate_samples;
+
+    always_comb begin
+        rotate_read = '0;
+        for (int n = 0; n < 4; n++) begin
+            rotate_read = rotate_read | ({128{rotate_select[n]}} & read_word[n]);
+        end
+    end
+
+    assign rotate_samples = rotate_odd ? rotate_read[63:0] : rotate_read[127:64];
 
     // Symbol samples: slot l takes symbol l on even counts and l + 2 on odd ones
     logic signed [15:0] sample_i [2][2][2];
@@ -301,11 +318,9 @@ module despread (
 
             // Derotation samples enter sign-extended and unscaled
             if (s == 0) begin : g_shared
-                assign ramp_in_i = rotate ? ACC_WIDTH'($signed(rotate_in_i[c])) : despread_in_i;
-                assign ramp_in_q = rotate ? ACC_WIDTH'($signed(rotate_in_q[c])) : despread_in_q;
+                assign ramp_in_i = rotate ? ACC_WIDTH'($signed(rotate_samples[c][15:0])) : despread_in_i;
+                assign ramp_in_q = rotate ? ACC_WIDTH'($signed(rotate_samples[c][31:16])) : despread_in_q;
                 assign shift = rotate ? 2'd0 : scale_shift;
-                assign rotate_out_i[c] = ramp_i[s][c];
-                assign rotate_out_q[c] = ramp_q[s][c];
             end else begin : g_own
                 assign ramp_in_i = despread_in_i;
                 assign ramp_in_q = despread_in_q;
@@ -339,7 +354,7 @@ module despread (
     logic signed [15:0]    filled_q [4][2];
 
     always_ff @(posedge clk) begin
-        pilot_center <= is_pilot(9'(count - 10'(FILL_FIRST - 1)));
+        pilot_center <= busy && is_pilot(9'(count - 10'(FILL_FIRST - 1)));
         tone_i[1] <= ramp_i;
         tone_q[1] <= ramp_q;
         tone_i[2] <= filled_i;
@@ -373,9 +388,18 @@ module despread (
         return {imag_part, real_part};
     endfunction
 
+    // A derotated word is loaded every cycle from the last two rotated tones
+    // of stream 0, which hold tones 2a + 1 and 2a after the odd step of its
+    // write command, in time for the write.
+    function automatic logic [63:0] pack_tone(input int k);
+        return {pack(tone_i[k][0][1], tone_q[k][0][1]), pack(tone_i[k][0][0], tone_q[k][0][0])};
+    endfunction
+
     always_ff @(posedge clk) begin
         for (int s = 0; s < 4; s++) begin
-            if (group_complete) begin
+            if (rotate && s == 0) begin
+                mem_wdata[s] <= {pack_tone(1), pack_tone(2)};
+            end else if (group_complete) begin
                 mem_wdata[s] <= {pack(filled_i[s][0], filled_q[s][0]),
                                  pack(tone_i[2][s][0], tone_q[2][s][0]),
                                  pack(tone_i[3][s][0], tone_q[3][s][0]),
@@ -388,5 +412,7 @@ module despread (
             end
         end
     end
+
+    assign rotate_word = mem_wdata[0];
 
 endmodule

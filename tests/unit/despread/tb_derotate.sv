@@ -20,56 +20,55 @@ module tb_derotate;
     logic              done;
     logic              rotate;
     logic [9:0]        rotate_phase;
-    logic [1:0][15:0]  rotate_in_i;
-    logic [1:0][15:0]  rotate_in_q;
-    logic [1:0][15:0]  rotate_out_i;
-    logic [1:0][15:0]  rotate_out_q;
+    logic [3:0]        rotate_load;
+    logic [3:0]        rotate_select;
+    logic              rotate_odd;
+    logic [127:0]      rotate_word;
     logic [3:0]        despread_ce;
     logic              despread_done;
 
     always #0.5 clk = ~clk;
 
     derotate u_dut (
-        .clk          (clk),
-        .rst          (rst),
-        .start        (start),
-        .ltf_count    (ltf_count),
-        .theta        (theta),
-        .theta_valid  (theta_valid),
-        .mem_ce       (mem_ce),
-        .mem_we       (mem_we),
-        .mem_addr     (mem_addr),
-        .mem_wdata    (mem_wdata),
-        .mem_rdata    (mem_rdata),
-        .active       (active),
-        .done         (done),
-        .rotate       (rotate),
-        .rotate_phase (rotate_phase),
-        .rotate_in_i  (rotate_in_i),
-        .rotate_in_q  (rotate_in_q),
-        .rotate_out_i (rotate_out_i),
-        .rotate_out_q (rotate_out_q)
+        .clk           (clk),
+        .rst           (rst),
+        .start         (start),
+        .ltf_count     (ltf_count),
+        .theta         (theta),
+        .theta_valid   (theta_valid),
+        .mem_ce        (mem_ce),
+        .mem_we        (mem_we),
+        .mem_addr      (mem_addr),
+        .active        (active),
+        .done          (done),
+        .rotate        (rotate),
+        .rotate_phase  (rotate_phase),
+        .rotate_load   (rotate_load),
+        .rotate_select (rotate_select),
+        .rotate_odd    (rotate_odd)
     );
 
-    // Despread stays idle and lends its stream 0 table and rotators
+    assign mem_wdata = {4{rotate_word}};
+
+    // Despread stays idle and lends its datapath
     despread u_despread (
-        .clk          (clk),
-        .rst          (rst),
-        .start        (1'b0),
-        .ltf_count    (3'd4),
-        .csd          ('0),
-        .mem_ce       (despread_ce),
-        .mem_we       (),
-        .mem_addr     (),
-        .mem_wdata    (),
-        .mem_rdata    (mem_rdata),
-        .done         (despread_done),
-        .rotate       (rotate),
-        .rotate_phase (rotate_phase),
-        .rotate_in_i  (rotate_in_i),
-        .rotate_in_q  (rotate_in_q),
-        .rotate_out_i (rotate_out_i),
-        .rotate_out_q (rotate_out_q)
+        .clk           (clk),
+        .rst           (rst),
+        .start         (1'b0),
+        .ltf_count     (3'd4),
+        .csd           ('0),
+        .mem_ce        (despread_ce),
+        .mem_we        (),
+        .mem_addr      (),
+        .mem_wdata     (),
+        .mem_rdata     (mem_rdata),
+        .done          (despread_done),
+        .rotate        (rotate),
+        .rotate_phase  (rotate_phase),
+        .rotate_load   (rotate_load),
+        .rotate_select (rotate_select),
+        .rotate_odd    (rotate_odd),
+        .rotate_word   (rotate_word)
     );
 
     string        folder;

@@ -18,29 +18,30 @@ module tb_despread;
     logic [3:0][127:0] mem_rdata;
     logic              rotate;
     logic [9:0]        rotate_phase;
-    logic [1:0][15:0]  rotate_in_i;
-    logic [1:0][15:0]  rotate_in_q;
+    logic [3:0]        rotate_load;
+    logic [3:0]        rotate_select;
+    logic              rotate_odd;
 
     always #0.5 clk = ~clk;
 
     despread u_dut (
-        .clk          (clk),
-        .rst          (rst),
-        .start        (start),
-        .ltf_count    (ltf_count),
-        .csd          (csd),
-        .mem_ce       (mem_ce),
-        .mem_we       (mem_we),
-        .mem_addr     (mem_addr),
-        .mem_wdata    (mem_wdata),
-        .mem_rdata    (mem_rdata),
-        .done         (done),
-        .rotate       (rotate),
-        .rotate_phase (rotate_phase),
-        .rotate_in_i  (rotate_in_i),
-        .rotate_in_q  (rotate_in_q),
-        .rotate_out_i (),
-        .rotate_out_q ()
+        .clk           (clk),
+        .rst           (rst),
+        .start         (start),
+        .ltf_count     (ltf_count),
+        .csd           (csd),
+        .mem_ce        (mem_ce),
+        .mem_we        (mem_we),
+        .mem_addr      (mem_addr),
+        .mem_wdata     (mem_wdata),
+        .mem_rdata     (mem_rdata),
+        .done          (done),
+        .rotate        (rotate),
+        .rotate_phase  (rotate_phase),
+        .rotate_load   (rotate_load),
+        .rotate_select (rotate_select),
+        .rotate_odd    (rotate_odd),
+        .rotate_word   ()
     );
 
     string        folder;
@@ -159,8 +160,9 @@ module tb_despread;
         start = 1'b0;
         rotate = 1'b0;
         rotate_phase = '0;
-        rotate_in_i = '0;
-        rotate_in_q = '0;
+        rotate_load = '0;
+        rotate_select = '0;
+        rotate_odd = 1'b0;
         repeat (5) @(negedge clk);
         rst = 1'b0;
         repeat (3) @(negedge clk);
@@ -168,21 +170,22 @@ module tb_despread;
             fail("buffer port or done active after reset");
         end
 
-        // A derotation on the shared rotators first, as in the block, which
+        // A derotation on the shared datapath first, as in the block, which
         // must leave no trace in the despread run
         rotate = 1'b1;
         rotate_phase = 10'($urandom);
+        rotate_select = 4'b0001 << $urandom_range(1, 3);
         repeat ($urandom_range(20, 60)) begin
-            rotate_in_i = $urandom;
-            rotate_in_q = $urandom;
+            rotate_load = 4'($urandom) & 4'b1110;
+            rotate_odd = !rotate_odd;
             @(negedge clk);
             if (mem_ce !== 4'b0000 || done !== 1'b0) begin
                 fail("buffer port or done active during derotation");
             end
         end
         rotate = 1'b0;
-        rotate_in_i = $urandom;
-        rotate_in_q = $urandom;
+        rotate_load = '0;
+        rotate_select = '0;
         repeat (3) @(negedge clk);
 
         // The configuration only counts in the start cycle
