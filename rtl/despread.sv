@@ -4,7 +4,9 @@
 // cycle is left for a write. The symbols are already derotated in place, so
 // sixteen accumulators take symbols 0 and 1 of the two tones and chains
 // straight from the read words in the first cycle and symbols 2 and 3 in the
-// second, two signed samples a cycle into their own register. Eight ramp
+// second, two signed samples a cycle into their own register. Tone 2a + 1
+// runs one cycle behind tone 2a, so that each total is final when its ramp
+// rotator takes it. Eight ramp
 // rotators then remove each stream's cyclic shift and rescale by 1/LTF count,
 // pilot tones are filled from their neighbours, and each 4-tone group is
 // written back in place in the stream layout. While derotation runs, which
@@ -106,21 +108,20 @@ module despread (
     // Copies of the cycle parity, one for each group of readers, so that no
     // select reaches its accumulators or rotator inputs through a deep buffer
     // tree. Synthesis must keep these registers apart. A sample of an unused
-    // symbol is selected by neither copy and enters as zero.
+    // symbol is selected by neither copy and enters as zero. Tone t takes its
+    // second pair of symbols where the parity of the next count differs from t.
     logic [1:0][1:0][1:0] take_first;
     logic [1:0][1:0][1:0] take_second;
     logic [7:0]           ramp_odd;
     logic                 hold_total [4][2][2][2];
-    logic                 negate_0 [4][2][2][2];
-    logic                 negate_1 [4][2][2][2];
 
     always_ff @(posedge clk) begin
         ramp_odd <= {8{count_next[0]}};
         for (int l = 0; l < 2; l++) begin
             for (int t = 0; t < 2; t++) begin
                 for (int c = 0; c < 2; c++) begin
-                    take_first[l][t][c] <= !count_next[0] && used[l];
-                    take_second[l][t][c] <= count_next[0] && used[l+2];
+                    take_first[l][t][c] <= (count_next[0] == 1'(t)) && used[l];
+                    take_second[l][t][c] <= (count_next[0] != 1'(t)) && used[l+2];
                 end
             end
         end
@@ -128,9 +129,7 @@ module despread (
             for (int t = 0; t < 2; t++) begin
                 for (int c = 0; c < 2; c++) begin
                     for (int part = 0; part < 2; part++) begin
-                        hold_total[s][t][c][part] <= count_next[0];
-                        negate_0[s][t][c][part] <= count_next[0] ? NEGATE[s][2] : NEGATE[s][0];
-                        negate_1[s][t][c][part] <= count_next[0] ? NEGATE[s][3] : NEGATE[s][1];
+                        hold_total[s][t][c][part] <= count_next[0] != 1'(t);
                     end
                 end
             end
@@ -191,24 +190,43 @@ module despread (
 
     assign rotate_samples = rotate_odd ? rotate_read[63:0] : rotate_read[127:64];
 
-    // Symbol samples: slot l takes symbol l on even counts and l + 2 on odd ones
+    // Symbols 2 and 3 of tone 2a + 1, kept for the cycle after the next word
+    // has been loaded
+    logic [1:0][1:0][31:0] late_word;
+
+    always_ff @(posedge clk) begin
+        for (int l = 0; l < 2; l++) begin
+            for (int c = 0; c < 2; c++) begin
+                late_word[l][c] <= read_word[l+2][64+32*c +: 32];
+            end
+        end
+    end
+
+    // Symbol samples: slot l takes symbol l, then symbol l + 2
     logic signed [15:0] sample_i [2][2][2];
     logic signed [15:0] sample_q [2][2][2];
 
     for (genvar l = 0; l < 2; l++) begin : g_slot
         for (genvar t = 0; t < 2; t++) begin : g_tone
             for (genvar c = 0; c < 2; c++) begin : g_chain
+                logic [31:0] second;
                 logic [31:0] sample;
 
+                if (t == 0) begin : g_current
+                    assign second = read_word[l+2][32*c +: 32];
+                end else begin : g_late
+                    assign second = late_word[l][c];
+                end
+
                 assign sample = ({32{take_first[l][t][c]}} & read_word[l][64*t+32*c +: 32])
-                              | ({32{take_second[l][t][c]}} & read_word[l+2][64*t+32*c +: 32]);
+                              | ({32{take_second[l][t][c]}} & second);
                 assign sample_i[l][t][c] = sample[15:0];
                 assign sample_q[l][t][c] = sample[31:16];
             end
         end
     end
 
-    // Accumulators: clear on even counts, add two samples every cycle
+    // Accumulators: clear with the first pair, add two samples every cycle
     logic signed [ACC_WIDTH-1:0] acc_i [4][2][2];
     logic signed [ACC_WIDTH-1:0] acc_q [4][2][2];
     logic signed [ACC_WIDTH-1:0] acc_next_i [4][2][2];
@@ -217,15 +235,35 @@ module despread (
     for (genvar s = 0; s < 4; s++) begin : g_stream
         for (genvar t = 0; t < 2; t++) begin : g_tone
             for (genvar c = 0; c < 2; c++) begin : g_chain
+                logic [1:0] negate_0;
+                logic [1:0] negate_1;
+
+                // P signs, registered only where they change between the pairs
+                if (NEGATE[s][0] == NEGATE[s][2]) begin : g_fixed_0
+                    assign negate_0 = {2{NEGATE[s][0]}};
+                end else begin : g_select_0
+                    always_ff @(posedge clk) begin
+                        negate_0 <= {2{(count_next[0] != 1'(t)) ? NEGATE[s][2] : NEGATE[s][0]}};
+                    end
+                end
+
+                if (NEGATE[s][1] == NEGATE[s][3]) begin : g_fixed_1
+                    assign negate_1 = {2{NEGATE[s][1]}};
+                end else begin : g_select_1
+                    always_ff @(posedge clk) begin
+                        negate_1 <= {2{(count_next[0] != 1'(t)) ? NEGATE[s][3] : NEGATE[s][1]}};
+                    end
+                end
+
                 accumulate_pair #(
                     .WIDTH (ACC_WIDTH)
                 ) u_real (
                     .total    (acc_i[s][t][c]),
                     .hold     (hold_total[s][t][c][0]),
                     .sample_0 (sample_i[0][t][c]),
-                    .negate_0 (negate_0[s][t][c][0]),
+                    .negate_0 (negate_0[0]),
                     .sample_1 (sample_i[1][t][c]),
-                    .negate_1 (negate_1[s][t][c][0]),
+                    .negate_1 (negate_1[0]),
                     .next     (acc_next_i[s][t][c])
                 );
 
@@ -235,9 +273,9 @@ module despread (
                     .total    (acc_q[s][t][c]),
                     .hold     (hold_total[s][t][c][1]),
                     .sample_0 (sample_q[0][t][c]),
-                    .negate_0 (negate_0[s][t][c][1]),
+                    .negate_0 (negate_0[1]),
                     .sample_1 (sample_q[1][t][c]),
-                    .negate_1 (negate_1[s][t][c][1]),
+                    .negate_1 (negate_1[1]),
                     .next     (acc_next_q[s][t][c])
                 );
             end
@@ -280,10 +318,8 @@ module despread (
         );
     end
 
-    // Ramp rotators: tone 2a from the accumulator, tone 2a + 1 a cycle later.
-    // The two chains of a stream share its digits.
-    logic signed [ACC_WIDTH-1:0] ramp_hold_i [4][2];
-    logic signed [ACC_WIDTH-1:0] ramp_hold_q [4][2];
+    // Ramp rotators: tone 2a, then tone 2a + 1 a cycle later, each from its
+    // accumulator. The two chains of a stream share its digits.
     logic signed [15:0]          ramp_i [4][2];
     logic signed [15:0]          ramp_q [4][2];
 
@@ -308,13 +344,8 @@ module despread (
             logic signed [ACC_WIDTH-1:0] despread_in_q;
             logic [1:0]                  shift;
 
-            always_ff @(posedge clk) begin
-                ramp_hold_i[s][c] <= acc_i[s][1][c];
-                ramp_hold_q[s][c] <= acc_q[s][1][c];
-            end
-
-            assign despread_in_i = ramp_odd[2*s+c] ? ramp_hold_i[s][c] : acc_i[s][0][c];
-            assign despread_in_q = ramp_odd[2*s+c] ? ramp_hold_q[s][c] : acc_q[s][0][c];
+            assign despread_in_i = ramp_odd[2*s+c] ? acc_i[s][1][c] : acc_i[s][0][c];
+            assign despread_in_q = ramp_odd[2*s+c] ? acc_q[s][1][c] : acc_q[s][0][c];
 
             // Derotation samples enter sign-extended and unscaled
             if (s == 0) begin : g_shared
