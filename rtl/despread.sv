@@ -11,7 +11,7 @@
 // pilot tones are filled from their neighbours, and each 4-tone group is
 // written back in place in the stream layout. While derotation runs, which
 // is always before despread starts, its words pass through the same read
-// registers, stream 0's table and rotators and stream 0's write register.
+// registers, stream 0's table and rotators and stream 0's tone pipeline.
 module despread (
     input  logic              clk,
     input  logic              rst,
@@ -379,8 +379,8 @@ module despread (
     // Tone pipeline. A pilot tone is filled from its neighbours on its way
     // from tone_1 to tone_2, so every later stage holds filled values.
     logic                  pilot_center;
-    logic signed [15:0]    tone_i [1:6][4][2];
-    logic signed [15:0]    tone_q [1:6][4][2];
+    logic signed [15:0]    tone_i [1:7][4][2];
+    logic signed [15:0]    tone_q [1:7][4][2];
     logic signed [15:0]    filled_i [4][2];
     logic signed [15:0]    filled_q [4][2];
 
@@ -390,7 +390,7 @@ module despread (
         tone_q[1] <= ramp_q;
         tone_i[2] <= filled_i;
         tone_q[2] <= filled_q;
-        for (int k = 3; k <= 6; k++) begin
+        for (int k = 3; k <= 7; k++) begin
             tone_i[k] <= tone_i[k-1];
             tone_q[k] <= tone_q[k-1];
         end
@@ -409,41 +409,37 @@ module despread (
         end
     end
 
-    // Write words: chain 0 when the group's last tone is filled, chain 1 two
-    // cycles later from further down the pipeline
-    logic group_complete;
+    // Write words, taken from the pipeline in the cycle of the write: chain 0
+    // in the cycle after the group's last tone is filled, chain 1 two cycles
+    // later from further down. One select copy a stream.
+    logic [3:0] write_chain_0;
 
-    assign group_complete = count[1:0] == 2'(WRITE_LOAD_FIRST);
+    always_ff @(posedge clk) begin
+        write_chain_0 <= {4{count[1:0] == 2'(WRITE_LOAD_FIRST)}};
+    end
 
     function automatic logic [31:0] pack(input logic signed [15:0] real_part, input logic signed [15:0] imag_part);
         return {imag_part, real_part};
     endfunction
 
-    // A derotated word is loaded every cycle from the last two rotated tones
-    // of stream 0, which hold tones 2a + 1 and 2a after the odd step of its
-    // write command, in time for the write.
+    for (genvar s = 0; s < 4; s++) begin : g_write
+        assign mem_wdata[s] = write_chain_0[s]
+                            ? {pack(tone_i[2][s][0], tone_q[2][s][0]),
+                               pack(tone_i[3][s][0], tone_q[3][s][0]),
+                               pack(tone_i[4][s][0], tone_q[4][s][0]),
+                               pack(tone_i[5][s][0], tone_q[5][s][0])}
+                            : {pack(tone_i[4][s][1], tone_q[4][s][1]),
+                               pack(tone_i[5][s][1], tone_q[5][s][1]),
+                               pack(tone_i[6][s][1], tone_q[6][s][1]),
+                               pack(tone_i[7][s][1], tone_q[7][s][1])};
+    end
+
+    // Derotated word: in the cycle of its write, tone 2a + 1 and tone 2a of
+    // stream 0 stand in the second and third stages, both chains
     function automatic logic [63:0] pack_tone(input int k);
         return {pack(tone_i[k][0][1], tone_q[k][0][1]), pack(tone_i[k][0][0], tone_q[k][0][0])};
     endfunction
 
-    always_ff @(posedge clk) begin
-        for (int s = 0; s < 4; s++) begin
-            if (rotate && s == 0) begin
-                mem_wdata[s] <= {pack_tone(1), pack_tone(2)};
-            end else if (group_complete) begin
-                mem_wdata[s] <= {pack(filled_i[s][0], filled_q[s][0]),
-                                 pack(tone_i[2][s][0], tone_q[2][s][0]),
-                                 pack(tone_i[3][s][0], tone_q[3][s][0]),
-                                 pack(tone_i[4][s][0], tone_q[4][s][0])};
-            end else begin
-                mem_wdata[s] <= {pack(tone_i[3][s][1], tone_q[3][s][1]),
-                                 pack(tone_i[4][s][1], tone_q[4][s][1]),
-                                 pack(tone_i[5][s][1], tone_q[5][s][1]),
-                                 pack(tone_i[6][s][1], tone_q[6][s][1])};
-            end
-        end
-    end
-
-    assign rotate_word = mem_wdata[0];
+    assign rotate_word = {pack_tone(2), pack_tone(3)};
 
 endmodule
