@@ -344,6 +344,20 @@ the next. It writes the rotated word back to the same address nine cycles after
 the read, in the cycles between the reads. A symbol takes 256 reads and 256
 writes, about 524 cycles.
 
+``u_derotate`` holds only the symbol sequence, the step count, the phase
+register and the port registers. It borrows despread's datapath, which is idle
+until derotation has finished. The word read from macro n is loaded into
+despread's read register of macro n, the phase register drives stream 0's
+phase table in place of the ramp phase, and the two samples of a cycle enter
+stream 0's two ramp rotators, sign-extended to 18 bits and with no extra
+shift, which gives exactly rot(y, theta_n, 15). The rotated tones pass through
+the first three stages of stream 0's tone pipeline, and the word to be written
+is taken from its second and third stages in the cycle of the write. The pilot
+fill is off outside despread, so those stages hold the rotated tones
+unchanged. The despread clock runs whenever derotation works on a symbol. The
+latency from the phase register to the rotated samples is that of despread's
+own ramp (table, digits and rotator), so the port schedule above holds.
+
 Symbols 1 to L - 2 are derotated while later symbols are captured. Capture
 then writes macro n + 1 and reads macro 0, so macro n is free. The last
 symbol is derotated after capture. At the full input rate a symbol's 524
@@ -368,12 +382,13 @@ For every tone k, chain c and stream s < L:
 
 ::
 
-   A_s    = sum over n < L of P[s][n] d_n          exact, 19 bits signed
+   A_s    = sum over n < L of P[s][n] d_n          exact, 18 bits signed
    rho    = (k CSD_s) & 1023
    v_s    = rot(A_s, rho, 15 + log2 L)             the 1/L is folded into the shift
 
-The derotated samples d_n come straight from the buffer. Pilot tones cannot be
-despread, since they carry only row 0 of P. With L = 4
+Every row of P has exactly one -1, so A_s lies between -131071 and 131069 and
+fits 18 signed bits. The derotated samples d_n come straight from the buffer.
+Pilot tones cannot be despread, since they carry only row 0 of P. With L = 4
 and a flat channel of 1 on every stream, a pilot would come out as
 [4, 0, 0, 0] instead of [1, 1, 1, 1]. So after the ramp every pilot p of
 every stream and chain is replaced by the mean of its neighbours, which are
@@ -390,20 +405,25 @@ The unit works through the 256 word addresses in order, two cycles each. It
 reads an address from every used macro in one cycle and leaves the next cycle
 for a write, so a single-port macro never reads and writes in one cycle. The
 words of one address hold two tones of four symbols and two chains. Each of
-the 16 complex accumulators (4 streams, 2 tones, 2 chains) takes symbols 0
-and 1 straight from the read registers in the first cycle of an address and
+the 16 complex accumulators (4 streams, 2 tones, 2 chains) takes symbols 0 and
+1 straight from the read registers in the first cycle of an address and
 symbols 2 and 3 in the second, two samples a cycle. Eight ramp rotators, one
 for each stream and chain, take tone 2a in one cycle and tone 2a + 1 in the
-next. The ramp phase advances by CSD_s from one tone to the next, so it needs
-no multiplier, and the two chains of a stream share its coefficient. With
-L = 1 or 2 only the used macros are read and written, and the schedule is the
-same.
+next. The accumulators of tone 2a + 1 run one cycle behind those of tone 2a,
+so that each total is final in the cycle in which its rotator takes it. They
+take symbols 2 and 3 from a copy of those read words, made in the cycle before
+the next address is loaded. The ramp phase advances by CSD_s from one tone to
+the next, so it needs no multiplier, and the two chains of a stream share its
+coefficient. With L = 1 or 2 only the used macros are read and written, and
+the schedule is the same.
 
 The pilot fill needs tone p + 1, which for pilots 79, 167, 379 and 399 lies in
 the next group. The output staging therefore holds a group's tones until the
-next tone is ramped. The writes trail the reads by seven word addresses, and
-the last groups are written after the last read, which gives the 527 cycles of
-the table above.
+next tone is ramped. Each write word is taken from the tone pipeline in the
+cycle of its write, chain 0 in the cycle after the group's last tone is filled
+and chain 1 two cycles later. The writes trail the reads by seven word
+addresses, and the last groups are written after the last read, which gives
+the 527 cycles of the table above.
 
 Accumulator loop
 ~~~~~~~~~~~~~~~~
@@ -414,13 +434,14 @@ second), applies the P sign to each of the two samples, compresses the two
 samples and the accumulator 3:2, and adds the carry-save pair into its own
 register. A negated sample enters as its inverse, and its +1 goes into the
 free least significant bit of the carry vector or into the adder's carry-in.
-The adder is a hand-written 19-bit parallel-prefix structure with Ling
-factoring and valency-4 operators at the first level, after "Exploration of
-High-Speed Modulo 2^n - 1 Adders", Sections II and III, used here for plain
-integer addition. Splitting the loop would halve the despread rate and miss
-the NDP budget. The loop registers are named ``acc_*``, get no deliberate
-clock skew, and a project script reports their worst setup and hold slack
-separately.
+Where a sample's sign is the same in both cycles of a word, its sign is a
+constant rather than a select register. The adder is a hand-written 18-bit
+parallel-prefix structure with Ling factoring and valency-4 operators at the
+first level, after "Exploration of High-Speed Modulo 2^n - 1 Adders", Sections
+II and III, used here for plain integer addition. Splitting the loop would
+halve the despread rate and miss the NDP budget. The loop registers are named
+``acc_*``, get no deliberate clock skew, and a project script reports their
+worst setup and hold slack separately.
 
 Layout change in place
 ~~~~~~~~~~~~~~~~~~~~~~
