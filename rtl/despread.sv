@@ -4,14 +4,13 @@
 // cycle is left for a write. The symbols are already derotated in place, so
 // sixteen accumulators take symbols 0 and 1 of the two tones and chains
 // straight from the read words in the first cycle and symbols 2 and 3 in the
-// second, two signed samples a cycle into their own register. Tone 2a + 1
-// runs one cycle behind tone 2a, so that each total is final when its ramp
-// rotator takes it. Eight ramp
-// rotators then remove each stream's cyclic shift and rescale by 1/LTF count,
-// pilot tones are filled from their neighbours, and each 4-tone group is
-// written back in place in the stream layout. While derotation runs, which
-// is always before despread starts, its words pass through the same read
-// registers, stream 0's table and rotators and stream 0's tone pipeline.
+// second, two signed samples a cycle into their own register, tone 2a + 1 one
+// cycle behind tone 2a. Eight ramp rotators then remove each stream's cyclic
+// shift and rescale by 1/LTF count, pilot tones are filled from their
+// neighbours, and each 4-tone group is written back in place in the stream
+// layout. Derotation, which always ends before despread starts, runs its
+// words through the read registers, stream 0's table and rotators and stream
+// 0's tone pipeline.
 module despread (
     input  logic              clk,
     input  logic              rst,
