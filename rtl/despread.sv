@@ -435,10 +435,9 @@ module despread (
 
     // Derotated word: in the cycle of its write, tone 2a + 1 and tone 2a of
     // stream 0 stand in the second and third stages, both chains
-    function automatic logic [63:0] pack_tone(input int k);
-        return {pack(tone_i[k][0][1], tone_q[k][0][1]), pack(tone_i[k][0][0], tone_q[k][0][0])};
-    endfunction
-
-    assign rotate_word = {pack_tone(2), pack_tone(3)};
+    assign rotate_word = {pack(tone_i[2][0][1], tone_q[2][0][1]),
+                          pack(tone_i[2][0][0], tone_q[2][0][0]),
+                          pack(tone_i[3][0][1], tone_q[3][0][1]),
+                          pack(tone_i[3][0][0], tone_q[3][0][0])};
 
 endmodule
