@@ -225,12 +225,14 @@ module chest #(
     );
 
     // Derotation runs on despread's datapath, so despread's clock also runs
-    // while derotation works on a symbol.
+    // while derotation works on a symbol. It stops with the phase clock, so
+    // that after a format error the borrowed datapath holds its state just as
+    // derotation does.
     logic rotate;
 
     clock_gate u_gate_despread (
         .clk         (clk),
-        .enable      (despread_active || rotate || rst),
+        .enable      (despread_active || (rotate && phase_active) || rst),
         .test_enable (test_mode),
         .gated_clk   (despread_clk)
     );
