@@ -5,9 +5,9 @@
 // one word of macro n every two cycles, pass its four samples through two
 // rotators in two cycles, and write the rotated word back to the same address
 // nine cycles after its read. Symbol 0 is the reference and is never touched.
-// The datapath is despread's (read registers, stream 0's phase table and
-// rotators, stream 0's write register), which is free until despread starts,
-// so this unit only sequences it.
+// The datapath is despread's (read registers, stream 0's phase table,
+// rotators and tone stages), which is free until despread starts, so this
+// unit only sequences it.
 module derotate (
     input  logic              clk,
     input  logic              rst,
