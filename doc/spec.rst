@@ -354,9 +354,11 @@ shift, which gives exactly rot(y, theta_n, 15). The rotated tones pass through
 the first three stages of stream 0's tone pipeline, and the word to be written
 is taken from its second and third stages in the cycle of the write. The pilot
 fill is off outside despread, so those stages hold the rotated tones
-unchanged. The despread clock runs whenever derotation works on a symbol. The
-latency from the phase register to the rotated samples is that of despread's
-own ramp (table, digits and rotator), so the port schedule above holds.
+unchanged. The despread clock runs whenever derotation works on a symbol and
+the phase clock runs, so after a format error the borrowed datapath holds its
+state just as derotation does. The latency from the phase register to the
+rotated samples is that of despread's own ramp (table, digits and rotator), so
+the port schedule above holds.
 
 Symbols 1 to L - 2 are derotated while later symbols are captured. Capture
 then writes macro n + 1 and reads macro 0, so macro n is free. The last
