@@ -4,10 +4,13 @@
 // cycle is left for a write. The symbols are already derotated in place, so
 // sixteen accumulators take symbols 0 and 1 of the two tones and chains
 // straight from the read words in the first cycle and symbols 2 and 3 in the
-// second, two signed samples a cycle into their own register. Eight ramp
-// rotators then remove each stream's cyclic shift and rescale by 1/LTF count,
-// pilot tones are filled from their neighbours, and each 4-tone group is
-// written back in place in the stream layout.
+// second, two signed samples a cycle into their own register, tone 2a + 1 one
+// cycle behind tone 2a. Eight ramp rotators then remove each stream's cyclic
+// shift and rescale by 1/LTF count, pilot tones are filled from their
+// neighbours, and each 4-tone group is written back in place in the stream
+// layout. Derotation, which always ends before despread starts, runs its
+// words through the read registers, stream 0's table and rotators and stream
+// 0's tone pipeline.
 module despread (
     input  logic              clk,
     input  logic              rst,
@@ -19,12 +22,20 @@ module despread (
     output logic [3:0][7:0]   mem_addr,
     output logic [3:0][127:0] mem_wdata,
     input  logic [3:0][127:0] mem_rdata,
-    output logic              done
+    output logic              done,
+
+    // derotation datapath
+    input  logic              rotate,
+    input  logic [9:0]        rotate_phase,
+    input  logic [3:0]        rotate_load,
+    input  logic [3:0]        rotate_select,
+    input  logic              rotate_odd,
+    output logic [127:0]      rotate_word
 );
 
     localparam int ROM_LATENCY = 2;
     localparam int ROTATOR_LATENCY = 4;
-    localparam int ACC_WIDTH = 19;
+    localparam int ACC_WIDTH = 18;
 
     // Schedule in cycles after start. Reads go out on even counts and writes
     // on odd counts, so the write load must fall on an even count.
@@ -96,21 +107,20 @@ module despread (
     // Copies of the cycle parity, one for each group of readers, so that no
     // select reaches its accumulators or rotator inputs through a deep buffer
     // tree. Synthesis must keep these registers apart. A sample of an unused
-    // symbol is selected by neither copy and enters as zero.
+    // symbol is selected by neither copy and enters as zero. Tone t takes its
+    // second pair of symbols where the parity of the next count differs from t.
     logic [1:0][1:0][1:0] take_first;
     logic [1:0][1:0][1:0] take_second;
     logic [7:0]           ramp_odd;
     logic                 hold_total [4][2][2][2];
-    logic                 negate_0 [4][2][2][2];
-    logic                 negate_1 [4][2][2][2];
 
     always_ff @(posedge clk) begin
         ramp_odd <= {8{count_next[0]}};
         for (int l = 0; l < 2; l++) begin
             for (int t = 0; t < 2; t++) begin
                 for (int c = 0; c < 2; c++) begin
-                    take_first[l][t][c] <= !count_next[0] && used[l];
-                    take_second[l][t][c] <= count_next[0] && used[l+2];
+                    take_first[l][t][c] <= (count_next[0] == 1'(t)) && used[l];
+                    take_second[l][t][c] <= (count_next[0] != 1'(t)) && used[l+2];
                 end
             end
         end
@@ -118,9 +128,7 @@ module despread (
             for (int t = 0; t < 2; t++) begin
                 for (int c = 0; c < 2; c++) begin
                     for (int part = 0; part < 2; part++) begin
-                        hold_total[s][t][c][part] <= count_next[0];
-                        negate_0[s][t][c][part] <= count_next[0] ? NEGATE[s][2] : NEGATE[s][0];
-                        negate_1[s][t][c][part] <= count_next[0] ? NEGATE[s][3] : NEGATE[s][1];
+                        hold_total[s][t][c][part] <= count_next[0] != 1'(t);
                     end
                 end
             end
@@ -156,32 +164,68 @@ module despread (
 
     // Read words, macro outputs straight into registers. A word is loaded in
     // the odd cycle after its read and held for the two cycles of its symbols.
+    // Derotation loads the word of its macro in the cycle after that read.
     logic [3:0][127:0] read_word;
 
     always_ff @(posedge clk) begin
-        if (busy && odd) begin
-            read_word <= mem_rdata;
+        for (int n = 0; n < 4; n++) begin
+            if ((busy && odd) || rotate_load[n]) begin
+                read_word[n] <= mem_rdata[n];
+            end
         end
     end
 
-    // Symbol samples: slot l takes symbol l on even counts and l + 2 on odd ones
+    // Derotation samples: tone 2a on odd steps, tone 2a + 1 on even steps,
+    // chain c to rotator c
+    logic [127:0]      rotate_read;
+    logic [1:0][31:0]  rotate_samples;
+
+    always_comb begin
+        rotate_read = '0;
+        for (int n = 0; n < 4; n++) begin
+            rotate_read = rotate_read | ({128{rotate_select[n]}} & read_word[n]);
+        end
+    end
+
+    assign rotate_samples = rotate_odd ? rotate_read[63:0] : rotate_read[127:64];
+
+    // Symbols 2 and 3 of tone 2a + 1, kept for the cycle after the next word
+    // has been loaded
+    logic [1:0][1:0][31:0] late_word;
+
+    always_ff @(posedge clk) begin
+        for (int l = 0; l < 2; l++) begin
+            for (int c = 0; c < 2; c++) begin
+                late_word[l][c] <= read_word[l+2][64+32*c +: 32];
+            end
+        end
+    end
+
+    // Symbol samples: slot l takes symbol l, then symbol l + 2
     logic signed [15:0] sample_i [2][2][2];
     logic signed [15:0] sample_q [2][2][2];
 
     for (genvar l = 0; l < 2; l++) begin : g_slot
         for (genvar t = 0; t < 2; t++) begin : g_tone
             for (genvar c = 0; c < 2; c++) begin : g_chain
+                logic [31:0] second;
                 logic [31:0] sample;
 
+                if (t == 0) begin : g_current
+                    assign second = read_word[l+2][32*c +: 32];
+                end else begin : g_late
+                    assign second = late_word[l][c];
+                end
+
                 assign sample = ({32{take_first[l][t][c]}} & read_word[l][64*t+32*c +: 32])
-                              | ({32{take_second[l][t][c]}} & read_word[l+2][64*t+32*c +: 32]);
+                              | ({32{take_second[l][t][c]}} & second);
                 assign sample_i[l][t][c] = sample[15:0];
                 assign sample_q[l][t][c] = sample[31:16];
             end
         end
     end
 
-    // Accumulators: clear on even counts, add two samples every cycle
+    // Accumulators: clear with the first pair, add two samples every cycle
     logic signed [ACC_WIDTH-1:0] acc_i [4][2][2];
     logic signed [ACC_WIDTH-1:0] acc_q [4][2][2];
     logic signed [ACC_WIDTH-1:0] acc_next_i [4][2][2];
@@ -190,15 +234,35 @@ module despread (
     for (genvar s = 0; s < 4; s++) begin : g_stream
         for (genvar t = 0; t < 2; t++) begin : g_tone
             for (genvar c = 0; c < 2; c++) begin : g_chain
+                logic [1:0] negate_0;
+                logic [1:0] negate_1;
+
+                // P signs, registered only where they change between the pairs
+                if (NEGATE[s][0] == NEGATE[s][2]) begin : g_fixed_0
+                    assign negate_0 = {2{NEGATE[s][0]}};
+                end else begin : g_select_0
+                    always_ff @(posedge clk) begin
+                        negate_0 <= {2{(count_next[0] != 1'(t)) ? NEGATE[s][2] : NEGATE[s][0]}};
+                    end
+                end
+
+                if (NEGATE[s][1] == NEGATE[s][3]) begin : g_fixed_1
+                    assign negate_1 = {2{NEGATE[s][1]}};
+                end else begin : g_select_1
+                    always_ff @(posedge clk) begin
+                        negate_1 <= {2{(count_next[0] != 1'(t)) ? NEGATE[s][3] : NEGATE[s][1]}};
+                    end
+                end
+
                 accumulate_pair #(
                     .WIDTH (ACC_WIDTH)
                 ) u_real (
                     .total    (acc_i[s][t][c]),
                     .hold     (hold_total[s][t][c][0]),
                     .sample_0 (sample_i[0][t][c]),
-                    .negate_0 (negate_0[s][t][c][0]),
+                    .negate_0 (negate_0[0]),
                     .sample_1 (sample_i[1][t][c]),
-                    .negate_1 (negate_1[s][t][c][0]),
+                    .negate_1 (negate_1[0]),
                     .next     (acc_next_i[s][t][c])
                 );
 
@@ -208,9 +272,9 @@ module despread (
                     .total    (acc_q[s][t][c]),
                     .hold     (hold_total[s][t][c][1]),
                     .sample_0 (sample_q[0][t][c]),
-                    .negate_0 (negate_0[s][t][c][1]),
+                    .negate_0 (negate_0[1]),
                     .sample_1 (sample_q[1][t][c]),
-                    .negate_1 (negate_1[s][t][c][1]),
+                    .negate_1 (negate_1[1]),
                     .next     (acc_next_q[s][t][c])
                 );
             end
@@ -228,6 +292,8 @@ module despread (
     logic signed [15:0] rom_sin [4];
 
     for (genvar s = 0; s < 4; s++) begin : g_rom
+        logic [9:0] table_phase;
+
         always_ff @(posedge clk) begin
             if (count == 10'(RAMP_PHASE_ZERO - 1)) begin
                 rom_phase[s] <= '0;
@@ -236,18 +302,23 @@ module despread (
             end
         end
 
+        // Derotation holds its symbol's phase on stream 0's table
+        if (s == 0) begin : g_shared
+            assign table_phase = rotate ? rotate_phase : rom_phase[s];
+        end else begin : g_own
+            assign table_phase = rom_phase[s];
+        end
+
         phase_rom u_rom (
             .clk    (clk),
-            .phase  (rom_phase[s]),
+            .phase  (table_phase),
             .cosine (rom_cos[s]),
             .sine   (rom_sin[s])
         );
     end
 
-    // Ramp rotators: tone 2a from the accumulator, tone 2a + 1 a cycle later.
-    // The two chains of a stream share its digits.
-    logic signed [ACC_WIDTH-1:0] ramp_hold_i [4][2];
-    logic signed [ACC_WIDTH-1:0] ramp_hold_q [4][2];
+    // Ramp rotators: tone 2a, then tone 2a + 1 a cycle later, each from its
+    // accumulator. The two chains of a stream share its digits.
     logic signed [15:0]          ramp_i [4][2];
     logic signed [15:0]          ramp_q [4][2];
 
@@ -268,14 +339,23 @@ module despread (
         for (genvar c = 0; c < 2; c++) begin : g_chain
             logic signed [ACC_WIDTH-1:0] ramp_in_i;
             logic signed [ACC_WIDTH-1:0] ramp_in_q;
+            logic signed [ACC_WIDTH-1:0] despread_in_i;
+            logic signed [ACC_WIDTH-1:0] despread_in_q;
+            logic [1:0]                  shift;
 
-            always_ff @(posedge clk) begin
-                ramp_hold_i[s][c] <= acc_i[s][1][c];
-                ramp_hold_q[s][c] <= acc_q[s][1][c];
+            assign despread_in_i = ramp_odd[2*s+c] ? acc_i[s][1][c] : acc_i[s][0][c];
+            assign despread_in_q = ramp_odd[2*s+c] ? acc_q[s][1][c] : acc_q[s][0][c];
+
+            // Derotation samples enter sign-extended and unscaled
+            if (s == 0) begin : g_shared
+                assign ramp_in_i = rotate ? ACC_WIDTH'($signed(rotate_samples[c][15:0])) : despread_in_i;
+                assign ramp_in_q = rotate ? ACC_WIDTH'($signed(rotate_samples[c][31:16])) : despread_in_q;
+                assign shift = rotate ? 2'd0 : scale_shift;
+            end else begin : g_own
+                assign ramp_in_i = despread_in_i;
+                assign ramp_in_q = despread_in_q;
+                assign shift = scale_shift;
             end
-
-            assign ramp_in_i = ramp_odd[2*s+c] ? ramp_hold_i[s][c] : acc_i[s][0][c];
-            assign ramp_in_q = ramp_odd[2*s+c] ? ramp_hold_q[s][c] : acc_q[s][0][c];
 
             rotator_core #(
                 .WIDTH           (ACC_WIDTH),
@@ -285,7 +365,7 @@ module despread (
                 .clk               (clk),
                 .in_i              (ramp_in_i),
                 .in_q              (ramp_in_q),
-                .extra_shift       (scale_shift),
+                .extra_shift       (shift),
                 .cos_digits        (cos_digits),
                 .difference_digits (difference_digits),
                 .total_digits      (total_digits),
@@ -298,18 +378,18 @@ module despread (
     // Tone pipeline. A pilot tone is filled from its neighbours on its way
     // from tone_1 to tone_2, so every later stage holds filled values.
     logic                  pilot_center;
-    logic signed [15:0]    tone_i [1:6][4][2];
-    logic signed [15:0]    tone_q [1:6][4][2];
+    logic signed [15:0]    tone_i [1:7][4][2];
+    logic signed [15:0]    tone_q [1:7][4][2];
     logic signed [15:0]    filled_i [4][2];
     logic signed [15:0]    filled_q [4][2];
 
     always_ff @(posedge clk) begin
-        pilot_center <= is_pilot(9'(count - 10'(FILL_FIRST - 1)));
+        pilot_center <= busy && is_pilot(9'(count - 10'(FILL_FIRST - 1)));
         tone_i[1] <= ramp_i;
         tone_q[1] <= ramp_q;
         tone_i[2] <= filled_i;
         tone_q[2] <= filled_q;
-        for (int k = 3; k <= 6; k++) begin
+        for (int k = 3; k <= 7; k++) begin
             tone_i[k] <= tone_i[k-1];
             tone_q[k] <= tone_q[k-1];
         end
@@ -328,30 +408,36 @@ module despread (
         end
     end
 
-    // Write words: chain 0 when the group's last tone is filled, chain 1 two
-    // cycles later from further down the pipeline
-    logic group_complete;
+    // Write words, taken from the pipeline in the cycle of the write: chain 0
+    // in the cycle after the group's last tone is filled, chain 1 two cycles
+    // later from further down. One select copy a stream.
+    logic [3:0] write_chain_0;
 
-    assign group_complete = count[1:0] == 2'(WRITE_LOAD_FIRST);
+    always_ff @(posedge clk) begin
+        write_chain_0 <= {4{count[1:0] == 2'(WRITE_LOAD_FIRST)}};
+    end
 
     function automatic logic [31:0] pack(input logic signed [15:0] real_part, input logic signed [15:0] imag_part);
         return {imag_part, real_part};
     endfunction
 
-    always_ff @(posedge clk) begin
-        for (int s = 0; s < 4; s++) begin
-            if (group_complete) begin
-                mem_wdata[s] <= {pack(filled_i[s][0], filled_q[s][0]),
-                                 pack(tone_i[2][s][0], tone_q[2][s][0]),
-                                 pack(tone_i[3][s][0], tone_q[3][s][0]),
-                                 pack(tone_i[4][s][0], tone_q[4][s][0])};
-            end else begin
-                mem_wdata[s] <= {pack(tone_i[3][s][1], tone_q[3][s][1]),
-                                 pack(tone_i[4][s][1], tone_q[4][s][1]),
-                                 pack(tone_i[5][s][1], tone_q[5][s][1]),
-                                 pack(tone_i[6][s][1], tone_q[6][s][1])};
-            end
-        end
+    for (genvar s = 0; s < 4; s++) begin : g_write
+        assign mem_wdata[s] = write_chain_0[s]
+                            ? {pack(tone_i[2][s][0], tone_q[2][s][0]),
+                               pack(tone_i[3][s][0], tone_q[3][s][0]),
+                               pack(tone_i[4][s][0], tone_q[4][s][0]),
+                               pack(tone_i[5][s][0], tone_q[5][s][0])}
+                            : {pack(tone_i[4][s][1], tone_q[4][s][1]),
+                               pack(tone_i[5][s][1], tone_q[5][s][1]),
+                               pack(tone_i[6][s][1], tone_q[6][s][1]),
+                               pack(tone_i[7][s][1], tone_q[7][s][1])};
     end
+
+    // Derotated word: in the cycle of its write, tone 2a + 1 and tone 2a of
+    // stream 0 stand in the second and third stages, both chains
+    assign rotate_word = {pack(tone_i[2][0][1], tone_q[2][0][1]),
+                          pack(tone_i[2][0][0], tone_q[2][0][0]),
+                          pack(tone_i[3][0][1], tone_q[3][0][1]),
+                          pack(tone_i[3][0][0], tone_q[3][0][0])};
 
 endmodule
