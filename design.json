@@ -2,6 +2,7 @@
   "top": "chest",
   "files": [
     "rtl/gen/phase_rom.sv",
+    "rtl/gen/lane_phase_table.sv",
     "rtl/prefix_adder.sv",
     "rtl/compressor_3to2.sv",
     "rtl/accumulate_pair.sv",

@@ -192,7 +192,9 @@ module lane #(
         logic signed [15:0] rotated_re;
         logic signed [15:0] rotated_im;
 
-        phase_rom u_table (
+        lane_phase_table #(
+            .ROTATOR (t)
+        ) u_table (
             .clk    (clk),
             .phase  (rotator_phase[t]),
             .cosine (cosine),

@@ -16,7 +16,7 @@ engine_sources=(
 )
 lane_sources=(
     "${engine_sources[@]}"
-    "$rtl/gen/phase_rom.sv"
+    "$rtl/gen/lane_phase_table.sv"
     "$rtl/booth_product.sv"
     "$rtl/rotator_digits.sv"
     "$rtl/rotator_core.sv"
@@ -63,7 +63,12 @@ run_bench() {
 }
 
 build_bench dft_engine_tb "$here/dft_engine_tb.sv" "${engine_sources[@]}"
+build_bench lane_phase_table_tb "$here/lane_phase_table_tb.sv" "$rtl/gen/lane_phase_table.sv" "$rtl/gen/phase_rom.sv"
 build_bench lane_tb "$here/lane_tb.sv" "${lane_sources[@]}"
+
+# Rotator tables over every phase they see, then against a neighbouring phase
+run_bench phase_tables pass "$build/lane_phase_table_tb/lane_phase_table_tb"
+run_bench phase_tables_bad fail "$build/lane_phase_table_tb/lane_phase_table_tb" +corrupt
 
 # Engine in each kind of transform, then one deliberately wrong model value
 python3 "$here/lane_vectors.py" "$build/engine" --seed 11 --blocks 32 --ltf 4
