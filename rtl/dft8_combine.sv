@@ -57,37 +57,20 @@ module dft8_combine (
 
     logic signed [18:0] eighth_re;
     logic signed [18:0] eighth_im;
-    logic signed [21:0] fivefold_re;
-    logic signed [21:0] fivefold_im;
     logic               odd_point_1;
     logic               odd_half_1;
-
-    // Five times the same sum, for the short form of 23170 below
-    logic signed [21:0] first_wide_re;
-    logic signed [21:0] first_wide_im;
-    logic signed [21:0] second_wide_re;
-    logic signed [21:0] second_wide_im;
-
-    assign first_wide_re = 22'(first_re) ^ {22{negate_first_re}};
-    assign first_wide_im = 22'(first_im) ^ {22{negate_first_im}};
-    assign second_wide_re = 22'(second_re) ^ {22{negate_second_re}};
-    assign second_wide_im = 22'(second_im) ^ {22{negate_second_im}};
 
     always_ff @(posedge clk) begin
         eighth_re <= (first_re ^ {19{negate_first_re}}) + 19'(negate_first_re)
                    + (second_re ^ {19{negate_second_re}}) + 19'(negate_second_re);
         eighth_im <= (first_im ^ {19{negate_first_im}}) + 19'(negate_first_im)
                    + (second_im ^ {19{negate_second_im}}) + 19'(negate_second_im);
-        fivefold_re <= first_wide_re + (first_wide_re <<< 2) + second_wide_re + (second_wide_re <<< 2)
-                     + 22'(5 * negate_first_re) + 22'(5 * negate_second_re);
-        fivefold_im <= first_wide_im + (first_wide_im <<< 2) + second_wide_im + (second_wide_im <<< 2)
-                     + 22'(5 * negate_first_im) + 22'(5 * negate_second_im);
         odd_point_1 <= odd_point;
         odd_half_1 <= odd_half;
     end
 
     // Stage 2: odd points take floor((23170 x + 2^14) / 2^15) with
-    // 23170 = 2 (5 * 2^11 + 2^10 + 5 * 2^6 + 1); a tie at 2^14 below the
+    // 23170 = 2^14 + 2^12 + 2^11 + 2^9 + 2^7 + 2^1; a tie at 2^14 below the
     // rounding point happens exactly where x mod 2^14 is 2^13
     logic signed [34:0] product_re;
     logic signed [34:0] product_im;
@@ -97,10 +80,8 @@ module dft8_combine (
     logic               tie_im;
     logic               odd_half_2;
 
-    assign product_re = (35'(fivefold_re) <<< 12) + (35'(eighth_re) <<< 11) + (35'(fivefold_re) <<< 7)
-                      + (35'(eighth_re) <<< 1) + 35'sd16384;
-    assign product_im = (35'(fivefold_im) <<< 12) + (35'(eighth_im) <<< 11) + (35'(fivefold_im) <<< 7)
-                      + (35'(eighth_im) <<< 1) + 35'sd16384;
+    assign product_re = times_sqrt_half(eighth_re);
+    assign product_im = times_sqrt_half(eighth_im);
 
     always_ff @(posedge clk) begin
         rounded_re <= odd_point_1 ? product_re[33:15] : eighth_re;
@@ -109,6 +90,13 @@ module dft8_combine (
         tie_im <= odd_point_1 && eighth_im[13:0] == 14'h2000;
         odd_half_2 <= odd_half_1;
     end
+
+    function automatic logic signed [34:0] times_sqrt_half(input logic signed [18:0] value);
+        logic signed [34:0] wide;
+        wide = 35'(value);
+        return (wide <<< 14) + (wide <<< 12) + (wide <<< 11) + (wide <<< 9) + (wide <<< 7) + (wide <<< 1)
+             + 35'sd16384;
+    endfunction
 
     // Stage 3: butterfly with the line of four
     logic signed [19:0] line_re [4];
