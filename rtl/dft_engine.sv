@@ -240,7 +240,9 @@ module dft_engine (
             assign phase = {phase_turns, 5'd0};
         end
 
-        twiddle_multiplier u_twiddle (
+        twiddle_multiplier #(
+            .EVEN_PHASES (b == 2)
+        ) u_twiddle (
             .clk    (clk),
             .phase  (phase),
             .in_re  (spectrum_re[b]),

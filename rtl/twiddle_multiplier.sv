@@ -6,8 +6,11 @@
 // exact 32768) and the outputs swap back. The core forms sin (p - q) +
 // (cos - sin) p and sin (p - q) + (cos + sin) q from rows of shifted
 // operands, whose shifts stage one decodes; stage two forms the three
-// products and stage three their sums.
-module twiddle_multiplier (
+// products and stage three their sums. With EVEN_PHASES the phase is an
+// even multiple of 32, so only octants 0, 2 and 4 have rows.
+module twiddle_multiplier #(
+    parameter bit EVEN_PHASES = 1'b0
+) (
     input  logic               clk,
     input  logic [9:0]         phase,
     input  logic signed [19:0] in_re,
@@ -55,48 +58,6 @@ module twiddle_multiplier (
         mirror_1 <= mirror;
     end
 
-    // Row shifts of sin (beta), cos - sin (gamma) and cos + sin (delta) for
-    // r = 0, 32, 64, 96 and 128 (octant 0 to 4)
-    logic [2:0] beta_plus_pick_0;
-    logic [2:0] beta_plus_pick_1;
-    logic [1:0] beta_plus_pick_2;
-    logic [2:0] beta_minus_pick_0;
-    logic [1:0] beta_minus_pick_1;
-    logic [2:0] beta_minus_pick_2;
-    logic [1:0] gamma_plus_pick_0;
-    logic [1:0] gamma_plus_pick_1;
-    logic [2:0] gamma_plus_pick_2;
-    logic       gamma_plus_pick_3;
-    logic [2:0] gamma_plus_pick_4;
-    logic [2:0] gamma_minus_pick_0;
-    logic [3:0] delta_plus_pick_0;
-    logic [1:0] delta_plus_pick_1;
-    logic [1:0] delta_plus_pick_2;
-    logic [1:0] delta_plus_pick_3;
-    logic [1:0] delta_plus_pick_4;
-    logic [1:0] delta_minus_pick_0;
-
-    always_ff @(posedge clk) begin
-        beta_plus_pick_0 <= {octant == 3'd3, octant == 3'd2, octant == 3'd1 || octant == 3'd4};
-        beta_plus_pick_1 <= {octant == 3'd4, octant == 3'd3, octant == 3'd1 || octant == 3'd2};
-        beta_plus_pick_2 <= {octant == 3'd2 || octant == 3'd3 || octant == 3'd4, octant == 3'd1};
-        beta_minus_pick_0 <= {octant == 3'd4, octant == 3'd3, octant == 3'd1 || octant == 3'd2};
-        beta_minus_pick_1 <= {octant == 3'd3 || octant == 3'd4, octant == 3'd1 || octant == 3'd2};
-        beta_minus_pick_2 <= {octant == 3'd2, octant == 3'd1 || octant == 3'd3, octant == 3'd4};
-        gamma_plus_pick_0 <= {octant == 3'd2, octant == 3'd3};
-        gamma_plus_pick_1 <= {octant == 3'd2, octant == 3'd1 || octant == 3'd3};
-        gamma_plus_pick_2 <= {octant == 3'd2, octant == 3'd1, octant == 3'd3};
-        gamma_plus_pick_3 <= octant == 3'd1 || octant == 3'd2 || octant == 3'd3;
-        gamma_plus_pick_4 <= {octant == 3'd0 || octant == 3'd1, octant == 3'd2, octant == 3'd3};
-        gamma_minus_pick_0 <= {octant == 3'd1, octant == 3'd3, octant == 3'd2};
-        delta_plus_pick_0 <= {octant == 3'd2, octant == 3'd4, octant == 3'd1, octant == 3'd3};
-        delta_plus_pick_1 <= {octant == 3'd1 || octant == 3'd2 || octant == 3'd4, octant == 3'd3};
-        delta_plus_pick_2 <= {octant == 3'd4, octant == 3'd1 || octant == 3'd2 || octant == 3'd3};
-        delta_plus_pick_3 <= {octant == 3'd3 || octant == 3'd4, octant == 3'd1 || octant == 3'd2};
-        delta_plus_pick_4 <= {octant == 3'd2 || octant == 3'd3 || octant == 3'd4, octant == 3'd1};
-        delta_minus_pick_0 <= {octant == 3'd1 || octant == 3'd3, octant == 3'd2};
-    end
-
     // Rows
     logic signed [34:0] difference_wide;
     logic signed [34:0] real_wide;
@@ -113,51 +74,137 @@ module twiddle_multiplier (
     logic signed [34:0] delta_plus [6];
     logic signed [34:0] delta_minus [1];
 
-    assign beta_plus[0] = pick(beta_plus_pick_0[0], difference_wide <<< 1)
-                         | pick(beta_plus_pick_0[1], difference_wide <<< 2)
-                         | pick(beta_plus_pick_0[2], difference_wide <<< 5);
-    assign beta_plus[1] = pick(beta_plus_pick_1[0], difference_wide <<< 8)
-                         | pick(beta_plus_pick_1[1], difference_wide <<< 12)
-                         | pick(beta_plus_pick_1[2], difference_wide <<< 13);
-    assign beta_plus[2] = pick(beta_plus_pick_2[0], difference_wide <<< 13)
-                         | pick(beta_plus_pick_2[1], difference_wide <<< 14);
-    assign beta_minus[0] = pick(beta_minus_pick_0[0], difference_wide <<< 0)
-                         | pick(beta_minus_pick_0[1], difference_wide <<< 2)
-                         | pick(beta_minus_pick_0[2], difference_wide <<< 7);
-    assign beta_minus[1] = pick(beta_minus_pick_1[0], difference_wide <<< 3)
-                         | pick(beta_minus_pick_1[1], difference_wide <<< 8);
-    assign beta_minus[2] = pick(beta_minus_pick_2[0], difference_wide <<< 10)
-                         | pick(beta_minus_pick_2[1], difference_wide <<< 11)
-                         | pick(beta_minus_pick_2[2], difference_wide <<< 12);
-    assign gamma_plus[0] = pick(gamma_plus_pick_0[0], real_wide <<< 0)
-                         | pick(gamma_plus_pick_0[1], real_wide <<< 3);
-    assign gamma_plus[1] = pick(gamma_plus_pick_1[0], real_wide <<< 4)
-                         | pick(gamma_plus_pick_1[1], real_wide <<< 6);
-    assign gamma_plus[2] = pick(gamma_plus_pick_2[0], real_wide <<< 6)
-                         | pick(gamma_plus_pick_2[1], real_wide <<< 7)
-                         | pick(gamma_plus_pick_2[2], real_wide <<< 8);
-    assign gamma_plus[3] = pick(gamma_plus_pick_3, real_wide <<< 10);
-    assign gamma_plus[4] = pick(gamma_plus_pick_4[0], real_wide <<< 13)
-                         | pick(gamma_plus_pick_4[1], real_wide <<< 14)
-                         | pick(gamma_plus_pick_4[2], real_wide <<< 15);
-    assign gamma_minus[0] = pick(gamma_minus_pick_0[0], real_wide <<< 1)
-                         | pick(gamma_minus_pick_0[1], real_wide <<< 8)
-                         | pick(gamma_minus_pick_0[2], real_wide <<< 13);
-    assign delta_plus[0] = pick(delta_plus_pick_0[0], imag_wide <<< 0)
-                         | pick(delta_plus_pick_0[1], imag_wide <<< 1)
-                         | pick(delta_plus_pick_0[2], imag_wide <<< 2)
-                         | pick(delta_plus_pick_0[3], imag_wide <<< 6);
-    assign delta_plus[1] = pick(delta_plus_pick_1[0], imag_wide <<< 3)
-                         | pick(delta_plus_pick_1[1], imag_wide <<< 8);
-    assign delta_plus[2] = pick(delta_plus_pick_2[0], imag_wide <<< 9)
-                         | pick(delta_plus_pick_2[1], imag_wide <<< 10);
-    assign delta_plus[3] = pick(delta_plus_pick_3[0], imag_wide <<< 10)
-                         | pick(delta_plus_pick_3[1], imag_wide <<< 12);
-    assign delta_plus[4] = pick(delta_plus_pick_4[0], imag_wide <<< 12)
-                         | pick(delta_plus_pick_4[1], imag_wide <<< 13);
-    assign delta_plus[5] = imag_wide <<< 15;
-    assign delta_minus[0] = pick(delta_minus_pick_0[0], imag_wide <<< 2)
-                         | pick(delta_minus_pick_0[1], imag_wide <<< 7);
+    if (EVEN_PHASES) begin : g_even
+        // Octants 0, 2 and 4 only
+        logic octant_zero_1;
+        logic octant_two_1;
+        logic octant_four_1;
+        logic octant_turned_1;
+
+        always_ff @(posedge clk) begin
+            octant_zero_1 <= octant == 3'd0;
+            octant_two_1 <= octant == 3'd2;
+            octant_four_1 <= octant == 3'd4;
+            octant_turned_1 <= octant != 3'd0;
+        end
+
+        assign beta_plus[0] = pick(octant_four_1, difference_wide <<< 1)
+                            | pick(octant_two_1, difference_wide <<< 2);
+        assign beta_plus[1] = pick(octant_two_1, difference_wide <<< 8)
+                            | pick(octant_four_1, difference_wide <<< 13);
+        assign beta_plus[2] = pick(octant_turned_1, difference_wide <<< 14);
+        assign beta_minus[0] = pick(octant_two_1, difference_wide <<< 0)
+                             | pick(octant_four_1, difference_wide <<< 7);
+        assign beta_minus[1] = pick(octant_two_1, difference_wide <<< 3)
+                             | pick(octant_four_1, difference_wide <<< 8);
+        assign beta_minus[2] = pick(octant_four_1, difference_wide <<< 10)
+                             | pick(octant_two_1, difference_wide <<< 12);
+        assign gamma_plus[0] = pick(octant_two_1, real_wide <<< 3);
+        assign gamma_plus[1] = pick(octant_two_1, real_wide <<< 6);
+        assign gamma_plus[2] = pick(octant_two_1, real_wide <<< 8);
+        assign gamma_plus[3] = pick(octant_two_1, real_wide <<< 10);
+        assign gamma_plus[4] = pick(octant_two_1, real_wide <<< 14)
+                             | pick(octant_zero_1, real_wide <<< 15);
+        assign gamma_minus[0] = pick(octant_two_1, real_wide <<< 1);
+        assign delta_plus[0] = pick(octant_four_1, imag_wide <<< 2)
+                             | pick(octant_two_1, imag_wide <<< 6);
+        assign delta_plus[1] = pick(octant_turned_1, imag_wide <<< 8);
+        assign delta_plus[2] = pick(octant_two_1, imag_wide <<< 9)
+                             | pick(octant_four_1, imag_wide <<< 10);
+        assign delta_plus[3] = pick(octant_two_1, imag_wide <<< 10)
+                             | pick(octant_four_1, imag_wide <<< 12);
+        assign delta_plus[4] = pick(octant_turned_1, imag_wide <<< 13);
+        assign delta_plus[5] = imag_wide <<< 15;
+        assign delta_minus[0] = pick(octant_two_1, imag_wide <<< 2);
+    end else begin : g_any
+        // Row shifts of sin (beta), cos - sin (gamma) and cos + sin (delta) for
+        // r = 0, 32, 64, 96 and 128 (octant 0 to 4)
+        logic [2:0] beta_plus_pick_0;
+        logic [2:0] beta_plus_pick_1;
+        logic [1:0] beta_plus_pick_2;
+        logic [2:0] beta_minus_pick_0;
+        logic [1:0] beta_minus_pick_1;
+        logic [2:0] beta_minus_pick_2;
+        logic [1:0] gamma_plus_pick_0;
+        logic [1:0] gamma_plus_pick_1;
+        logic [2:0] gamma_plus_pick_2;
+        logic       gamma_plus_pick_3;
+        logic [2:0] gamma_plus_pick_4;
+        logic [2:0] gamma_minus_pick_0;
+        logic [3:0] delta_plus_pick_0;
+        logic [1:0] delta_plus_pick_1;
+        logic [1:0] delta_plus_pick_2;
+        logic [1:0] delta_plus_pick_3;
+        logic [1:0] delta_plus_pick_4;
+        logic [1:0] delta_minus_pick_0;
+
+        always_ff @(posedge clk) begin
+            beta_plus_pick_0 <= {octant == 3'd3, octant == 3'd2, octant == 3'd1 || octant == 3'd4};
+            beta_plus_pick_1 <= {octant == 3'd4, octant == 3'd3, octant == 3'd1 || octant == 3'd2};
+            beta_plus_pick_2 <= {octant == 3'd2 || octant == 3'd3 || octant == 3'd4, octant == 3'd1};
+            beta_minus_pick_0 <= {octant == 3'd4, octant == 3'd3, octant == 3'd1 || octant == 3'd2};
+            beta_minus_pick_1 <= {octant == 3'd3 || octant == 3'd4, octant == 3'd1 || octant == 3'd2};
+            beta_minus_pick_2 <= {octant == 3'd2, octant == 3'd1 || octant == 3'd3, octant == 3'd4};
+            gamma_plus_pick_0 <= {octant == 3'd2, octant == 3'd3};
+            gamma_plus_pick_1 <= {octant == 3'd2, octant == 3'd1 || octant == 3'd3};
+            gamma_plus_pick_2 <= {octant == 3'd2, octant == 3'd1, octant == 3'd3};
+            gamma_plus_pick_3 <= octant == 3'd1 || octant == 3'd2 || octant == 3'd3;
+            gamma_plus_pick_4 <= {octant == 3'd0 || octant == 3'd1, octant == 3'd2, octant == 3'd3};
+            gamma_minus_pick_0 <= {octant == 3'd1, octant == 3'd3, octant == 3'd2};
+            delta_plus_pick_0 <= {octant == 3'd2, octant == 3'd4, octant == 3'd1, octant == 3'd3};
+            delta_plus_pick_1 <= {octant == 3'd1 || octant == 3'd2 || octant == 3'd4, octant == 3'd3};
+            delta_plus_pick_2 <= {octant == 3'd4, octant == 3'd1 || octant == 3'd2 || octant == 3'd3};
+            delta_plus_pick_3 <= {octant == 3'd3 || octant == 3'd4, octant == 3'd1 || octant == 3'd2};
+            delta_plus_pick_4 <= {octant == 3'd2 || octant == 3'd3 || octant == 3'd4, octant == 3'd1};
+            delta_minus_pick_0 <= {octant == 3'd1 || octant == 3'd3, octant == 3'd2};
+        end
+
+        assign beta_plus[0] = pick(beta_plus_pick_0[0], difference_wide <<< 1)
+                             | pick(beta_plus_pick_0[1], difference_wide <<< 2)
+                             | pick(beta_plus_pick_0[2], difference_wide <<< 5);
+        assign beta_plus[1] = pick(beta_plus_pick_1[0], difference_wide <<< 8)
+                             | pick(beta_plus_pick_1[1], difference_wide <<< 12)
+                             | pick(beta_plus_pick_1[2], difference_wide <<< 13);
+        assign beta_plus[2] = pick(beta_plus_pick_2[0], difference_wide <<< 13)
+                             | pick(beta_plus_pick_2[1], difference_wide <<< 14);
+        assign beta_minus[0] = pick(beta_minus_pick_0[0], difference_wide <<< 0)
+                             | pick(beta_minus_pick_0[1], difference_wide <<< 2)
+                             | pick(beta_minus_pick_0[2], difference_wide <<< 7);
+        assign beta_minus[1] = pick(beta_minus_pick_1[0], difference_wide <<< 3)
+                             | pick(beta_minus_pick_1[1], difference_wide <<< 8);
+        assign beta_minus[2] = pick(beta_minus_pick_2[0], difference_wide <<< 10)
+                             | pick(beta_minus_pick_2[1], difference_wide <<< 11)
+                             | pick(beta_minus_pick_2[2], difference_wide <<< 12);
+        assign gamma_plus[0] = pick(gamma_plus_pick_0[0], real_wide <<< 0)
+                             | pick(gamma_plus_pick_0[1], real_wide <<< 3);
+        assign gamma_plus[1] = pick(gamma_plus_pick_1[0], real_wide <<< 4)
+                             | pick(gamma_plus_pick_1[1], real_wide <<< 6);
+        assign gamma_plus[2] = pick(gamma_plus_pick_2[0], real_wide <<< 6)
+                             | pick(gamma_plus_pick_2[1], real_wide <<< 7)
+                             | pick(gamma_plus_pick_2[2], real_wide <<< 8);
+        assign gamma_plus[3] = pick(gamma_plus_pick_3, real_wide <<< 10);
+        assign gamma_plus[4] = pick(gamma_plus_pick_4[0], real_wide <<< 13)
+                             | pick(gamma_plus_pick_4[1], real_wide <<< 14)
+                             | pick(gamma_plus_pick_4[2], real_wide <<< 15);
+        assign gamma_minus[0] = pick(gamma_minus_pick_0[0], real_wide <<< 1)
+                             | pick(gamma_minus_pick_0[1], real_wide <<< 8)
+                             | pick(gamma_minus_pick_0[2], real_wide <<< 13);
+        assign delta_plus[0] = pick(delta_plus_pick_0[0], imag_wide <<< 0)
+                             | pick(delta_plus_pick_0[1], imag_wide <<< 1)
+                             | pick(delta_plus_pick_0[2], imag_wide <<< 2)
+                             | pick(delta_plus_pick_0[3], imag_wide <<< 6);
+        assign delta_plus[1] = pick(delta_plus_pick_1[0], imag_wide <<< 3)
+                             | pick(delta_plus_pick_1[1], imag_wide <<< 8);
+        assign delta_plus[2] = pick(delta_plus_pick_2[0], imag_wide <<< 9)
+                             | pick(delta_plus_pick_2[1], imag_wide <<< 10);
+        assign delta_plus[3] = pick(delta_plus_pick_3[0], imag_wide <<< 10)
+                             | pick(delta_plus_pick_3[1], imag_wide <<< 12);
+        assign delta_plus[4] = pick(delta_plus_pick_4[0], imag_wide <<< 12)
+                             | pick(delta_plus_pick_4[1], imag_wide <<< 13);
+        assign delta_plus[5] = imag_wide <<< 15;
+        assign delta_minus[0] = pick(delta_minus_pick_0[0], imag_wide <<< 2)
+                             | pick(delta_minus_pick_0[1], imag_wide <<< 7);
+    end
 
     // Stage 2: the three products
     logic signed [34:0] sine_product_2;
