@@ -98,9 +98,12 @@ module dft8_combine (
              + 35'sd16384;
     endfunction
 
-    // Stage 3: butterfly with the line of four
+    // Stage 3: butterfly with the line of four, whose odd stages hold the
+    // complement so that the flops chain without inverters
     logic signed [19:0] line_re [4];
     logic signed [19:0] line_im [4];
+    logic signed [19:0] head_re;
+    logic signed [19:0] head_im;
     logic signed [19:0] upper_re;
     logic signed [19:0] upper_im;
     logic signed [19:0] lower_re;
@@ -108,23 +111,25 @@ module dft8_combine (
 
     // Output c takes floor((K + 2^14) / 2^15); output c + 4 takes
     // floor((2^14 - K) / 2^15), which is one more where K mod 2^15 is 2^14
-    assign upper_re = line_re[3] + 20'(rounded_re);
-    assign upper_im = line_im[3] + 20'(rounded_im);
-    assign lower_re = line_re[3] - 20'(rounded_re) + 20'(tie_re);
-    assign lower_im = line_im[3] - 20'(rounded_im) + 20'(tie_im);
+    assign head_re = ~line_re[3];
+    assign head_im = ~line_im[3];
+    assign upper_re = head_re + 20'(rounded_re);
+    assign upper_im = head_im + 20'(rounded_im);
+    assign lower_re = head_re - 20'(rounded_re) + 20'(tie_re);
+    assign lower_im = head_im - 20'(rounded_im) + 20'(tie_im);
 
     always_ff @(posedge clk) begin
         line_re[0] <= odd_half_2 ? lower_re : 20'(rounded_re);
         line_im[0] <= odd_half_2 ? lower_im : 20'(rounded_im);
         for (int i = 1; i < 4; i++) begin
-            line_re[i] <= line_re[i-1];
-            line_im[i] <= line_im[i-1];
+            line_re[i] <= ~line_re[i-1];
+            line_im[i] <= ~line_im[i-1];
         end
     end
 
     always_ff @(posedge clk) begin
-        out_re <= odd_half_2 ? upper_re : line_re[3];
-        out_im <= odd_half_2 ? upper_im : line_im[3];
+        out_re <= odd_half_2 ? upper_re : head_re;
+        out_im <= odd_half_2 ? upper_im : head_im;
     end
 
 endmodule

@@ -183,7 +183,8 @@ module dft_engine (
 
     // Lane 0 waits for the twiddles of the others and takes the rounding
     // constant of the rescale, which fits below or beside its factor of
-    // 32768: 2^14, 2^18 or 2^19
+    // 32768: 2^14, 2^18 or 2^19. Its second delay holds the complement, so
+    // the two flops chain without inverters.
     logic signed [19:0] lane_zero_re [2];
     logic signed [19:0] lane_zero_im [2];
     logic signed [20:0] rounded_zero_re;
@@ -196,20 +197,20 @@ module dft_engine (
     always_ff @(posedge clk) begin
         lane_zero_re[0] <= spectrum_re[0];
         lane_zero_im[0] <= spectrum_im[0];
-        lane_zero_re[1] <= lane_zero_re[0];
-        lane_zero_im[1] <= lane_zero_im[0];
+        lane_zero_re[1] <= ~lane_zero_re[0];
+        lane_zero_im[1] <= ~lane_zero_im[0];
         case (scale_zero)
             2'd1: begin
-                rounded_zero_re <= 21'(lane_zero_re[1]) + 21'sd8;
-                rounded_zero_im <= 21'(lane_zero_im[1]) + 21'sd8;
+                rounded_zero_re <= 21'(~lane_zero_re[1]) + 21'sd8;
+                rounded_zero_im <= 21'(~lane_zero_im[1]) + 21'sd8;
             end
             2'd2: begin
-                rounded_zero_re <= 21'(lane_zero_re[1]) + 21'sd16;
-                rounded_zero_im <= 21'(lane_zero_im[1]) + 21'sd16;
+                rounded_zero_re <= 21'(~lane_zero_re[1]) + 21'sd16;
+                rounded_zero_im <= 21'(~lane_zero_im[1]) + 21'sd16;
             end
             default: begin
-                rounded_zero_re <= 21'(lane_zero_re[1]);
-                rounded_zero_im <= 21'(lane_zero_im[1]);
+                rounded_zero_re <= 21'(~lane_zero_re[1]);
+                rounded_zero_im <= 21'(~lane_zero_im[1]);
             end
         endcase
         half_zero <= scale_zero == 2'd0;

@@ -21,13 +21,19 @@ module sdf_butterfly #(
     output logic signed [WIDTH:0]   out_im
 );
 
+    // Odd stages of the line hold the complement. The kit's flops have only an
+    // inverted output, so a chain of equal stages would need an inverter at
+    // every stage, while alternating ones connect output to input directly.
     logic signed [WIDTH:0] line_re [LONG];
     logic signed [WIDTH:0] line_im [LONG];
     logic signed [WIDTH:0] head_re;
     logic signed [WIDTH:0] head_im;
 
-    assign head_re = long_mode ? line_re[LONG-1] : line_re[SHORT-1];
-    assign head_im = long_mode ? line_im[LONG-1] : line_im[SHORT-1];
+    localparam logic [WIDTH:0] LONG_FLIP = ((LONG - 1) % 2 == 1) ? '1 : '0;
+    localparam logic [WIDTH:0] SHORT_FLIP = ((SHORT - 1) % 2 == 1) ? '1 : '0;
+
+    assign head_re = long_mode ? line_re[LONG-1] ^ LONG_FLIP : line_re[SHORT-1] ^ SHORT_FLIP;
+    assign head_im = long_mode ? line_im[LONG-1] ^ LONG_FLIP : line_im[SHORT-1] ^ SHORT_FLIP;
 
     // Incoming operand: j x = (-x_im, x_re), -j x = (x_im, -x_re)
     logic signed [WIDTH-1:0] operand_re;
@@ -65,8 +71,8 @@ module sdf_butterfly #(
         line_re[0] <= second_half ? difference_re : (WIDTH+1)'(in_re);
         line_im[0] <= second_half ? difference_im : (WIDTH+1)'(in_im);
         for (int i = 1; i < LONG; i++) begin
-            line_re[i] <= line_re[i-1];
-            line_im[i] <= line_im[i-1];
+            line_re[i] <= ~line_re[i-1];
+            line_im[i] <= ~line_im[i-1];
         end
     end
 

@@ -45,6 +45,13 @@ module transpose4 #(
         count <= position + 2'd1;
     end
 
+    // Lines hold the complement in even stages. The kit's flops have only an
+    // inverted output, so alternating stages chain without inverters, and the
+    // first stage takes the inverted output of the flop in front.
+    function automatic logic [WIDTH-1:0] last_flip(input int delay);
+        return ((delay - 1) % 2 == 0) ? '1 : '0;
+    endfunction
+
     // Input delays
     logic [3:0][WIDTH-1:0] delayed;
 
@@ -57,13 +64,13 @@ module transpose4 #(
             logic [WIDTH-1:0] line [DELAY];
 
             always_ff @(posedge clk) begin
-                line[0] <= in_data[l];
+                line[0] <= ~in_data[l];
                 for (int i = 1; i < DELAY; i++) begin
-                    line[i] <= line[i-1];
+                    line[i] <= ~line[i-1];
                 end
             end
 
-            assign delayed[l] = line[DELAY-1];
+            assign delayed[l] = line[DELAY-1] ^ last_flip(DELAY);
         end
     end
 
@@ -83,13 +90,13 @@ module transpose4 #(
             logic [WIDTH-1:0] line [DELAY];
 
             always_ff @(posedge clk) begin
-                line[0] <= switched;
+                line[0] <= ~switched;
                 for (int i = 1; i < DELAY; i++) begin
-                    line[i] <= line[i-1];
+                    line[i] <= ~line[i-1];
                 end
             end
 
-            assign out_data[r] = line[DELAY-1];
+            assign out_data[r] = line[DELAY-1] ^ last_flip(DELAY);
         end
     end
 
