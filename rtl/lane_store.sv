@@ -31,6 +31,10 @@ module lane_store (
     logic       write_upper_second;
     logic [6:0] write_address;
 
+    // The staged write data is held as its complement, so the flops drive the
+    // macro pins and the stream write bus from their inverted outputs
+    logic [3:0][31:0] staged_data_n;
+
     always_ff @(posedge clk) begin
         read_low <= read_request;
         read_upper_first <= read_request & ~read_quad[6];
@@ -40,8 +44,10 @@ module lane_store (
         write_upper_first <= write_request & ~write_quad[6];
         write_upper_second <= write_request & write_quad[6];
         write_address <= write_quad;
-        staged_data <= write_data;
+        staged_data_n <= ~write_data;
     end
+
+    assign staged_data = ~staged_data_n;
 
     // Macros
     logic [63:0] low_data;
