@@ -35,6 +35,7 @@ module lane #(
     logic [6:0]      write_quad;
     logic            stage_from_rotators;
     logic            transpose_in_start;
+    logic            transpose_in_from_buffer;
     logic            engine_start;
     logic            engine_from_transpose;
     logic            sixteen_point;
@@ -68,7 +69,7 @@ module lane #(
         .write_quad               (write_quad),
         .stage_from_rotators      (stage_from_rotators),
         .transpose_in_start       (transpose_in_start),
-        .transpose_in_from_buffer (),
+        .transpose_in_from_buffer (transpose_in_from_buffer),
         .engine_start             (engine_start),
         .engine_from_transpose    (engine_from_transpose),
         .sixteen_point            (sixteen_point),
@@ -85,29 +86,37 @@ module lane #(
         .pair_cycles              (pair_cycles)
     );
 
-    // Lane store, whose read register also takes the stream macro's words
+    // Stream macro read data, registered as it leaves the macro
+    logic [3:0][31:0] buffer_data;
+
+    always_ff @(posedge clk) begin
+        buffer_data <= buf_rdata;
+    end
+
+    // Lane store
     logic [3:0][31:0] store_data;
     logic [3:0][31:0] store_write_data;
     logic [3:0][31:0] staged_data;
 
     lane_store u_store (
-        .clk            (clk),
-        .read_request   (read_request),
-        .read_quad      (read_quad),
-        .read_data      (store_data),
-        .stream_request (buf_ce && !buf_we),
-        .stream_data    (buf_rdata),
-        .write_request  (write_request),
-        .write_quad     (write_quad),
-        .write_data     (store_write_data),
-        .staged_data    (staged_data)
+        .clk           (clk),
+        .read_request  (read_request),
+        .read_quad     (read_quad),
+        .read_data     (store_data),
+        .write_request (write_request),
+        .write_quad    (write_quad),
+        .write_data    (store_write_data),
+        .staged_data   (staged_data)
     );
 
     // The store's staged write data also carries the I2 words to the macro
     assign buf_wdata = staged_data;
 
     // Input transposer: rows of four tones or quads to lanes of one column
+    logic [3:0][31:0] transpose_in_data;
     logic [3:0][31:0] column_data;
+
+    assign transpose_in_data = transpose_in_from_buffer ? buffer_data : store_data;
 
     transpose4 #(
         .WIDTH   (32),
@@ -116,7 +125,7 @@ module lane #(
     ) u_transpose_in (
         .clk      (clk),
         .start    (transpose_in_start),
-        .in_data  (store_data),
+        .in_data  (transpose_in_data),
         .out_data (column_data)
     );
 

@@ -4,17 +4,13 @@
 // of quad q sit in the 128 x 64 file at address q, samples 2 and 3 in one of
 // the 64 x 64 files, chosen by the top bit of q, at the low six bits. Each
 // cycle can therefore read one quad and write another. Requests are
-// registered here, so the macros see flip-flops on every input pin. The read
-// data register after the bank select also takes the word of a stream macro
-// read, because the lane never reads the stream macro and the store in the
-// same cycle; stream_request is the registered macro read enable.
+// registered here, so the macros see flip-flops on every input pin, and read
+// data is registered on every output before the bank select.
 module lane_store (
     input  logic             clk,
     input  logic             read_request,
     input  logic [6:0]       read_quad,
     output logic [3:0][31:0] read_data,
-    input  logic             stream_request,
-    input  logic [3:0][31:0] stream_data,
     input  logic             write_request,
     input  logic [6:0]       write_quad,
     input  logic [3:0][31:0] write_data,
@@ -84,24 +80,22 @@ module lane_store (
         .write_data    ({staged_data[3], staged_data[2]})
     );
 
-    // Bank select and read data register
-    logic        read_upper_second_1;
-    logic        stream_read;
-    logic [63:0] upper_data;
+    // Read data registers and bank select
+    logic [1:0]  bank_line;
+    logic [63:0] low_q;
+    logic [63:0] upper_first_q;
+    logic [63:0] upper_second_q;
 
     always_ff @(posedge clk) begin
-        read_upper_second_1 <= read_address[6];
-        stream_read <= stream_request;
+        bank_line <= {bank_line[0], read_address[6]};
+        low_q <= low_data;
+        upper_first_q <= upper_first_data;
+        upper_second_q <= upper_second_data;
     end
 
-    assign upper_data = read_upper_second_1 ? upper_second_data : upper_first_data;
-
-    always_ff @(posedge clk) begin
-        if (stream_read) begin
-            read_data <= stream_data;
-        end else begin
-            read_data <= {upper_data, low_data};
-        end
-    end
+    assign read_data[0] = low_q[31:0];
+    assign read_data[1] = low_q[63:32];
+    assign read_data[2] = bank_line[1] ? upper_second_q[31:0] : upper_first_q[31:0];
+    assign read_data[3] = bank_line[1] ? upper_second_q[63:32] : upper_first_q[63:32];
 
 endmodule
