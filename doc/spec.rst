@@ -530,6 +530,25 @@ the lane store. The window zeroes the taps at the engine's output in F2, so F2
 and I1 are two passes of the engine with the window between them, and the
 arithmetic is exactly that of the definitions above.
 
+Rotator t takes sample t of every quad, so it only sees the phases 2 n1 k2
+and -2 n1 k2 with k2 = 4m + t. These are multiples of 8 for t = 0, of 4 for
+t = 2 and of 2 for t = 1 and 3, and they fold onto 17, 31 and 57 of the 129
+octant angles. Each rotator's table (``lane_phase_table``, written by
+``scripts/gen_lane_phase_table.py``) holds only those angles, with the Q15
+values of the phase table, and gives exactly the phase table's cos and sin
+for every phase its rotator sees. The unit bench compares the four tables with
+the full one over all of these phases. In the same way path 2 of the engine
+only meets even powers of W32, which fold onto the octant angles 0, 64 and 128,
+and its multiplier has rows for those three alone.
+
+The kit's flops have only an inverted output, and synthesis keeps the
+polarity that the RTL gives a register, so a delay line of equal stages
+would need an inverter behind every flop. The lines of the butterflies, of
+the 8-point combine, of the transposers and of path 0's wait for the twiddles
+therefore hold the complement in every other stage, and the lane store stages
+its write data as the complement, so that those flops drive the macro pins
+directly.
+
 Each pass moves four samples a cycle for 128 cycles. Within a vector the
 passes start at cycles 0 (F1), 141 (F2), 269 (I1) and 402 (I2), and the next
 vector's F1 starts at cycle 558. F2 waits for the engine's change of size after
