@@ -222,8 +222,8 @@ This is every rescale in the block. Sums marked exact are not rescaled.
      - rot(y, theta_n, 15), written back in place
      - 16 bits
    * - despread, P sum
-     - exact sum of up to four samples
-     - 19 bits
+     - exact sum of up to four samples, with at most one negated
+     - 18 bits
    * - despread, ramp and 1/L
      - rot(A, rho, 15 + log2 L), shift 15, 16 or 17
      - 16 bits
