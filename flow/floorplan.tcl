@@ -15,10 +15,11 @@ proc um {value} { expr {double($value) / $::dbu} }
 proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
 # Outline, fixed at RTL freeze
-# The core gave 62 % utilization at RTL freeze and stays fixed from then on. Later
-# netlists only report their utilization here.
-set core_width 154.494
-set core_height 250.020
+# The core gave 62 % utilization at the freeze of the recovered RTL and stays fixed
+# from then on. Later netlists only report their utilization here. Release 1.0 had
+# a core of 154.494 x 250.020 um.
+set core_width 146.178
+set core_height 236.520
 set margin 2.16
 set site ""
 foreach library [[ord::get_db] getLibs] {
@@ -127,7 +128,17 @@ foreach {bank x y orientation} [list \
 }
 
 # Lane stores
-# Neighbours are placed two halos apart to avoid a row too short for a tap.
+# Neighbours are placed two halos apart to avoid a row too short for a tap. The
+# stores also keep release 1.0's offset of 0.066 um to the 0.144 um period of the
+# M3, M4 and M5 tracks, and move away from the banks to reach it. At an offset of
+# 0.102 um the router could not reach their M4 pins and left 240 violations there.
+proc track_offset {x} {
+  set period 0.144
+  set wanted 0.066
+  set offset [expr {fmod($x - $wanted, $period)}]
+  if {$offset < 0} { set offset [expr {$offset + $period}] }
+  return $offset
+}
 foreach lane $lanes {
   set orientation [expr {$lane == 0 ? "R0" : "MY"}]
   set y $upper_row
@@ -135,6 +146,7 @@ foreach lane $lanes {
     set master [$inst getMaster]
     set width [um [$master getWidth]]
     set x [expr {$lane == 0 ? $west_column - 2 * $halo - $width : $east_column + $bank_width + 2 * $halo}]
+    if {$lane == 0} { set x [expr {$x - [track_offset $x]}] }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     set y [expr {$y + [um [$master getHeight]] + 2 * $halo}]
   }
