@@ -7,7 +7,11 @@ plan gave the cases S1 to S6. Rows A1 to A3 are the architecture changes made
 after the first trial synthesis, each with the measured size that forced it.
 Rows L1 to L5 are faults that the layout runs and their sign-off found in
 the flow's scan, tree and timing scripts. Row D1 comes from a review of the
-specification as built, and rows V1 to V5 from the review of run T9.
+specification as built, and rows V1 to V5 from the review of run T9. Rows E1
+to E5 come from the review of the area recovery's budgets, and rows C1 to C7
+from the review of its RTL changes, in which a reviewer who had no part in
+them worked the schedules, macro ownership, hazards, resets, timing, budgets
+and arithmetic through the changed RTL with their own harness and model.
 Bench runs are named by their plusargs, model tests are functions in
 ``tests/test_model.py``, unit benches are folders in ``tests/unit/``, and
 trial synthesis and placement are recorded in ``runs/``.
@@ -314,3 +318,116 @@ trial synthesis and placement are recorded in ``runs/``.
        the first cycle after release and an exact NDP.
      - test=resets, test=random_start, test=window, test=twotap,
        test=pilots, test=derotation
+   * - E1
+     - A lane of 26,000 cells cannot keep the schedule and the arithmetic.
+       F1 and I1 rotate four samples a cycle, and with two a cycle a vector
+       would take 1,024 data cycles against its 600. The four W512 rotators
+       cost about 13,600 cells as built, and the engine's adders and
+       registers about 14,700 more even at one cell an adder bit.
+     - high
+     - The lane's budget is 34,000, set from the floors. The recovery starts
+       from a breakdown of release 1.0 by part. The lane reached 39,177 at
+       the recovered freeze (C4).
+     - runs/area_breakdown_1_0.rst, synthesis by unit after each change
+       (*chest area recovery*, section Outcome)
+   * - E2
+     - Despread and derotation at 38,000 are not plausible. Sharing
+       despread's ramp rotators saves about 5,900 and leaves about 44,000,
+       and two lanes then come to about 125,000 cells, 106,600 only with
+       every unit at its most optimistic floor.
+     - high
+     - Budget 42,000 for despread and derotation, two lanes out of this job,
+       ``LANES`` stays 1 and the block about 91,000. Despread and derotation
+       reached 38,461 at the recovered freeze.
+     - synthesis by unit, run T13
+   * - E3
+     - The testbench's core reset in denoise draws its cycle from 1,150 to
+       3,249 after the last input tone. One lane covers that with denoise,
+       but with two lanes denoise ends near 2,197, and about half the draws
+       would land in readout or after DONE.
+     - high
+     - ``LANES`` stays 1, so the testbench holds as it is. A two-lane design
+       would need that window reviewed first.
+     - test=resets on every landing
+   * - E4
+     - A rule that the NDP may only get shorter forbids even a one-cycle
+       register in front of a shared rotator (6,087 to 6,088), which the
+       requirement's 6,200 allows.
+     - low
+     - The NDP keeps at least 80 cycles in hand, at most 6,120. The recovered
+       design keeps 6,087.
+     - FIGURE ndp_cycles in every sign-off run
+   * - E5
+     - At two lanes the ID register would read 0x4348_0102 against the
+       documented reset value 0x4348_0101.
+     - low
+     - None needed at one lane.
+     - none
+   * - C1
+     - Despread's write data is no longer a register. It is selected from the
+       tone stages by one register per stream that drives 128 select inputs,
+       ahead of the buffer's owner select. With a 250 ps output budget in a
+       scratch synthesis it arrived at 346 ps against 123 ps in release 1.0,
+       and the Memories rule said that macro inputs come straight from
+       registers.
+     - medium
+     - Kept, because the routed block meets 709 ps with its wires (sign-off
+       setup slack +7.2 ps at SS before run T13, and run T13's figures). The
+       specification's Memories rule now names this select.
+     - sign-off slack of run T13 (the macro pins are timed, with the macros'
+       typical views)
+   * - C2
+     - New path from derotation's ``running`` flop (about 90 loads) through
+       the phase select into stream 0's table. In a scratch synthesis with
+       120 ps for that flop and its fan-out it missed by 100 ps, though the
+       table output is only used five steps later.
+     - medium
+     - None in the RTL, since the routed block meets the path. Had it missed,
+       a register copy beside the table would have been the fix, not a
+       multicycle exception.
+     - sign-off slack of run T13
+   * - C3
+     - Engine lane 2's twiddle multiplier has four select flops where release
+       1.0 had 18, and ``octant_two_1`` drives about 525 inputs. Its path to
+       ``imag_product_2`` was 100 ps worse than release 1.0's worst lane path
+       in a scratch synthesis.
+     - medium
+     - None in the RTL, since the routed block meets it after repair.
+     - sign-off slack of run T13
+   * - C4
+     - The lane misses its budget: 39,177 cells against 34,000 at the
+       recovered freeze. Only engine lane 2's twiddle rows implement L2, and
+       the complemented delay lines remove inverters, not flops.
+     - medium
+     - Listed as open. The rest needs another engine or rotator
+       architecture (*chest area recovery*, section Outcome). The block is
+       92,373 cells against about 91,000, well under the 110,000 that
+       sign-off fits.
+     - synthesis by unit, run T13
+   * - C5
+     - Derotation opens the whole despread clock gate, about 1,570 more
+       cycles an NDP at LTF count 4 for about 5,600 flops, and the
+       accumulators and the rotators of streams 1 to 3 toggle on stale data
+       since their selects are not gated by ``busy``.
+     - low
+     - Not changed in this pass. The sustained workload's power is measured
+       in run T13 against release 1.0's 78.0 mW, and a gate of its own for
+       the shared part is the fix if the figure calls for one.
+     - sign-off power and IR of run T13
+   * - C6
+     - The plan's change D1 spoke of a 19-bit core, while the RTL's ramp
+       cores are 18 bits.
+     - low
+     - *chest area recovery* now names both widths.
+     - none
+   * - C7
+     - After a format error derotation freezes with its macro enables set,
+       and the buffer repeats the held access while the NDP finishes and on
+       the edge after START, so a macro can take the old rotated word again
+       (macro 2, address 128 in the reviewer's harness). Release 1.0 did the
+       same. The specification said that START stops the enables.
+     - low
+     - None in the RTL. The word is never read, since capture writes every
+       word of a macro before it is read again. The specification now says
+       so.
+     - test=format, test=derotation, test=resets

@@ -370,11 +370,16 @@ before.
 A format error ends the NDP, and two cycles later the capture and phase
 clocks stop, so the phase unit and derotation hold their state and the
 phase-valid bits keep their values while the block is idle. A new START
-clears every phase-valid bit but that of symbol 0 and stops derotation and
-its macro enables, on the first edge of the phase clock, which is the edge on
-which capture is armed. Capture then writes only macro 0 for the first 512
-beats, so a derotation held from an earlier NDP never meets it. START is
-refused while BUSY, so this clearing only ever follows DONE.
+clears every phase-valid bit but that of symbol 0 and stops derotation on the
+first edge of the phase clock, which is the edge on which capture is armed.
+The macro enables of derotation are registered, so an access held from the
+error is repeated while the NDP finishes and once more on that edge, and a
+held write can put the old rotated word into its address again. That word is
+never read, because capture writes every word of a macro before derotation
+or despread reads it, and a macro that the next NDP does not use is not read.
+Capture then writes only macro 0 for the first 512 beats, so a derotation
+held from an earlier NDP never meets it. START is refused while BUSY, so this
+clearing only ever follows DONE.
 
 
 Despread and cyclic-shift removal
@@ -793,9 +798,11 @@ the requirement's ten, 7,116 um2. Every macro sits behind a wrapper
 (``ram_256x128``, ``regfile_128x64``, ``regfile_64x64``) with the LEF's pin
 names, and the project writes its own behavioural models of all three, since
 the kit's regfile models have the wrong ports. A read returns its data on the
-macro output after the clock edge that took it. Macro inputs come straight
-from registers and macro outputs go straight into a register with no logic in
-front. The one exception is the lane's read return, which passes one AND-OR
+macro output after the clock edge that took it. Macro inputs come
+from registers through the buffer's owner select, and macro outputs go
+straight into a register with no logic in front. Despread's write data
+passes one more select, since its words are taken from the tone stages in
+the write cycle rather than from a write register. The one exception is the lane's read return, which passes one AND-OR
 level that selects the buffer macro the lane addressed. The 256x128 macro's
 clock to output is 218 ps, 240 ps with a 10 % derate, which leaves about 420
 ps of the 709 ps period, after uncertainty and setup, for the wire to the
