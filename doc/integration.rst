@@ -9,13 +9,16 @@ south edge has no pins.
 
 The block has one denoise lane and seven SRAM macros, the four 256x128 macros
 of the corner-turn buffer and the lane's one 128x64 and two 64x64 two-clock
-macros. The die is 158.814 x 254.340 um, fixed at RTL freeze (*chest
-specification*, section RTL freeze), and the routed block holds 119,283
-standard cells (run T12).
+macros. In release 1.0 (commit cef2d82) the die is 158.814 x 254.340 um and
+the routed block holds 119,283 standard cells (run T12).
 
+These notes and the committed views in ``views/`` describe release 1.0.
 Every figure here comes from run T12, the release run of 1.0, from its
 sign-off or from the project checks on its layout. Every figure that rests on
-the macros' typical-only Liberty is marked as an estimate.
+the macros' typical-only Liberty is marked as an estimate. The recovered
+design on the main line has a smaller die, 150.498 x 240.840 um with its
+pins on the same edges, and its notes and views will replace these when it is
+released (*chest specification*, section RTL freeze).
 
 
 Ports by edge

@@ -942,44 +942,56 @@ utilization, counting macros, as the floorplan tool does:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - figure
      - plan, two lanes
-     - at RTL freeze, one lane (run T4)
+     - release 1.0 freeze, one lane (run T4)
+     - recovered freeze, one lane (run T13)
    * - synthesized standard cells
      - 103,000
      - 111,247
+     - 92,373
    * - cell area, scan flops counted
      - 12,540 um2
      - 17,553.8 um2
+     - 15,056.3 um2
    * - macro area
      - 7,116 um2, ten macros
+     - 6,367.0 um2, seven macros
      - 6,367.0 um2, seven macros
    * - core area
      - 31,710 um2
      - 38,626.6 um2
+     - 34,574.0 um2
    * - core, width x height
      - 140.0 x 226.5 um
      - 154.494 x 250.020 um
+     - 146.178 x 236.520 um
    * - die, width x height
      - 144.3 x 230.9 um
      - 158.814 x 254.340 um (1.601:1)
+     - 150.498 x 240.840 um (1.600:1)
    * - utilization at the floorplan
      - 62 %
      - 61.9 %
+     - 62.0 %
    * - standard-cell density outside the macros
      - 51 %
      - 54.4 %
+     - 53.4 %
    * - worst setup slack at SS, placement (estimated wires)
      - above -35 ps (5 % of the period)
      - +2.4 ps
+     - -34.0 ps
    * - global-route overflow
+     - 0
      - 0
      - 0
    * - SLVT share of cells, routed
      - at most 32 %
      - 4.5 %
+     - SLVT_T13
 
 The cell area per cell came out at 0.158 um2, not the planned 0.122 um2,
 because every register is a scan flop and synthesis mixes three threshold
@@ -988,16 +1000,20 @@ voltages, which is why the outline is larger than planned.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 46fc978. The files that ``design.json`` lists
-have not changed since, except for a simulation-only assertion in the buffer
-(capture never enables a macro that derotation owns), which synthesis does
-not read, so the synthesized netlist is unchanged. At that RTL, run T4 synthesized 111,247 standard
-cells (19,550 registers) and seven macros, placed 116,515 and routed 119,489, taps, fill and decap
-not counted. The outline that 62 % starting utilization gives at 1.6:1 for
-those cells is fixed from then on, and ``flow/floorplan.tcl`` writes it as
-numbers: core 154.494 x 250.020 um, die 158.814 x 254.340 um, with 2.16 um
-(eight rows) between core and die on every side. The script still computes
-the utilization of the netlist it is given at that outline and reports it.
+The recovered RTL is frozen at commit fb023f4, after the area recovery of
+despread, derotation and the lane (*chest area recovery*). At that RTL, run
+T13 synthesized 92,373 standard cells (17,503 registers) and seven macros,
+placed 96,391 and routed 99,792, taps, fill and decap not counted. The
+outline that 62 % starting utilization gives at 1.6:1 for those cells is
+fixed from then on, and ``flow/floorplan.tcl`` writes it as numbers: core
+146.178 x 236.520 um, die 150.498 x 240.840 um, with 2.16 um (eight rows)
+between core and die on every side. The script still computes the
+utilization of the netlist it is given at that outline and reports it,
+beside the outline that the same rule would give that netlist.
+
+Release 1.0 was frozen at commit 46fc978 with 111,247 standard cells on a
+core of 154.494 x 250.020 um (die 158.814 x 254.340 um), and commit cef2d82
+rebuilds it.
 
 After freeze an RTL change needs a reason from a report, a review or a failing
 test, and the commit that makes it names that reason.
@@ -1184,51 +1200,62 @@ sides of the crossing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - unit
      - planned cells
      - run T1, two lanes
-     - run T4, one lane, RTL freeze
+     - run T4, one lane, release 1.0 freeze
+     - run T13, one lane, recovered freeze
    * - capture
      - 6,000 with the common phase
      - 1,442
      - 1,435
+     - 1,430
    * - common phase
      -
      - 3,449
      - 3,826
-   * - derotation (2 complex rotators)
+     - 3,835
+   * - derotation (2 complex rotators in run T4, despread's from run T13)
      -
      - in despread
      - 7,055
+     - 198
    * - buffer ports
      - 3,000
      - not counted apart
      - 68
+     - 67
    * - despread (8 complex rotators, 16 complex accumulators)
      - 32,000
      - 72,643
      - 43,283
+     - 38,263
    * - denoise lane (one engine, 4 W512 rotators, 2 transposers), each
      - 26,000
      - 45,322
      - 45,814
+     - 39,177
    * - readout
      - 5,000
      - 3,235
      - 3,269
+     - 3,242
    * - control, APB, synchronizers, clock gates and top-level logic
      - 5,000
      - 4,511
      - 6,497
+     - 6,161
    * - whole block
      - 103,000 with two lanes
      - 177,800
      - 111,247
+     - 92,373
 
-The last column counts the standard cells of each unit in the flat
-synthesized netlist of run T4, by the instance path that synthesis keeps.
+The last two columns count the standard cells of each unit in the flat
+synthesized netlists of runs T4 and T13, by the instance path that synthesis
+keeps.
 Every cell count in this specification is of standard cells, with the macros
 left out, as sign-off counts them (its ``synth_cells``). Synthesis's own
 report counts every instance, the macros too, so it gives 111,254 for the
@@ -1243,7 +1270,18 @@ sign-off fits on this machine, and sets ``LANES`` to 1 above that. Despread,
 derotation and two lanes alone would come to about 131,900 cells, so
 ``LANES`` is 1 and the block has seven macros. The requirement's size is about
 80,000 cells with ten macros, which only two lanes would give. Run T4 records
-the whole block's count at RTL freeze, and the outline is fixed from it.
+the whole block's count at the release 1.0 freeze.
+
+The area recovery after release 1.0 (*chest area recovery*) moved
+derotation onto despread's stream 0 datapath, narrowed the P sums and ramp
+rotators to 18 bits, dropped registers of despread's tone pipeline and write
+words, gave each lane rotator a table of its own phases, formed the combine
+stage's 23170 x in its rounding stage and alternated the polarity of the
+lane's delay lines. Despread and derotation fell to 38,461 cells, within
+their budget of 42,000, and the lane to 39,177, above its budget of 34,000.
+Run T13 records the whole block's count at the recovered freeze, 92,373, and
+the outline is fixed from it. Two lanes would still come to more than
+sign-off fits.
 
 Verification
 ------------
