@@ -103,6 +103,18 @@ never reads as a pass.
      - shift simulation through every scan chain
      - no wrong scan output bit
      - routed netlist, chain file
+   * - ``scripts/unit_breakdown.py``
+     - ``make unit-breakdown``
+     - standard cells and registers of despread, derotation and the lane by
+       part, adding up to the units of ``count_cells.py``
+     - figures for the area record
+     - synthesized netlist
+   * - ``tests/test_generated.py``
+     - ``make model-test``
+     - that ``rtl/gen/phase_rom.sv`` and ``rtl/gen/lane_phase_table.sv``
+       equal what their generators write
+     - no difference
+     - generators, committed tables
 
 The layout checks run on the routed layout, the reset simulation on the RTL
 and the scan check on the routed netlist. Every target takes its tool command
@@ -437,3 +449,9 @@ Each check was run once on an input made bad on purpose.
        constraints, which dropped every hold check from ``pclk`` to ``clk``
      - the hop from ``scan_lockup_1`` into the ``clk`` chain has no timed
        hold path
+   * - unit breakdown
+     - an empty netlist, and the recovered netlist cut short after 4 MB
+     - no standard cells found, cut short
+   * - generated tables
+     - the lane table with one stray line appended
+     - the test fails on ``lane_phase_table.sv``

@@ -91,6 +91,10 @@ def main():
     parser.add_argument("-o", "--output", help="report file (default: standard output)")
     args = parser.parse_args()
 
+    with open(args.netlist) as netlist:
+        if "endmodule" not in netlist.read()[-2000:]:
+            sys.exit(f"{args.netlist}: cut short, no endmodule at its end")
+
     # Macros stay in for the owners, so that a gate in front of a macro pin counts
     # with the macro's unit, as in count_cells.
     everything = {name: cell for name, cell in count_cells.read_netlist(args.netlist).items()
