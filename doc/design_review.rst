@@ -371,8 +371,9 @@ trial synthesis and placement are recorded in ``runs/``.
        and the Memories rule said that macro inputs come straight from
        registers.
      - medium
-     - Kept, because the routed block meets 709 ps with its wires (sign-off
-       setup slack +7.2 ps at SS before run T13, and run T13's figures). The
+     - Kept, because the routed block meets 709 ps with its wires: no such
+       path is among the worst, whose setup slack is +7.2 ps at SS in runs
+       T13 and T14. The
        specification's Memories rule now names this select.
      - sign-off slack of run T13 (the macro pins are timed, with the macros'
        typical views)

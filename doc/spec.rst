@@ -991,7 +991,7 @@ utilization, counting macros, as the floorplan tool does:
    * - SLVT share of cells, routed
      - at most 32 %
      - 4.5 %
-     - SLVT_T13
+     - 10.6 %
 
 The cell area per cell came out at 0.158 um2, not the planned 0.122 um2,
 because every register is a scan flop and synthesis mixes three threshold

@@ -5,11 +5,14 @@ Each run that decided something has a record in this folder. Slack is at
 the slow corner unless marked, hold at the fast corner. ``signoff.csv`` is
 generated: the sign-off command writes it when run with ``--record`` (last on
 run T11, for the exceptions check), and its record check compares later runs with it.
+It holds release 1.0's figures, so runs of the recovered design list the record
+as pending. ``area_breakdown_1_0.rst`` counts release 1.0's netlist by part,
+with the floors that the area recovery started from.
 
 Cell counts are of standard cells, with the macros left out and taps, fill
 and decap not counted, as sign-off counts synthesized cells. Synthesis's own
-report adds the macros, so it reads seven more for runs T2 to T12 (111,254 at
-the RTL freeze) and ten more for run T1, and the records of runs T1 to T3
+report adds the macros, so it reads seven more for runs T2 to T14 (111,254 at
+the release 1.0 freeze) and ten more for run T1, and the records of runs T1 to T3
 quote that count.
 
 .. list-table::
@@ -147,3 +150,25 @@ quote that count.
      - 0
      - 0
      - 18,244 cells
+   * - T13
+     - fb023f4
+     - recovered RTL freeze, GDS from a clean clone, whole sign-off, failed
+       only on the list of pending items
+     - 92,373 synthesized, 99,792 routed
+     - +7.2 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - 15,926 cells
+   * - T14
+     - a513070
+     - the same pass from a clean clone with the pending items listed by
+       their keys, SIGNOFF OPEN, layout bit-identical to T13's
+     - 92,373 synthesized, 99,792 routed
+     - +7.2 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - 15,926 cells
