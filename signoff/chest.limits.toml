@@ -87,14 +87,14 @@ max = 1200
 # outline fixed at RTL freeze: 62 % starting utilization at 1.6:1 for the frozen netlist
 [[goal]]
 figure = "die_area_um2"
-max = 40393
+max = 36246
 
 [[goal]]
 figure = "die_width_um"
-min = 158.81
-max = 158.82
+min = 150.49
+max = 150.51
 
 [[goal]]
 figure = "die_height_um"
-min = 254.33
-max = 254.35
+min = 240.83
+max = 240.85
