@@ -79,18 +79,23 @@ port-slack: $(ROUTED)/$(DESIGN).def
 	@mkdir -p $(CHECKS)
 	@for corner in slow fast; do \
 	  log=$(CHECKS)/port-slack_$$corner.log; \
+	  rm -f $(CHECKS)/port-slack_$$corner.txt; \
 	  LAYOUT_FILE=$(CHECK_LAYOUT) LIB_CORNERS=$$corner EXTRACTED_SPEF=$(CHECKS)/port-slack.spef \
+	    PORT_SLACK_TABLE=$(CHECKS)/port-slack_$$corner.txt \
 	    $(TIMING_REPORT) scripts/port_slack.tcl > $$log 2>&1; status=$$?; \
 	  grep -v '^\[WARNING' $$log | tail -6; \
 	  test $$status -eq 0 || exit 1; \
 	done
 
-# Port timing of the hand-off Liberty models in a one-cell wrapper, a session a corner
-liberty-boundary: $(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_DIR)/$(DESIGN)_FF.lib scripts/liberty_boundary.tcl
+# Port timing of the hand-off Liberty models in a one-cell wrapper, a session a corner,
+# against the block's own port slack of the same corner
+liberty-boundary: $(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_DIR)/$(DESIGN)_FF.lib scripts/liberty_boundary.tcl port-slack
 	@mkdir -p $(CHECKS)/liberty-boundary
-	@for corner in SS FF; do \
+	@for pair in SS:slow FF:fast; do \
+	  corner=$${pair%%:*}; block=$(CHECKS)/port-slack_$${pair##*:}.txt; \
 	  log=$(CHECKS)/liberty-boundary/$$corner.log; \
 	  MODEL_LIB=$(VIEW_DIR)/$(DESIGN)_$$corner.lib MODEL_CORNER=$$corner BOUNDARY_DIR=$(CHECKS)/liberty-boundary \
+	    BLOCK_SLACKS=$$block \
 	    $(TIMING_REPORT) scripts/liberty_boundary.tcl > $$log 2>&1; status=$$?; \
 	  grep -v '^\[\|^read \|^generated-by' $$log | tail -12; \
 	  test $$status -eq 0 && grep -q '^liberty boundary passed' $$log || exit 1; \

@@ -203,16 +203,32 @@ VIEW_INPUTS = $(BUILD)/final/$(DESIGN).def flow/setup.tcl flow/views.tcl $(FUNC_
 VIEW_SESSION = env VIEW_DIR='$(VIEW_DIR)' VIEW_STEP=$(1) LIB_CORNERS='$(2)' $(LAYOUT) flow/views.tcl \
 	> $(VIEW_DIR)/log_$(1).txt 2>&1 || { tail -20 $(VIEW_DIR)/log_$(1).txt; exit 1; }
 
-$(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_func.sdc &: $(VIEW_INPUTS) scripts/view_header.py
+# Each Liberty model gets the block's variation and budget reference from its session's
+# measurements (scripts/model_variation.py), and is then read in the Liberty boundary
+# wrapper once, so that any port edge that still reads better than the block is trimmed.
+# $(call MODEL_TRIM,corner)
+define MODEL_TRIM
+env MODEL_LIB=$(VIEW_DIR)/$(DESIGN)_$(1).lib MODEL_CORNER=$(1) BOUNDARY_DIR=$(VIEW_DIR)/trim_$(1) \
+	  PORT_SLACKS_OUT=$(VIEW_DIR)/$(DESIGN)_$(1).readings.txt $(TIMING_REPORT) scripts/liberty_boundary.tcl \
+	  > $(VIEW_DIR)/log_trim_$(1).txt 2>&1 || { tail -20 $(VIEW_DIR)/log_trim_$(1).txt; exit 1; }
+	python3 scripts/model_variation.py $(VIEW_DIR)/$(DESIGN)_$(1).lib $(VIEW_DIR)/$(DESIGN)_$(1).measured.txt \
+	  --trim $(VIEW_DIR)/$(DESIGN)_$(1).readings.txt > $(VIEW_DIR)/trim_$(1).txt || { cat $(VIEW_DIR)/trim_$(1).txt; exit 1; }
+	@head -1 $(VIEW_DIR)/trim_$(1).txt
+endef
+$(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_func.sdc &: $(VIEW_INPUTS) scripts/view_header.py scripts/model_variation.py scripts/liberty_boundary.tcl
 	@mkdir -p $(VIEW_DIR)
 	$(call VIEW_SESSION,slow,slow)
 	python3 scripts/view_header.py $(VIEW_DIR)/$(DESIGN)_SS.lib --target views
+	python3 scripts/model_variation.py $(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_DIR)/$(DESIGN)_SS.measured.txt
+	$(call MODEL_TRIM,SS)
 	python3 scripts/view_header.py $(VIEW_DIR)/$(DESIGN).lef --target views
 
-$(VIEW_DIR)/$(DESIGN)_FF.lib: $(VIEW_INPUTS) scripts/view_header.py
+$(VIEW_DIR)/$(DESIGN)_FF.lib: $(VIEW_INPUTS) scripts/view_header.py scripts/model_variation.py scripts/liberty_boundary.tcl
 	@mkdir -p $(VIEW_DIR)
 	$(call VIEW_SESSION,fast,fast)
 	python3 scripts/view_header.py $@ --target views
+	python3 scripts/model_variation.py $@ $(VIEW_DIR)/$(DESIGN)_FF.measured.txt
+	$(call MODEL_TRIM,FF)
 
 $(VIEW_DIR)/$(DESIGN)_shift.sdc: $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_DIR)

@@ -10,6 +10,13 @@ foreach name {PLATFORM_DIR LAYOUT_VT DESIGN_TOP MODEL_LIB MODEL_CORNER BOUNDARY_
     fail "$name is not set"
   }
 }
+# The model is judged against the block's own port slack of the same corner, from
+# make port-slack (BLOCK_SLACKS). The views step instead asks for the model's slack
+# at every port and edge (PORT_SLACKS_OUT), to trim the model, and judges nothing.
+set reading_only [expr {[info exists ::env(PORT_SLACKS_OUT)] && $::env(PORT_SLACKS_OUT) ne ""}]
+if {!$reading_only && (![info exists ::env(BLOCK_SLACKS)] || $::env(BLOCK_SLACKS) eq "")} {
+  fail "BLOCK_SLACKS is not set"
+}
 set design $::env(DESIGN_TOP)
 set corner $::env(MODEL_CORNER)
 set model $::env(MODEL_LIB)
@@ -102,10 +109,11 @@ puts "liberty boundary: $model as $library, [llength $pin_names] pins, in $wrapp
 
 # Clocks at the wrapper
 # The clocks stay ideal. The model's arcs count from its clock pins with the tree
-# inside, and the timer takes the model's clock tree path off again at the pin, so
-# the block's registers sit at the ideal edge like the neighbours'. Note that it
-# takes the shortest path where the block captures for setup or launches for hold,
-# which reads a port better than a tree balanced to the mean would.
+# inside, and the timer takes the model's clock tree path off again at the pin: the
+# shortest where the block captures for setup or launches for hold, the longest where
+# it captures for hold or launches for setup. The model gives both as the arrival of
+# the register that the port budgets count from, so the block's registers sit where
+# the budgets put them against the neighbours' registers at the ideal edge.
 create_clock -name clk -period 709 [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 21 [all_clocks]
@@ -138,6 +146,9 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The model carries the block's own variation, so the block's cell is not derated again.
+set_timing_derate -early 1.0 -cell_delay [get_lib_cells $library/$design]
+set_timing_derate -late 1.0 -cell_delay [get_lib_cells $library/$design]
 
 # Port budgets by interface (ps)
 # The scan ports carry nothing in functional mode and get half a core period, as in
@@ -212,7 +223,59 @@ proc port_slacks {ports side delay} {
   return $slacks
 }
 
+# Slack of every port and edge, for the views step
+if {$reading_only} {
+  set out [open $::env(PORT_SLACKS_OUT) w]
+  set lines 0
+  foreach name $pin_names {
+    if {$name in {clk pclk test_mode scan_en}} {
+      continue
+    }
+    set port [get_ports $name]
+    foreach {check side} {setup max hold min} {
+      foreach edge {rise fall} {
+        set slack [get_property $port slack_${side}_$edge]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+          puts $out [format "%s %s %s %.3f" $name $check $edge $slack]
+          incr lines
+        }
+      }
+    }
+  }
+  close $out
+  puts "liberty boundary: $lines port slacks in $::env(PORT_SLACKS_OUT)"
+  exit 0
+}
+
+# The block's own worst slack by interface
+set block_file $::env(BLOCK_SLACKS)
+if {![file isfile $block_file] || [file size $block_file] == 0} {
+  fail "no block port slack at $block_file"
+}
+set block_slacks [dict create]
+set in [open $block_file]
+foreach line [split [string trim [read $in]] \n] {
+  if {[llength $line] != 3} {
+    close $in
+    fail "unparsed line in $block_file: '$line'"
+  }
+  lassign $line group setup hold
+  foreach value [list $setup $hold] {
+    if {$value ne "-" && ![string is double -strict $value]} {
+      close $in
+      fail "unreadable slack in $block_file: '$line'"
+    }
+  }
+  dict set block_slacks $group [dict create setup $setup hold $hold]
+}
+close $in
+
+# The check that counts at each corner: setup at SS, hold at FF
+set judged [dict get {SS setup FF hold} $corner]
+set optimism_limit 2.0
+
 set misses {}
+set comparison {}
 if {[llength $ungrouped]} {
   lappend misses "[llength $ungrouped] model pins belong to no interface, e.g. [lrange $ungrouped 0 4]"
 }
@@ -251,14 +314,29 @@ foreach {group clock budget inputs outputs checks} $groups {
     if {$worst < 0} {
       lappend misses [format "%s: %s slack %.1f ps at %s" $group $check $worst $worst_port]
     }
+    if {$check eq $judged} {
+      if {![dict exists $block_slacks $group] || [dict get $block_slacks $group $check] eq "-"} {
+        lappend misses "$group: the block's port slack gives no $check figure"
+      } else {
+        set block_worst [dict get $block_slacks $group $check]
+        set better [expr {$worst - $block_worst}]
+        lappend comparison [format "%-8s %-6s %9.1f %9.1f %8.1f" $group $check $worst $block_worst $better]
+        if {$better > $optimism_limit} {
+          lappend misses [format "%s: the model reads %s %.1f ps better than the block (%.1f against %.1f ps), more than %.1f" \
+            $group $check $better $worst $block_worst $optimism_limit]
+        }
+      }
+    }
   }
   puts [format "%-8s %-5s %5d %6s %9s %-22s %6s %9s %-22s" $group $clock [llength $names] {*}$columns]
 }
 
+puts [format "%-8s %-6s %9s %9s %8s" group check model_ps block_ps better]
+puts [join $comparison \n]
 foreach miss $misses {
   puts "liberty boundary: $miss"
 }
 if {[llength $misses]} {
   fail "[llength $misses] of the checks above at $corner"
 }
-puts "liberty boundary passed at $corner: every port of every interface timed, no negative slack"
+puts "liberty boundary passed at $corner: every port of every interface timed, no negative slack, no interface more than $optimism_limit ps better in $judged than the block"
