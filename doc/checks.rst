@@ -46,15 +46,18 @@ never reads as a pass.
    * - ``scripts/port_slack.tcl``
      - ``make port-slack``
      - worst setup and hold slack of each port group (``s_axis``,
-       ``m_axis``, APB, scan) on the routed block, one corner a session
+       ``m_axis``, APB, scan, and setup of each reset) on the routed block,
+       one corner a session, and a table of them for the Liberty boundary
      - 0 ps, and every group timed
      - layout, functional SDC, parasitics
    * - ``scripts/liberty_boundary.tcl``
      - ``make liberty-boundary``
-     - boundary setup at SS and hold at FF of every port group, with the
-       block's Liberty model as one cell in a wrapper under the port budgets
-     - 0 ps, and every port timed
-     - hand-off Liberty models, the kit's Liberty
+     - boundary setup and hold of every port group, with the block's
+       Liberty model as one cell in a wrapper under the port budgets, set
+       beside the block's own port slack of the same corner
+     - 0 ps, every port timed, and no group more than 2 ps better than the
+       block in setup at SS or in hold at FF
+     - hand-off Liberty models, the kit's Liberty, ``make port-slack``'s table
    * - ``scripts/lockup_hops.tcl``
      - ``make lockup-hops``
      - hold slack of both hops of every lockup latch and of every scan input
@@ -192,11 +195,21 @@ ports with ideal clocks, since the model holds the clock tree. It reports the
 worst setup and hold slack of each port group and fails on a negative slack,
 on a port without a setup or hold path, on a model pin that belongs to no
 group, on a model of the wrong corner and on a model that the timer cannot
-read. ``make liberty-boundary`` runs it at SS and then at FF. Note that the
-model's figures read better than the block's own, because the timer takes
-the model's shortest or longest clock tree path, not the mean arrival that
-the budgets count from (*chest integration notes*, section Liberty boundary
-timing).
+read. It then sets each group's worst slack beside the block's own from
+``make port-slack`` at the same corner, and fails where the model reads more
+than 2 ps better than the block in setup at SS or in hold at FF, or where the
+block's table lacks that figure or cannot be read. ``make liberty-boundary``
+runs ``make port-slack`` and then the script at SS and at FF.
+
+The models are written so that they read as the block does
+(``scripts/model_variation.py``, and *chest integration notes*, section
+Liberty boundary timing). That script is a generator, not a check, but it
+stops on a measurement file that lacks a port's figure, on an unparsed line,
+on a model arc without a figure and on a figure without an arc. The views step
+runs this script once more after reading the model in the same wrapper, and
+trims any port edge that still reads better than the block. The check itself
+reads the models afresh in a session of its own and judges them against
+``make port-slack``, which times the routed block directly.
 
 
 Floorplan and utilization
@@ -444,6 +457,18 @@ Each check was run once on an input made bad on purpose.
        missing model, and the SS model given as FF
      - 1 of 69 ports without a setup path, -20.2 ps setup at
        ``s_axis_tuser[1]``, unreadable, missing, wrong corner
+   * - Liberty boundary against the block
+     - release 1.0's committed models (commit cef2d82) against the recovered
+       block's port slack, and no block table
+     - fails at SS on all six groups (``s_axis`` setup 54.1 ps better,
+       ``apb`` 57.1 ps) and at FF on all four (``s_axis`` hold 34.1 ps
+       better); without the table: ``BLOCK_SLACKS is not set``
+   * - model variation
+     - the SS measurement file with the setup slack of ``s_axis_tvalid`` at
+       its rising edge removed, with the last slack line (an output's)
+       removed, and with one line cut to five words
+     - 1 model arc has no measured slack; output arrivals without slacks;
+       unparsed line
    * - lockup hops
      - the routed layout of the shift-exception fix with the earlier shift
        constraints, which dropped every hold check from ``pclk`` to ``clk``

@@ -1026,15 +1026,41 @@ with the south core edge. Macros 0 and 2 form the west column and 1 and 3 the
 east column, with macros 0 and 1 in the upper row. The west column is
 mirrored, so every buffer macro faces its pins into a central vertical
 channel, where the four port multiplexers, their registers and the despread
-unit sit. The channel is a quarter of the core width (at least 20 um), 33.6 um
-at the planned outline. Despread alone is about 44,700 cells by its unit
-synthesis estimate, 5,450 um2 or 86 % of the channel's area over the array's
-height at that outline, so despread and the ports spill into the strip above
-the array. A corridor of 21.6 um (80 rows, at least the 20 um it needs)
-between the two rows carries the clock trunk and the input and output beats
-east and west, so the tree does not detour around the array. The array is 2 x
-84 + 21.6 = 189.6 um high, which leaves a strip of about 37 um above it, and 2
-x 16.72 + 33.6 = 67 um wide, which leaves about 36 um on each side. Every
+unit sit. The channel is about a quarter of the core width (at least 20 um):
+35.1 um at the recovered outline, whose core is 146.178 x 236.520 um. A
+corridor of 21.6 um (80 rows, at least the 20 um it needs) between the two
+rows carries the clock trunk and the input and output beats east and west, so
+the tree does not detour around the array. The array is 2 x 84 + 21.6 = 189.6
+um high, which leaves a strip of 46.9 um above it, and 2 x 16.72 + 35.1 =
+68.5 um wide, which leaves 38.8 um on each side.
+
+The recovered freeze's counts (run T13) set what each unit needs against the
+room it is placed in. The areas below are the kit's cell sizes summed over the
+synthesized netlist by unit, raised by the ratio of the floorplan's cell area
+with scan flops to the synthesized one (15,056.3 against 13,780.3 um2, 1.093).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 28 14
+
+   * - unit
+     - cells
+     - area
+     - room
+     - share
+   * - despread
+     - 38,263
+     - 6,100 um2
+     - the channel over the array's height, 35.1 x 189.6 = 6,655 um2
+     - 92 %
+   * - lane, with capture (1,430 cells, 290 um2)
+     - 40,607
+     - 6,620 um2
+     - west of the array, 38.8 x 236.5 um less the three regfiles, about 8,440 um2
+     - 78 %
+
+Despread fills its channel, so it and the port multiplexers spill into the
+corridor and the strip above the array, as placement shows. Every
 macro has a 2.16 um halo.
 
 The capture's packing and the readout's beat assembly sit in the channel, so
@@ -1092,7 +1118,8 @@ clock pin, because the receive FFT and the report engine run on this clock
 and their port budgets assume balanced trees. A project script measures both
 on every routed run.
 
-The longest path runs about 280 um from the pin to the north-east corner. As
+The longest path runs about 290 um from the pin to the north-east corner at
+the recovered outline (146 um east and 142 um north). As
 an estimate for the plan, that needs about six trunk stages and four levels of
 branching, gating and leaf buffers, at about 30 ps each at SS, some 300 ps
 against the 380 ps limit. The corridor exists so the tree need not detour

@@ -28,9 +28,16 @@ the arrival with the derates and without. This script then:
   bound leaves out, and their clock period's excess over the bound: setup and hold constraints grow by the sum, late
   clock-to-output delays grow and early ones shrink by it.
 
-The SoC's timer then reads each port as the block's own timing does, at an ideal clock.
+The SoC's timer then reads each port as the block's own timing does, at an ideal clock,
+but for one thing that Liberty cannot hold: the model takes a pin's net as a lumped
+load, while the block drives it as a wire, which changes the driver's delay and slew
+by a few ps at some inputs. So the model is then read once in the Liberty boundary
+wrapper (scripts/liberty_boundary.tcl with PORT_SLACKS_OUT), and with --trim this
+script shifts each arc whose port and edge still read better than the block's own
+slack (the constraints' drives) by that difference. Pessimism is left as it is.
+
 Every arc of the model must receive its figure; a port or check that the measurements
-lack stops the script.
+or readings lack stops the script.
 
 Input lines (written by flow/views.tcl; times in ps):
   reference CLOCK PIN EARLY LATE
