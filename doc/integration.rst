@@ -9,16 +9,16 @@ south edge has no pins.
 
 The block has one denoise lane and seven SRAM macros, the four 256x128 macros
 of the corner-turn buffer and the lane's one 128x64 and two 64x64 two-clock
-macros. In release 1.0 (commit cef2d82) the die is 158.814 x 254.340 um and
-the routed block holds 119,283 standard cells (run T12).
+macros. In release 1.1 the die is 150.498 x 240.840 um and the routed block
+holds 99,792 standard cells (run T16).
 
-These notes and the committed views in ``views/`` describe release 1.0.
-Every figure here comes from run T12, the release run of 1.0, from its
-sign-off or from the project checks on its layout. Every figure that rests on
-the macros' typical-only Liberty is marked as an estimate. The recovered
-design on the main line has a smaller die, 150.498 x 240.840 um with its
-pins on the same edges, and its notes and views will replace these when it is
-released (*chest specification*, section RTL freeze).
+These notes and the committed views in ``views/`` describe release 1.1.
+Every figure here comes from run T16, the release run of 1.1, from its
+sign-off or from the project checks on its layout, unless another run is
+named. Every figure that rests on the macros' typical-only Liberty is marked
+as an estimate. Release 1.0 (commit cef2d82) had a die of 158.814 x 254.340 um
+with its pins on the same edges but at other positions along them, and its
+notes are at that commit.
 
 
 Ports by edge
@@ -58,11 +58,11 @@ The 428 signal pins were counted by edge and layer in the routed DEF, and the
 abstract LEF gives the same layers. The ``clk`` pin sits 96.97 um above the
 south die edge, at the height of the corridor between the two rows of buffer
 macros, where the block's clock trunk starts. On the west edge the stream pins
-span 111.7 to 184.3 um and ``rst_n`` sits at 201.6 um. On the east edge
-``m_axis_tdata`` spans 11.5 to 113.7 um and the three control pins sit between
-156.7 and 177.3 um. On the north edge the APB pins lie between 7.3 and
-28.9 um from the west die edge, and the scan inputs are spread along the whole
-edge. The LEF gives the exact positions, and every port's behaviour
+span 103.3 to 135.1 um and ``rst_n`` sits at 192.9 um. On the east edge
+``m_axis_tdata`` spans 33.5 to 120.7 um and the three control pins sit at
+139.9 to 140.2 um. On the north edge the APB pins, ``pclk`` and ``presetn``
+lie between 121.2 and 145.4 um from the west die edge, and the scan pins are
+spread from 5.1 to 104.8 um along the edge. The LEF gives the exact positions, and every port's behaviour
 is specified in *chest ports and registers*.
 
 Each instance's LTF_SIGN registers must be loaded with the known 2x EHT-LTF
@@ -82,9 +82,9 @@ come from the tester at 100 MHz, in phase.
 
 The SoC must balance the receive FFT's and the report engine's trees to the
 block's mean clock arrival in the table below, counted from the ``clk`` pin,
-and the APB bridge to the mean ``pclk`` arrival. Note that the Liberty models
-do not carry this mean, only the shortest and longest clock tree path (section
-Liberty boundary timing).
+and the APB bridge to the mean ``pclk`` arrival. The Liberty models give the
+arrival of the register that the port budgets count from, the one nearest
+that mean, as their clock tree path (section Liberty boundary timing).
 
 .. list-table::
    :header-rows: 1
@@ -99,31 +99,31 @@ Liberty boundary timing).
      - limit
    * - ``clk``
      - SS
-     - 257.9 ps
-     - 248.0 and 268.2 ps
-     - 291.4 ps
-     - 20.2 ps
+     - 239.7 ps
+     - 230.9 and 255.4 ps
+     - 276.7 ps
+     - 24.5 ps
      - 380 ps, 60 ps
    * - ``clk``
      - FF
-     - 161.8 ps
-     - 155.6 and 170.2 ps
-     - 182.5 ps, estimate
-     - 14.5 ps
+     - 150.2 ps
+     - 141.7 and 162.1 ps
+     - 175.3 ps
+     - 20.5 ps
      - 380 ps, 60 ps
    * - ``pclk``
      - SS
-     - 110.5 ps
-     - 107.3 and 112.4 ps
-     - 122.3 ps
-     - 11.5 ps
+     - 93.3 ps
+     - 91.1 and 94.5 ps
+     - 104.1 ps
+     - 6.9 ps
      -
    * - ``pclk``
      - FF
-     - 65.5 ps
-     - 62.4 and 67.1 ps
-     - 72.6 ps
-     - 5.8 ps
+     - 55.1 ps
+     - 53.2 and 56.4 ps
+     - 61.8 ps
+     - 4.1 ps
      -
 
 The insertion delay is the latest late arrival at any register or macro clock
@@ -131,13 +131,14 @@ pin, and the skew is taken between the middles of each pin's early and late
 arrival, both by ``make clock-report``. The mean and the earliest and latest
 register come from ``make clock-insertion``, which takes the middle of every
 edge-triggered register's early and late arrival and leaves out the macros and
-the clock gates, as the port budgets do (18,870 ``clk`` and 687 ``pclk``
+the clock gates, as the port budgets do (16,823 ``clk`` and 687 ``pclk``
 registers). Both read the routed layout with the functional constraints and
 the extracted wires, one session for both corners. The worst ``clk``
-insertion at FF is at the read clock of a lane macro, so it rests on that
-macro's typical-only view. The ``pclk`` skew comes from the lockup latch
-``scan_lockup_1``, whose clock arrives 6.4 ps before the earliest ``pclk``
-register at SS.
+insertion is at a readout register at both corners. The ``pclk`` skew comes
+from the lockup latch ``scan_lockup_1``, whose clock arrives 3.5 ps before
+the earliest ``pclk`` register at SS. Sign-off gives a ``clk`` skew of
+23.4 ps and a port skew, the spread of the clock at the port registers, of
+14.9 ps.
 
 
 Resets
@@ -202,21 +203,20 @@ Throughput
 ----------
 
 The testbench's sustained workload runs back-to-back NDPs of LTF count 4. In
-run T12 the worst NDP took 6,087 cycles from its last input tone to its last
-output beat, against the limit of 6,200, and the longest stream pair took
-1,117 lane cycles, against 1,200. The margin of 113 cycles an NDP is a known
-risk.
+run T16 the worst NDP took 6,087 cycles from its last input tone to its last
+output beat, against the limit of 6,200, 113 in hand, and the longest stream
+pair took 1,117 lane cycles, against 1,200.
 
 
 Power
 -----
 
 The block's supply pins are its M7 straps, VDD and VSS, vertical and 0.544 um
-wide, 15 of each net with one VDD and VSS pair every 10.8 um. M8 and M9
+wide, 14 of each net with one VDD and VSS pair every 10.8 um. M8 and M9
 belong to the SoC. For the block's static IR analysis we assume that the
 SoC's M8 straps of each net run horizontally at a 20 um pitch and land on
-every M7 strap of the same net that they cross, which gives 195 VDD and 180
-VSS landings (run T12). The SoC must confirm this pitch. The analysis puts
+every M7 strap of the same net that they cross, which gives 168 VDD and 168
+VSS landings. The SoC must confirm this pitch. The analysis puts
 ideal sources at those landings, so the block's drop is measured from the
 landings to the cells. The drop in the SoC's grid above the landings adds to
 it and must fit the SoC's own share of the chip's budget.
@@ -229,33 +229,33 @@ it and must fit the SoC's own share of the chip's budget.
      - value
      - limit
    * - static IR drop, VDD
-     - 1.38 % (8.7 mV), estimate
+     - 1.50 % (10.5 mV), estimate
      - 3 % of 0.63 V
    * - static IR drop, VSS
-     - 1.49 % (9.4 mV), estimate
+     - 1.53 % (10.7 mV), estimate
      - 3 % of 0.63 V
    * - power at TT on the sustained workload
-     - 78.0 mW
+     - 80.0 mW
      -
    * - of which the macros
-     - 47.7 mW (61 %), estimate
+     - 47.5 mW (59 %), estimate
      -
    * - of which the logic
-     - 30.3 mW
+     - 32.5 mW
      -
 
-All five figures are from the sign-off of run T12. The drop analysis takes
+All five figures are from the sign-off of run T16. The drop analysis takes
 the workload's activity for the logic and 4 mW for each 256x128 macro and
 2 mW for each two-clock macro, so both drop figures rest on the macros' stated
-power and are estimates. The worst drop is at the lane's upper buffer macros.
-The macros' share of the power is their typical-only Liberty's figure.
+power and are estimates. The worst drop is at the lane's two upper two-clock
+macros. The macros' share of the power is their typical-only Liberty's figure.
 
 
 Scan
 ----
 
 Eight chains run from ``scan_in[n]`` to ``scan_out[n]`` and hold every flop of
-both clock domains, 19,550 in all. Shift runs at 100 MHz with ``test_mode``
+both clock domains, 17,503 in all. Shift runs at 100 MHz with ``test_mode``
 and ``scan_en`` high and both clocks from the tester in phase. The macros are
 not in the chains. The chains below were read from the chain file of the
 stitching step.
@@ -267,19 +267,19 @@ stitching step.
    * - chain
      - flops
      - clocks
-   * - 0, 1, 3, 4, 5
-     - 2,444 each
+   * - 0, 1, 2, 3, 5, 6
+     - 2,188 each
      - ``clk``
-   * - 2, 6
-     - 2,443 each
+   * - 4
+     - 2,187
      - ``clk``
    * - 7
-     - 2,444
-     - 878 ``clk`` flops, lockup latch ``scan_lockup_0`` (``clk``), 687
-       ``pclk`` flops, lockup latch ``scan_lockup_1`` (``pclk``), 879 ``clk``
+     - 2,188
+     - 750 ``clk`` flops, lockup latch ``scan_lockup_0`` (``clk``), 687
+       ``pclk`` flops, lockup latch ``scan_lockup_1`` (``pclk``), 751 ``clk``
        flops
 
-A full load therefore takes 2,444 shift cycles. Each lockup latch is clocked
+A full load therefore takes 2,188 shift cycles. Each lockup latch is clocked
 by the clock of the segment before it and opens on that clock's falling edge,
 so it adds no shift cycle. The clock gates that synthesis infers for register
 enables take ``scan_en`` as their test enable, so they stay open while the
@@ -315,8 +315,9 @@ model of the SoC's driver. The SoC times its own drivers in front of them.
      - ``build/views/chest.lef``
    * - Liberty, SS
      - one cell with the port checks, the arcs from the clock pins, the
-       shortest and longest clock tree path and the pin loads, at SS, 0.63 V,
-       100 C, from the routed parasitics
+       clock tree path (the budgets' reference register) and the pin loads,
+       at SS, 0.63 V, 100 C, from the routed parasitics, with the block's
+       on-chip variation in the arcs
      - ``build/views/chest_SS.lib``
    * - Liberty, FF
      - the same at FF, 0.77 V, 0 C
@@ -332,7 +333,7 @@ model of the SoC's driver. The SoC times its own drivers in front of them.
        reads them, port budgets as numbers, without the port drive
      - ``build/views/chest_func.sdc``, ``build/views/chest_shift.sdc``
 
-The LEF and both Liberty models of release 1.0 are also committed in
+The LEF and both Liberty models of release 1.1 are also committed in
 ``views/``, as ``make release-views`` copies them, and sign-off's rebuilt
 check holds them equal to the ones just built. The routed DEF stays in
 ``build/final/chest.def``, with a netlist without
@@ -340,9 +341,15 @@ taps and fill beside it (``chest_logic.v``). The sources of the constraints
 are ``flow/constraints/chest_func.sdc``, ``chest_shift.sdc`` and
 ``chest_common.sdc``.
 
-The Liberty models hold no on-chip variation, and the SoC applies its own
-variation and clock uncertainty on top of them. In the functional mode ``test_mode`` and ``scan_en`` have no
-arcs, and ``rst_n`` and ``presetn`` have a setup check only.
+The Liberty models carry the block's own on-chip variation (5 % on its
+cells and wires, 10 % on the typical-only macros) in every arc, so the SoC
+must not derate the ``chest`` cell again: ``set_timing_derate -early 1.0
+-late 1.0 -cell_delay`` on the ``chest`` library cell, after its global
+derates. The SoC's clock uncertainty and the variation of its own cells and
+wires apply as usual. In the functional mode ``test_mode`` and ``scan_en``
+have no arcs, and ``rst_n`` and ``presetn`` have a setup check only, which
+holds their bound of one core period to the first synchronizer stage (section
+Port budgets).
 
 
 Liberty boundary timing
@@ -353,95 +360,155 @@ it. A session of its own for each corner loads the kit's standard cells of
 that corner and the block's model, and times a wrapper netlist that holds the
 block as one cell, every pin on a wrapper port. The wrapper's ports get the
 port budgets above, the kit buffer as drive, 5 fF of load, the uncertainty of
-section Clocks and 5 % of on-chip variation, and both clocks are ideal. The
-check fails on a negative slack, on a model pin outside every interface, on a
-port without a setup or hold path, on a missing model and on a model that the
-timer cannot read.
+section Clocks and 5 % of on-chip variation on everything but the block's
+cell, and both clocks are ideal. It then sets each interface's worst slack
+beside the block's own from ``make port-slack``, which times the routed
+block with one corner loaded and the functional constraints, and fails where
+the model reads more than 2 ps better than the block in setup at SS or in
+hold at FF, as well as on a negative slack, a port without a path or a model
+that the timer cannot read.
 
-The model's arcs count from the block's clock pins with the block's tree
-inside. With ideal clocks the timer takes the model's clock tree path off at
-the pin again, so the block's registers come out at the ideal edge, together
-with the neighbours' registers that the budgets describe. The model gives that
-path as 230.4 to 265.4 ps for ``clk`` and 80.9 to 97.6 ps for ``pclk`` at SS,
-and 145.9 to 168.4 ps and 52.5 to 61.3 ps at FF (estimates, since the macro
-clock pins count), at a clock slew of zero.
+How the models are written
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table sets the model's worst slack by interface beside the block's own.
-The block's figures come from ``make port-slack``, which times the routed
-block with one corner loaded and the functional constraints, whose budgets
-count from the mean clock arrival, on the extracted wires of run T12.
-Sign-off reports no figure by interface, so its whole-block figures of run T12
-stand in the last row.
+The timer's model writer counts every arc from the block's clock pin at an
+ideal clock. Release 1.0's models, written that way, read 12 to 39 ps better
+than the block in setup at SS and 9 to 27 ps in hold at FF (run T12), for
+these reasons, each found by setting a path through the model beside the same
+path through the block:
+
+* The writer gives the clock pin a clock tree path from the earliest to the
+  latest register, and the timer takes it off at the pin the optimistic way
+  round: the shortest (213.6 ps at SS) where the block captures an input for
+  setup or launches an output for hold, the longest (252.8 ps) where it
+  captures for hold or launches for setup. The block's budgets count from one
+  reference register instead, the one nearest the mean arrival, at its late
+  arrival where a budget launches into the block and its early arrival where
+  it captures.
+* The setup and hold arcs carry the block's derates, but the clock-to-output
+  arcs are nominal, about 27 ps short of the block's late arrival at SS.
+* The block's timing credits the clock path that an output's launch shares
+  with the reference register (clock reconvergence pessimism, 20 ps on
+  ``m_axis`` at SS), which a model cannot see.
+* The block's constraints drive the clock pins with the kit buffer, which
+  the model, written at an ideal clock, leaves out (about 3 ps at the
+  inputs).
+* The resets are bounded by one core period from the pin that ignores the
+  first stage's clock latency, while the model times them by a setup arc
+  against their clock's period with that latency taken off.
+
+The views step therefore measures, in the same session that writes each
+model, the reference register's early and late arrival and, for every port,
+edge and check, the block's slack as the model is written, without the
+credit, with the clock pins driven and with every input driven, the outputs'
+arrival with and without the derates, and each reset's first-stage clock
+arrival (``flow/views.tcl``). ``scripts/model_variation.py`` then sets both
+clock tree paths of each clock to the middle of its reference register's
+arrival, and shifts every arc by what those measurements give. The model is
+then read once in the same wrapper, and any port edge that still reads better
+than the block is trimmed by the difference: a Liberty pin is a lumped load,
+while the block drives a wire, which changes the driver's delay and slew by a
+few ps at some inputs. In run T16 the trims came to 243 port edges at SS and 240 at FF, half of
+them under 0.05 ps and the largest 3.0 ps and 2.6 ps, both at ``s_axis_tlast``
+in hold. Each model notes
+its clock tree path, its reference register and its trims in its header.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 16 40 26 18
+
+   * - clock, corner
+     - reference register
+     - its early and late arrival
+     - clock tree path
+   * - ``clk``, SS
+     - ``u_readout/slot[100]$_DFFE_PP_``
+     - 213.2 and 253.8 ps
+     - 233.5 ps
+   * - ``pclk``, SS
+     - ``u_apb/busy_flag$_SDFFE_PP0P_``
+     - 68.7 and 84.5 ps
+     - 76.6 ps
+   * - ``clk``, FF
+     - ``u_readout/slot[276]$_DFFE_PP_``
+     - 136.6 and 160.6 ps
+     - 148.6 ps
+   * - ``pclk``, FF
+     - ``u_apb/busy_flag$_SDFFE_PP0P_``
+     - 43.6 and 52.9 ps
+     - 48.3 ps
+
+The arrivals are derated, from the views session with the clock pins at an
+ideal clock, so they lie below the block's mean arrival of section Clocks,
+which ``make clock-insertion`` takes with the kit buffer on the clock pins.
+
+Model against block
+~~~~~~~~~~~~~~~~~~~
+
+The table sets the model's worst slack by interface beside the block's own
+from ``make port-slack``, both of run T16. The check judges setup at SS and
+hold at FF; the last column gives how much better the model reads (a negative
+figure: worse).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 13 13 13 13 24
 
    * - interface
      - model, setup at SS
      - block, setup at SS
      - model, hold at FF
      - block, hold at FF
+     - model better by
    * - ``s_axis``, receive FFT
-     - +79.8 ps
-     - +41.3 ps
-     - +51.4 ps
-     - +24.9 ps
+     - +25.0 ps
+     - +25.7 ps
+     - +17.3 ps
+     - +17.3 ps
+     - -0.7 ps, 0.0 ps
    * - ``m_axis``, report engine
-     - +72.8 ps
-     - +34.3 ps
-     - +54.3 ps
-     - +27.8 ps
+     - +48.4 ps
+     - +48.5 ps
+     - +28.3 ps
+     - +28.3 ps
+     - -0.1 ps, 0.0 ps
    * - APB and ``irq``
-     - +1,636.7 ps
-     - +1,614.0 ps
-     - +23.8 ps
+     - +1,579.6 ps
+     - +1,579.6 ps
      - +14.4 ps
+     - +14.4 ps
+     - 0.0 ps, 0.0 ps
    * - scan ports, functional mode
-     - +98.9 ps
-     - +87.3 ps
-     - +39.4 ps
-     - +12.7 ps
-   * - ``rst_n``, ``presetn``
-     - +500.7 ps, +4,840.1 ps
+     - +94.7 ps
+     - +95.1 ps
+     - +18.0 ps
+     - +18.0 ps
+     - -0.4 ps, 0.0 ps
+   * - ``rst_n``
+     - +164.0 ps
+     - +185.0 ps
      -
      -
+     - -21.0 ps
+   * - ``presetn``
+     - +447.3 ps
+     - +468.4 ps
      -
-   * - whole block, sign-off (run T12)
      -
-     - +18.1 ps
+     - -21.1 ps
+   * - whole block, sign-off
      -
-     - +9.6 ps
+     - +7.2 ps
+     -
+     - +9.9 ps
+     -
 
-The model reads every interface better than the block does, for these
-reasons:
+Release 1.0's committed models, judged by the same check against the
+recovered block's port slack, read up to 57.1 ps better in setup at SS
+(``apb``) and 34.1 ps in hold at FF (``s_axis``), and fail it.
 
-* The timer takes off the model's shortest clock tree path (230.4 ps at SS)
-  where the block captures an input for setup, and its longest one where the
-  block launches an output, while the block's own budgets count from the mean
-  arrival. At FF it takes off the longest path (168.4 ps) where an input is
-  captured for hold and the shortest where an output is launched. For the west
-  and east ports this is worth up to half the model's spread, about 17 ps at
-  SS and 11 ps at FF.
-* The model's check tables hold the block's tree and port paths without
-  on-chip variation, and the SoC's derate acts only on the model's delay arcs
-  (without it the input figures stay the same, and the scan outputs read
-  24 ps better in setup at SS). The
-  block derates its whole tree by 5 %, less the common part of the launching
-  and capturing paths, which explains most of the remaining 20 ps at SS and
-  15 ps at FF on the clock ports.
-* The APB ports sit on the short ``pclk`` tree, so both effects are small
-  there. The scan outputs are derated in the wrapper too, so they differ less
-  in setup than the stream ports.
-* The whole-block figures of sign-off come from internal paths: the worst
-  setup path runs inside the lane's control and the worst hold path between
-  neighbours of a scan chain, so neither is a boundary figure. Sign-off's port
-  skew of 10.4 ps (run T12) is the spread of the clock at the port registers,
-  against the 20.2 ps of the whole tree.
-
-OpenSTA itself reads the same wrapper within 9 ps of the layout tool's timer,
-because it looks the clock tree path up at the slew of the kit buffer on the
-clock port rather than at zero. An SoC that balances the neighbours' trees to
-the mean arrival of section Clocks sees the block's figures rather than the
-model's, so the model's margins above the block's must not be spent at the
-SoC level.
+The resets read 21 ps worse in the model than in the block, because the
+wrapper charges the clock uncertainty, which the block's max delay does not;
+that is left as it is. An SoC that balances the neighbours' trees to the mean
+arrival of section Clocks sees the block's figures, and can now spend the
+model's.

@@ -4,9 +4,8 @@ Runs
 Each run that decided something has a record in this folder. Slack is at
 the slow corner unless marked, hold at the fast corner. ``signoff.csv`` is
 generated: the sign-off command writes it when run with ``--record`` (last on
-run T11, for the exceptions check), and its record check compares later runs with it.
-It holds release 1.0's figures, so runs of the recovered design list the record
-as pending. ``area_breakdown_1_0.rst`` counts release 1.0's netlist by part,
+run T15, the recovered layout of release 1.1), and its record check compares
+later runs with it. ``area_breakdown_1_0.rst`` counts release 1.0's netlist by part,
 with the floors that the area recovery started from.
 
 Cell counts are of standard cells, with the macros left out and taps, fill
@@ -165,6 +164,28 @@ quote that count.
      - a513070
      - the same pass from a clean clone with the pending items listed by
        their keys, SIGNOFF OPEN, layout bit-identical to T13's
+     - 92,373 synthesized, 99,792 routed
+     - +7.2 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - 15,926 cells
+   * - T15
+     - b2d68f0, with the views of e43adcc in the working copy
+     - the T13 layout rebuilt, renewed views, whole sign-off with record,
+       SIGNOFF PASS
+     - 92,373 synthesized, 99,792 routed
+     - +7.2 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - 15,926 cells
+   * - T16
+     - e43adcc
+     - release 1.1: GDS from a clean clone, whole sign-off with
+       ``--release``, SIGNOFF PASS, 30 passed, lock and record included
      - 92,373 synthesized, 99,792 routed
      - +7.2 (sign-off)
      - 0
