@@ -12,11 +12,13 @@ DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF*
 MACRO_LIBS ?= $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 MACRO_LEFS ?= $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-SYNTHESIS = env DESIGN_TOP='$(DESIGN)' RTL_FILES='$(RTL_FILES)' SDC_FILE='$(FUNC_SDC)' \
-	SYNTH_DIR='$(BUILD)/synth' PLATFORM_DIR='$(PLATFORM_DIR)' THREADS='$(THREADS)' \
+# $(call synthesis_command,RTL files,output folder)
+synthesis_command = env DESIGN_TOP='$(DESIGN)' RTL_FILES='$(1)' SDC_FILE='$(FUNC_SDC)' \
+	SYNTH_DIR='$(2)' PLATFORM_DIR='$(PLATFORM_DIR)' THREADS='$(THREADS)' \
 	SYNTH_VT='$(SYNTH_VT)' LEAK_PRICE='$(LEAK_PRICE)' CLOCK_GATE_CELL='$(CLOCK_GATE_CELL)' \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' MACRO_NAMES='$(MACRO_NAMES)' MACRO_LIBS='$(MACRO_LIBS)' MACRO_LEFS='$(MACRO_LEFS)' \
-	gatesyn --run-record $(BUILD)/synth/record.json tools/synth.tcl
+	gatesyn --run-record $(2)/record.json tools/synth.tcl
+SYNTHESIS = $(call synthesis_command,$(RTL_FILES),$(BUILD)/synth)
 
 # Layout
 # Hold repair gets the kit's delay cells back, because the bar on the smallest sizes
@@ -82,3 +84,10 @@ CHECK_TIMEOUT ?= 1800
 TIMING_REPORT = env DESIGN_TOP='$(DESIGN)' PLATFORM_DIR='$(PLATFORM_DIR)' MACRO_NAMES='$(MACRO_NAMES)' \
 	LAYOUT_VT='$(LAYOUT_VT)' LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' HOLD_CELLS='$(HOLD_CELLS)' \
 	FUNC_SDC='$(FUNC_SDC)' timeout $(CHECK_TIMEOUT) laypnr -threads $(THREADS) -exit
+
+# Full-scale ECO sessions
+# They run on release 1.1's database and write under their own build folder.
+ECO_LAYOUT = env DESIGN_TOP='$(DESIGN)' PLATFORM_DIR='$(PLATFORM_DIR)' BUILD_DIR='$(ECO_BUILD)' \
+	FUNC_SDC='$(FUNC_SDC)' SHIFT_SDC='$(SHIFT_SDC)' MACRO_NAMES='$(MACRO_NAMES)' \
+	LAYOUT_VT='$(LAYOUT_VT)' LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' HOLD_CELLS='$(HOLD_CELLS)' \
+	laypnr -threads $(THREADS) -exit
