@@ -480,3 +480,46 @@ Each check was run once on an input made bad on purpose.
    * - generated tables
      - the lane table with one stray line appended
      - the test fails on ``lane_phase_table.sv``
+
+Full-scale flag ECO
+-------------------
+
+The ECO of release 1.2 has three checks of its own in ``eco/function.mk``.
+``make eco-function`` runs sign-off's lock, design, bench, coverage and
+mutant checks on the ECO's configuration, where the patched testbench is an
+extra bench beside the locked one. A release counts no extra bench, so
+``make eco-bench`` runs every entry of that extra bench in the simulator on
+the patched RTL and fails unless each run ends with ``BENCH PASS``. ``make
+eco-reset-xcheck`` runs the reset simulation on the patched RTL. That script
+finds the design's files from the folder of its design file, while
+``eco/design.json`` names them from the project root as sign-off does, so the
+target writes a copy whose names start in the patched tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - target
+     - bad input
+     - outcome
+   * - ``make eco-bench``
+     - a scratch copy of the patched testbench that expects FULL_SCALE 1
+       after a format error (``ECO_BENCH_FILE=`` the copy)
+     - 7 of 12 runs passed, for example ``STATUS 00000006: FULL_SCALE 0,
+       expected 1`` in test=resets
+   * - ``make eco-bench``
+     - a scratch copy of the patched RTL whose core control loads readout's
+       flag also after a format error (``ECO_DESIGN_JSON=`` a design file
+       naming the copy), review case G3
+     - 11 of 12 runs passed, test=full_scale failed with ``STATUS 00030016:
+       FULL_SCALE 1, expected 0``
+   * - reset simulation on the patched RTL
+     - a scratch copy of the patched RTL without the APB reset of ``irq``
+     - ``irq is x in APB reset``, 4 of 1,970 checks failed
+
+The reset simulation does not read STATUS, so it passed on a copy without the
+APB reset of FULL_SCALE. ``make eco-bench`` fails on that copy, with 5 of 12
+runs passed, because the simulator starts every register unknown and the
+testbench judges bit 4 at the first STATUS read (``STATUS 000000X0:
+FULL_SCALE x, expected 0``).
+

@@ -11,7 +11,9 @@ specification as built, and rows V1 to V5 from the review of run T9. Rows E1
 to E5 come from the review of the area recovery's budgets, and rows C1 to C7
 from the review of its RTL changes, in which a reviewer who had no part in
 them worked the schedules, macro ownership, hazards, resets, timing, budgets
-and arithmetic through the changed RTL with their own harness and model.
+and arithmetic through the changed RTL with their own harness and model. Rows
+G1 to G4 come from the review of the plan for the full-scale flag, the ECO
+that makes release 1.2.
 Bench runs are named by their plusargs, model tests are functions in
 ``tests/test_model.py``, unit benches are folders in ``tests/unit/``, and
 trial synthesis and placement are recorded in ``runs/``.
@@ -432,3 +434,55 @@ trial synthesis and placement are recorded in ``runs/``.
        word of a macro before it is read again. The specification now says
        so.
      - test=format, test=derotation, test=resets
+   * - G1
+     - Checking each beat leaves the beat assembly, the output register's
+       input, as the flag's only source. The ECO copies fan-in cones from a
+       fresh synthesis, whose names do not match, so it would bring in a
+       second beat assembly (500 to 770 cells), and about 1,150 nets would
+       gain a load. The estimate of 400 to 600 cells becomes about 800 to
+       1,050.
+     - medium
+     - Readout checks each word at its registered read data, for the
+       streams that the LTF count uses, about 400 cells.
+     - ECO sign-off [frozen] figures (cells added against the 1 % goal) in
+       the ECO release run, and the patched testbench, which compares the
+       flag with the beats received after every done
+   * - G2
+     - New registers on nearby free leaves. STATUS[4] on a free ``pclk``
+       leaf reloads the core's payload bit on every edge, so after a
+       full-scale NDP A and a clean NDP B it falls while BUSY is 1, and
+       after a core-reset outcome it shows B's value instead of keeping its
+       own. Equivalence and crossings would fail only after a route and a
+       sign-off.
+     - medium
+     - Each new register takes the clock net of its counterpart in the
+       patched synthesis (the same gate, at that net's nearest leaf), and
+       the placed ECO netlist is proved equal to the patched RTL before
+       routing.
+     - equivalence of the placed ECO netlist in the ECO script, and
+       sign-off's equiv and crossings in the ECO release run, and the
+       patched testbench, which also reads STATUS while BUSY is 1 after each
+       START of test=full_scale
+   * - G3
+     - Readout's clock is gated off outside readout, so an NDP that ends in
+       a format error never clears its flag. Full-scale NDP A, then NDP B
+       with a wrong symbol index on its third beat: the done records ERROR 1
+       with FULL_SCALE 1, against 0. The same after a core reset in
+       mid-readout.
+     - medium
+     - Core control loads the payload bit as the flag and not a format error
+       when it sends the done, and readout clears the flag when its own pass
+       starts.
+     - test=full_scale,seed=21 (a full-scale NDP, then a format error on the
+       third beat) and test=full_scale_resets,seed=22 (a core reset in
+       mid-readout, then a format error), with the model test
+       ``test_status_full_scale_rules``
+   * - G4
+     - The keep list left out placement, so "every start cell in place except
+       those listed" was never checked.
+     - low
+     - keep holds the ports, placement, pins, pin order and outline. Start
+       cells that the ECO removes or moves are listed under except with
+       their reasons, and the clock tree is left out, since the ECO adds
+       sinks to it.
+     - sign-off's frozen check in the ECO release run

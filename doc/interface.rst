@@ -261,7 +261,7 @@ Registers
    * - 0x04
      - STATUS
      - [0] BUSY, [1] DONE, [3:2] ERROR (0 none, 1 format, 2 core reset),
-       [31:16] DISCARDS
+       [4] FULL_SCALE (from release 1.2), [31:16] DISCARDS
      - 0x0000_0000
      - read only
    * - 0x08
@@ -335,6 +335,30 @@ for the pair. Both saturate at their maximum, as does DISCARDS, and both are 0
 after an NDP that ends in a format error. A core-reset outcome leaves DISCARDS,
 NDP_CYCLES and LANE_CYCLES unchanged.
 
+Full-scale flag
+~~~~~~~~~~~~~~~
+
+FULL_SCALE tells software that the last NDP's estimate was clipped, so that
+the firmware can lower the receive gain for the next sounding. A recorded
+done with ERROR 0 sets it to 1 when at least one I or Q value in the NDP's
+512 output beats is -32768 or +32767, and to 0 otherwise. Streams beyond
+LTF_COUNT read as zero in every beat and never set it. A done with ERROR 1
+loads 0, because that NDP sent no beats. A core-reset outcome leaves the
+flag unchanged, as it leaves NDP_CYCLES, and an accepted START does not clear
+it. An APB reset clears it. The flag is loaded in the same cycle as DONE and
+ERROR, so one STATUS read always returns all three from the same outcome.
+
+FULL_SCALE exists from release 1.2 on. In releases 1.0 and 1.1 bit 4 of
+STATUS reads 0, and ID is the same in all three.
+
+For example, an NDP of LTF count 2 with -32768 in the Q value of stream 1,
+chain 0 at tone 300, and with nothing discarded, ends with STATUS
+0x0000_0012 (DONE and FULL_SCALE). The START of the next NDP gives
+0x0000_0011 while it runs. If that NDP then ends with a format error, STATUS
+reads 0x0000_0006 plus its DISCARDS, with FULL_SCALE 0. If a core reset ends
+it instead, even in mid-readout, STATUS reads 0x0000_001A, with FULL_SCALE
+still 1 from the NDP before.
+
 PENDING is set whenever a done is recorded, whatever its ERROR. ``irq`` is
 PENDING and ENABLE, from a register. A write to IRQ sets ENABLE from bit 1 and
 clears PENDING when bit 0 is 1, so software writes ENABLE back when it clears.
@@ -385,7 +409,7 @@ accepted.
 The core raises a done after the last output beat's transfer (ERROR 0), or at
 the beat that ends a capture with a format error (ERROR 1). The done crosses
 back as a four-phase request and acknowledge, carrying ERROR, DISCARDS,
-NDP_CYCLES and LANE_CYCLES. The APB side records it by setting DONE and
+NDP_CYCLES, LANE_CYCLES and, from release 1.2, the full-scale flag. The APB side records it by setting DONE and
 PENDING, loading the results and clearing BUSY. A core reset during an NDP
 gives the third outcome, ERROR 2 (see Resets).
 

@@ -647,6 +647,18 @@ Streams s >= L read as zero. The reads take two cycles of every four beats,
 and backpressure on ``m_axis_tready`` stops them. The output protocol is
 specified in *chest ports and registers*.
 
+From release 1.2 readout also forms the full-scale flag (STATUS.FULL_SCALE in
+*chest ports and registers*). Every word at the registered read data of a
+used stream macro is compared with -32768 and +32767 in each of its eight I
+and Q values, and a hit sets the flag through one register a stream, placed
+beside that stream's read data. Every word that reaches this stage is sent,
+or dropped and read again unchanged, so the flag covers exactly the NDP's
+beats. We check there rather than at the beats, because the beat assembly
+would then need a second copy in the ECO, and rather than at the output
+register, whose ``m_axis_*`` paths have only the budget left by 285 ps of
+output delay. The flag holds through the pass and clears when the next pass
+starts, because the unit's clock is gated off outside readout.
+
 
 Buffer layouts
 --------------
@@ -885,10 +897,17 @@ acknowledge low.
 Two rules keep the handshakes whole across a core reset. The core takes a
 start request only after it has seen the request line low once since its
 reset ended, so a request still high from before the reset is never taken.
-The done results (ERROR, DISCARDS, NDP_CYCLES, LANE_CYCLES) are held in
-registers without reset, so a done request that the APB side catches just as
+The done results (ERROR, DISCARDS, NDP_CYCLES, LANE_CYCLES and, from release
+1.2, the full-scale flag) are held in registers without reset, so a done request that the APB side catches just as
 a core reset begins still carries intact results. The core also raises a done
 request only while it sees the previous acknowledge low.
+
+The sequencer loads the done's full-scale bit from readout's flag when it
+sends the done, and loads 0 when the NDP ended in a format error. Such an NDP
+never runs readout, so readout's flag would still hold the previous NDP's
+value. The bit is held with the other results through the done handshake, and
+the APB side loads it into STATUS.FULL_SCALE with them on a recorded done. A
+core-reset outcome loads none of them.
 
 Clock gates (ICGx2_ASAP7_75t_R behind the ``clock_gate`` wrapper) sit in front
 of every unit and every register bank with an enable. Their test enable is
@@ -1351,7 +1370,11 @@ writes them to ``tests/cases/<case>/``:
 The cases are ltf1, ltf2, ltf4, window (length 1, length 512 and a wrapping
 start), twotap (taps at delays 0 and 3, short window), flat (a flat channel
 of 1 on four streams), streams (a different channel on each stream) and
-workload (six back-to-back NDPs of random configuration).
+workload (six back-to-back NDPs of random configuration). Release 1.2
+adds full_scale and near_full_scale, NDPs at each LTF count just above and
+just below full scale, which ``scripts/gen_full_scale_cases.py`` writes with
+the patched model. The patched testbench that runs them is described in
+*Top-level testbench*, section Full-scale flag bench of release 1.2.
 
 Testbench
 ~~~~~~~~~
