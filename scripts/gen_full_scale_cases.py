@@ -17,6 +17,9 @@ if not hasattr(readout, "full_scale"):
     sys.exit("gen_full_scale_cases: the model has no full-scale flag; run the copy that make eco-source patches")
 
 
+FULL_SCALE = (32767, -32768)
+
+
 def output_values(beats):
     values = []
     for tdata, _ in beats:
@@ -37,17 +40,14 @@ def stream_extremes(ndp):
     return [bool(np.any((parts[s] == 32767) | (parts[s] == -32768))) for s in range(ndp.config.ltf_count)]
 
 
-def first_full_scale(seed, ltf_count, scale=None):
+def first_full_scale(seed, ltf_count):
     """An NDP within 300 LSB of the smallest amplitude that reaches full scale."""
     def make(amplitude):
         rng = np.random.default_rng(seed)
         taps = random_channel(rng, ltf_count, 3, 12)
-        for key in taps:
-            taps[key] = [(delay, gain * (scale[key[0]] if scale else 1.0)) for delay, gain in taps[key]]
         return stimulus.make_ndp(rng, ltf_count, taps, STANDARD_CSD[:ltf_count], amplitude=amplitude, noise=3.0)
 
     low_amplitude, high_amplitude = 15000.0, 150000.0
-    high, low = False, False
     for _ in range(9):
         amplitude = (low_amplitude + high_amplitude) / 2
         high, low, _ = extremes(make(amplitude))
@@ -73,13 +73,26 @@ def one_sided(seed, ltf_count, sign):
 
 
 def last_stream_hot(seed):
-    # Stream 3 alone reaches full scale, so that a later NDP of fewer streams
-    # finds full-scale words left in macro 3.
-    for attempt in range(40):
-        ndp, _, _ = first_full_scale(seed + 1000 * attempt, 4, scale=[0.3, 0.3, 0.3, 1.0])
-        if ndp is not None and stream_extremes(ndp) == [False, False, False, True]:
+    # Stream 3 alone reaches full scale, chain 1 of it also at tones 508 to 511.
+    # That word is the last one read from macro 3, and the macro's read data
+    # keeps it under a later NDP of fewer streams, which must not count it.
+    def make(amplitude):
+        rng = np.random.default_rng(seed)
+        taps = random_channel(rng, 4, 3, 12)
+        for key in taps:
+            taps[key] = [(delay, 0.3 * gain) for delay, gain in taps[key]]
+        taps[(3, 1)] = [(0, 0.6), (1, 0.5), (2, 0.4)]
+        return stimulus.make_ndp(rng, 4, taps, STANDARD_CSD, amplitude=amplitude, noise=3.0,
+                                 common_phase=np.zeros(4))
+
+    for amplitude in np.arange(10000.0, 60000.0, 2000.0):
+        ndp = make(amplitude)
+        streams = stimulus.output_streams(block.run_ndp(ndp.config, ndp.beats), 4)
+        last_word = streams[3, 1, 508:512]
+        if stream_extremes(ndp) == [False, False, False, True] and np.any(
+                np.isin(last_word.real, FULL_SCALE) | np.isin(last_word.imag, FULL_SCALE)):
             return ndp
-    raise RuntimeError("no NDP with stream 3 alone at full scale")
+    raise RuntimeError("no NDP with stream 3 alone at full scale in its last word")
 
 
 def just_below(seed, ltf_count, sign):
@@ -110,7 +123,7 @@ def just_below(seed, ltf_count, sign):
 
 def case_full_scale():
     return [one_sided(701, 1, -1), one_sided(702, 1, 1), one_sided(703, 2, -1), one_sided(704, 2, 1),
-            one_sided(705, 4, 1), last_stream_hot(706)]
+            one_sided(705, 4, 1), last_stream_hot(721)]
 
 
 def case_near_full_scale():
