@@ -465,9 +465,9 @@ trial synthesis and placement are recorded in ``runs/``.
        START of test=full_scale
    * - G3
      - Readout's clock is gated off outside readout, so an NDP that ends in
-       a format error never clears its flag. Full-scale NDP A, then NDP B
-       with a wrong symbol index on its third beat: the done records ERROR 1
-       with FULL_SCALE 1, against 0. The same after a core reset in
+       a format error never clears its flag. After a full-scale NDP A, an NDP
+       B with a wrong symbol index on its third beat records ERROR 1 with
+       FULL_SCALE 1, against 0. The same holds after a core reset in
        mid-readout.
      - medium
      - Core control loads the payload bit as the flag and not a format error
