@@ -87,10 +87,12 @@ $(ECO_EQUIV_DIR)/result.txt: $(ECO_PLACE_NETLIST) $(ECO_BUILD)/synth/$(DESIGN).v
 	@start=$$(date +%s); \
 	( cd "$$(readlink -f $(ECO_EQUIV_DIR))" && $(EQUIV_CHECK) ) > $(ECO_EQUIV_DIR)/log.txt 2>&1; status=$$?; \
 	$(EQUIV_RESULT) --folder $(ECO_EQUIV_DIR) --netlist $(ECO_PLACE_NETLIST) --status $$status --seconds $$(( $$(date +%s) - start ))
+	@grep '^verdict' $@ > $(ECO_EQUIV_DIR)/verdict.txt
 	@cat $@
 
 # Incremental routing, after the placed netlist is proved
-ECO_ROUTE_INPUTS = $(ECO_BUILD)/place/$(DESIGN).odb $(ECO_EQUIV_DIR)/result.txt $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
+# The key reads the verdict alone, because the result also gives the proof's time.
+ECO_ROUTE_INPUTS = $(ECO_BUILD)/place/$(DESIGN).odb $(ECO_EQUIV_DIR)/verdict.txt $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
 	flow/setup.tcl flow/write_views.tcl eco/route.tcl
 
 .PHONY: eco-route

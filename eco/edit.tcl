@@ -48,7 +48,7 @@ proc find_inst {name} {
   return $inst
 }
 
-# Nets that carry the same signal as a root net, through buffers
+# Nets that carry the same signal as a root net, through buffers and delay cells
 # Clock trees and repair buffers fan a signal out; a new load takes the copy whose
 # driver is nearest.
 proc buffered_copies {root} {
@@ -60,7 +60,7 @@ proc buffered_copies {root} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} { continue }
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+      if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {HB*} [[$inst getMaster] getName]]} { continue }
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend copies [$out getNet]
@@ -124,19 +124,16 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # Leaf roots
-# A port's own net goes to its input buffer alone, so the buffer's output is taken.
+# Every port keeps its input buffer as its only load, so a port's leaf is one of the
+# buffered copies behind it, never the port's own net.
 set roots [dict create]
+set port_leaves [dict create]
 dict for {net leaf} $leaves {
   if {[lindex $leaf 0] eq "port"} {
     set term [$block findBTerm [lindex $leaf 1]]
     if {$term eq "NULL"} { error "eco: no port [lindex $leaf 1]" }
     set root [$term getNet]
-    set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      foreach out [[[lindex $loads 0] getInst] getITerms] {
-        if {[$out isOutputSignal]} { set root [$out getNet] }
-      }
-    }
+    dict set port_leaves $net 1
   } else {
     lassign $leaf kind name pin
     set iterm [[find_inst $name] findITerm $pin]
@@ -234,7 +231,14 @@ for {set round 0} {$round < 60} {incr round} {
 # Connections
 # A pin on a leaf signal takes the nearest buffered copy of it.
 set copies [dict create]
-dict for {net root} $roots { dict set copies $net [buffered_copies $root] }
+dict for {net root} $roots {
+  set nets [buffered_copies $root]
+  if {[dict exists $port_leaves $net]} {
+    set nets [lrange $nets 1 end]
+    if {![llength $nets]} { error "eco: port of $net has no input buffer" }
+  }
+  dict set copies $net $nets
+}
 dict for {inst pins} $new_cells {
   lassign [dict get $places $inst] x y
   foreach {pin net} $pins {
