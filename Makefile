@@ -5,6 +5,8 @@ PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)/model
 
 include flow/flow.mk
+include eco/eco.mk
+include eco/function.mk
 include tests/formal/formal.mk
 
 .PHONY: all ci test model-test unit-test bench function early signoff clean
@@ -36,21 +38,25 @@ early: $(BUILD)/place/$(DESIGN).def
 test: model-test unit-test bench
 
 # Every step stops make on failure, so reaching the last line means all passed.
-CI_STEPS = model-test unit-test formal-lane-cycles formal-symbol-close function route check-route early scan-check equiv
+CI_STEPS = model-test unit-test formal-lane-cycles formal-symbol-close function eco-function route check-route early scan-check equiv
 
 ci:
 	$(MAKE) $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Own checks on the routed block
+# The ECO's checks run the same targets with these set to its own layout.
 CHECK_LAYOUT ?= $(ROUTED)/$(DESIGN).def
-CHECKS = $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
+CHECK_VIEWS ?= $(VIEW_DIR)
+CHECK_CHAINS ?= $(BUILD)/scan/chains.txt
+CHECK_CONFIG ?= signoff/$(DESIGN).toml
 
 .PHONY: unit-breakdown checks clock-report clock-insertion loop-report flat-timing lockup-hops port-slack liberty-boundary utilization vt-share ir-sources reset-xcheck
 
 checks: clock-report clock-insertion loop-report flat-timing lockup-hops port-slack liberty-boundary utilization vt-share ir-sources reset-xcheck scan-check formal-lane-cycles formal-symbol-close
 
-clock-report loop-report clock-insertion: $(ROUTED)/$(DESIGN).def
+clock-report loop-report clock-insertion: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS)
 	@LAYOUT_FILE=$(CHECK_LAYOUT) EXTRACTED_SPEF=$(CHECKS)/$@.spef $(TIMING_REPORT) scripts/$(subst -,_,$@).tcl \
 	  > $(CHECKS)/$@.log 2>&1; status=$$?; tail -14 $(CHECKS)/$@.log; exit $$status
@@ -58,7 +64,7 @@ clock-report loop-report clock-insertion: $(ROUTED)/$(DESIGN).def
 # Flat timing: one session a mode, on the routed wires
 FLAT_TIMING_SDCS ?= $(FUNC_SDC) $(SHIFT_SDC)
 
-flat-timing: $(ROUTED)/$(DESIGN).def
+flat-timing: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS)
 	@for sdc in $(FLAT_TIMING_SDCS); do \
 	  log=$(CHECKS)/flat-timing_$$(basename $$sdc .sdc).log; \
@@ -68,14 +74,14 @@ flat-timing: $(ROUTED)/$(DESIGN).def
 	done
 
 # Hold of the scan hops between the clocks: shift mode, fast corner alone
-lockup-hops: $(ROUTED)/$(DESIGN).def
+lockup-hops: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS)
-	@LAYOUT_FILE=$(CHECK_LAYOUT) TIMING_SDC=$(SHIFT_SDC) LIB_CORNERS=fast SCAN_CHAINS=$(BUILD)/scan/chains.txt \
+	@LAYOUT_FILE=$(CHECK_LAYOUT) TIMING_SDC=$(SHIFT_SDC) LIB_CORNERS=fast SCAN_CHAINS=$(CHECK_CHAINS) \
 	  EXTRACTED_SPEF=$(CHECKS)/lockup-hops.spef $(TIMING_REPORT) scripts/lockup_hops.tcl \
 	  > $(CHECKS)/lockup-hops.log 2>&1; status=$$?; grep -v '^\[WARNING' $(CHECKS)/lockup-hops.log | tail -9; exit $$status
 
 # Port groups of the routed block, a session a corner, beside the Liberty models' figures
-port-slack: $(ROUTED)/$(DESIGN).def
+port-slack: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS)
 	@for corner in slow fast; do \
 	  log=$(CHECKS)/port-slack_$$corner.log; \
@@ -89,12 +95,12 @@ port-slack: $(ROUTED)/$(DESIGN).def
 
 # Port timing of the hand-off Liberty models in a one-cell wrapper, a session a corner,
 # against the block's own port slack of the same corner
-liberty-boundary: $(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_DIR)/$(DESIGN)_FF.lib scripts/liberty_boundary.tcl port-slack
+liberty-boundary: $(CHECK_VIEWS)/$(DESIGN)_SS.lib $(CHECK_VIEWS)/$(DESIGN)_FF.lib scripts/liberty_boundary.tcl port-slack
 	@mkdir -p $(CHECKS)/liberty-boundary
 	@for pair in SS:slow FF:fast; do \
 	  corner=$${pair%%:*}; block=$(CHECKS)/port-slack_$${pair##*:}.txt; \
 	  log=$(CHECKS)/liberty-boundary/$$corner.log; \
-	  MODEL_LIB=$(VIEW_DIR)/$(DESIGN)_$$corner.lib MODEL_CORNER=$$corner BOUNDARY_DIR=$(CHECKS)/liberty-boundary \
+	  MODEL_LIB=$(CHECK_VIEWS)/$(DESIGN)_$$corner.lib MODEL_CORNER=$$corner BOUNDARY_DIR=$(CHECKS)/liberty-boundary \
 	    BLOCK_SLACKS=$$block \
 	    $(TIMING_REPORT) scripts/liberty_boundary.tcl > $$log 2>&1; status=$$?; \
 	  grep -v '^\[\|^read \|^generated-by' $$log | tail -12; \
@@ -107,14 +113,14 @@ unit-breakdown: $(BUILD)/synth/$(DESIGN).v
 	$(PYTHON) scripts/unit_breakdown.py $< -o $(BUILD)/synth/parts.txt
 	@cat $(BUILD)/synth/parts.txt
 
-utilization: $(ROUTED)/$(DESIGN).def
+utilization: $(CHECK_LAYOUT)
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_LAYOUT) $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) --flow flow
 
-vt-share: $(ROUTED)/$(DESIGN).def
+vt-share: $(CHECK_LAYOUT)
 	$(PYTHON) scripts/vt_share.py $(CHECK_LAYOUT)
 
-ir-sources: $(ROUTED)/$(DESIGN).def
-	$(PYTHON) scripts/ir_sources.py $(CHECK_LAYOUT) --check signoff/$(DESIGN).toml > /dev/null
+ir-sources: $(CHECK_LAYOUT)
+	$(PYTHON) scripts/ir_sources.py $(CHECK_LAYOUT) --check $(CHECK_CONFIG) > /dev/null
 
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --simulator '$(SIMULATOR)' --design $(DESIGN_JSON) --work $(CHECKS)/reset_xcheck
@@ -122,9 +128,12 @@ reset-xcheck:
 # Sign-off of the whole block, then the own checks (SIGNOFF_FLAGS=--release for a release)
 SIGNOFF_FLAGS ?=
 
-signoff: flow views
+# Release 1.1 first, then the full-scale ECO built on its routed database.
+signoff: flow views eco-flow eco-views
 	signoff run signoff/chest.toml -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) checks
+	signoff run signoff/chest_eco.toml -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) eco-checks eco-bench eco-reset-xcheck
 
 clean:
 	rm -rf $(BUILD)/*
