@@ -38,10 +38,17 @@ early: $(BUILD)/place/$(DESIGN).def
 test: model-test unit-test bench
 
 # Every step stops make on failure, so reaching the last line means all passed.
-CI_STEPS = model-test unit-test formal-lane-cycles formal-symbol-close function eco-function route check-route early scan-check equiv
+# The two function groups and the flow share the machine, side by side, to keep the
+# run near half an hour.
+CI_FIRST = model-test eco-model-test unit-test formal-lane-cycles formal-symbol-close
+CI_TOGETHER = function eco-function route
+CI_LAST = check-route early scan-check equiv
+CI_STEPS = $(CI_FIRST) $(CI_TOGETHER) $(CI_LAST)
 
 ci:
-	$(MAKE) $(CI_STEPS)
+	$(MAKE) $(CI_FIRST)
+	$(MAKE) -j 3 $(CI_TOGETHER)
+	$(MAKE) $(CI_LAST)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Own checks on the routed block

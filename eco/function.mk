@@ -45,3 +45,8 @@ eco-reset-xcheck: eco-source
 	@$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; d["files"] = [f[len(p):] if f.startswith(p) else f for f in d["files"]]; print(json.dumps(d, indent=2))' \
 	  $(ECO_DESIGN_JSON) $(ECO_SRC) > $(ECO_SRC)/design.json
 	$(PYTHON) scripts/reset_xcheck.py --simulator '$(SIMULATOR)' --design $(ECO_SRC)/design.json --work $(CHECKS)/eco_reset_xcheck
+
+# Model tests of the patched copy
+.PHONY: eco-model-test
+eco-model-test: eco-source
+	cd $(ECO_SRC) && PYTHONPATH=$(CURDIR)/$(ECO_SRC)/model $(PYTHON) -m pytest -q tests
