@@ -12,6 +12,14 @@ set folder [stage_folder edit]
 
 proc plain {name} { string map {\\ {}} $name }
 
+# Register names as the database holds them
+# Synthesis names are flat, so their slashes and brackets are escaped. An unescaped
+# name would read as a hierarchical one in the DEF, and sign-off's extraction would
+# then miss the nets on its pins.
+proc escaped {name} { string map [list / {\/} \[ {\[} \] {\]}] $name }
+
+proc net_word {name} { regsub -all {[^A-Za-z0-9_]} [plain $name] _ }
+
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -140,7 +148,7 @@ dict for {net leaf} $leaves {
     if {$iterm eq "NULL"} { error "eco: $name has no pin $pin" }
     set root [$iterm getNet]
     if {$root eq "NULL"} {
-      set root [odb::dbNet_create $block eco_fs_[string map {/ _} [plain $name]]_$pin]
+      set root [odb::dbNet_create $block eco_fs_[net_word $name]_$pin]
       join_net $iterm $root
     }
   }
@@ -165,7 +173,7 @@ foreach entry $registers {
     error "eco: register $name is a $master_name, which has no scan twin"
   }
   set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [escaped $name]]
   dict set new_cells $inst $pins
   dict set new_registers $inst $source
   incr created
@@ -373,7 +381,7 @@ dict for {inst source} $new_registers {
   if {$index < 0} { error "eco: $neighbour is on no chain" }
   lassign [lindex $chain_lines $index] chain position name polarity clock kind
   set following [lindex $chain_lines [expr {$index + 1}]]
-  set new_net [odb::dbNet_create $block eco_fs_scan_[string map {/ _ $ _ [ _ ] _} [plain [$inst getName]]]]
+  set new_net [odb::dbNet_create $block eco_fs_scan_[net_word [$inst getName]]]
   if {[llength $following] && [lindex $following 0] eq $chain} {
     set next [find_inst [lindex $following 2]]
     set next_pin [expr {[lindex $following 5] eq "lockup" ? "D" : "SI"}]
