@@ -523,3 +523,28 @@ runs passed, because the simulator starts every register unknown and the
 testbench judges bit 4 at the first STATUS read (``STATUS 000000X0:
 FULL_SCALE x, expected 0``).
 
+
+The ECO's layout scripts stop on their own findings. The proof of the placed
+ECO netlist, ``make eco-equiv-place``, must end EQUIVALENT before
+``eco/route.tcl`` runs, and ``eco/cones.py`` refuses a patched netlist that has
+no new register or that lost a release register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - step
+     - bad input
+     - outcome
+   * - ``make eco-equiv-place``
+     - the placed ECO netlist against release 1.1's RTL instead of the patched
+       copy (``ECO_RTL_FILES=`` the release files, into a scratch folder)
+     - NOT-EQUIVALENT, exit 1, 3,672 registers without a partner
+   * - ``eco/cones.py``
+     - release 1.1's synthesized netlist in place of the patched one
+     - ``the patched netlist has no new register``, exit 1
+
+The other stops in ``eco/edit.tcl``, ``eco/route.tcl`` and ``eco/repair.tcl``
+(a start cell moved by legalization, a port without an input buffer, a touched
+net missing from the database, router violations, negative hold after repair)
+were not tried on a bad input.
