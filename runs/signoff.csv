@@ -14,3 +14,18 @@ chest,setup_slack_ns,0.007185
 chest,synth_cells,92373
 chest,timed_endpoints,72630
 chest,wire_length_um,624977
+chest-eco,bench_lane_cycles,1117
+chest-eco,bench_ndp_cycles,6087
+chest-eco,cell_area_um2,15975.5
+chest-eco,core_area_um2,34574
+chest-eco,die_area_um2,36245.9
+chest-eco,excepted_endpoints,1866
+chest-eco,exceptions,11
+chest-eco,hold_slack_ns,0.009931
+chest-eco,max_delays_ns,0.709
+chest-eco,period_ns,0.709
+chest-eco,power_mw,80.0082
+chest-eco,setup_slack_ns,0.007185
+chest-eco,synth_cells,92469
+chest-eco,timed_endpoints,72658
+chest-eco,wire_length_um,631942
