@@ -444,8 +444,11 @@ trial synthesis and placement are recorded in ``runs/``.
      - medium
      - Readout checks each word at its registered read data, for the
        streams that the LTF count uses, about 400 cells.
-     - ECO sign-off [frozen] figures (cells added against the 1 % goal) in
-       the ECO release run, and the patched testbench, which compares the
+     - sign-off's [frozen] figures in the ECO's configuration, run T19: 539
+       cells added against the goal of at most 997 (1 % of 99,792), 532 gates
+       and seven registers, since one register a stream was added for timing
+       (the first pass, with the four streams' checks in one cycle, missed
+       setup by 200 ps at SS); and the patched testbench, which compares the
        flag with the beats received after every done
    * - G2
      - New registers on nearby free leaves. STATUS[4] on a free ``pclk``
@@ -460,7 +463,7 @@ trial synthesis and placement are recorded in ``runs/``.
        the placed ECO netlist is proved equal to the patched RTL before
        routing.
      - equivalence of the placed ECO netlist in the ECO script, and
-       sign-off's equiv and crossings in the ECO release run, and the
+       sign-off's equiv and crossings in the ECO's configuration, run T19, and the
        patched testbench, which also reads STATUS while BUSY is 1 after each
        START of test=full_scale
    * - G3
@@ -485,4 +488,4 @@ trial synthesis and placement are recorded in ``runs/``.
        cells that the ECO removes or moves are listed under except with
        their reasons, and the clock tree is left out, since the ECO adds
        sinks to it.
-     - sign-off's frozen check in the ECO release run
+     - sign-off's frozen check in the ECO's configuration, run T19

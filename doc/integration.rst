@@ -512,3 +512,74 @@ wrapper charges the clock uncertainty, which the block's max delay does not;
 that is left as it is. An SoC that balances the neighbours' trees to the mean
 arrival of section Clocks sees the block's figures, and can now spend the
 model's.
+
+
+Release 1.2: the full-scale flag
+--------------------------------
+
+Release 1.2 adds one read-only bit, STATUS[4] FULL_SCALE, as a functional ECO
+on release 1.1's routed database (*chest ports and registers*, section
+Full-scale flag). Firmware reads it with the other results after each done
+and lowers the receive gain for the next sounding when it is 1. Nothing else
+that the SoC sees changes: the ports, the pins and their order, the outline,
+the port budgets, the clocks, the scan chains' ports and the other registers
+and fields are release 1.1's. The ID register reads 0x4348_0101 in both
+releases, so software cannot tell them apart by it and must know which
+release the SoC carries before it trusts bit 4.
+
+The SoC takes release 1.2's abstract and Liberty models from
+``views/full_scale/`` (``make eco-views`` builds all views of the ECO into
+``build/full_scale/views/``, GDS, netlist and SPEF included). The models are
+written and trimmed as release 1.1's are, so the sections above hold for them
+too. The routed ECO adds 539 cells (seven registers and 532 gates), removes
+14, moves none, and reroutes 1,288 nets, mostly short ones in readout, core
+control and the APB registers. The seven new registers sit on the existing
+eight scan chains, so chains 1, 2, 5, 6 and 7 each grow by one or two flops
+(17,510 scan flops in all), and the scan ports and lockup latches are
+unchanged. The release run's figures are in section Release 1.2 figures.
+
+
+Release 1.2 figures
+-------------------
+
+These come from run T19, the release run of release 1.2, from the ECO
+configuration's sign-off or from the project checks on the ECO's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1 (run T16)
+     - release 1.2 (run T19)
+   * - setup WNS at SS, hold WNS at FF
+     - +7.2 ps, +9.9 ps
+     - +7.2 ps, +9.9 ps
+   * - clk insertion and skew at SS (clock report)
+     - 276.7 ps, 24.5 ps
+     - 277.3 ps, 24.6 ps
+   * - clk insertion and skew at FF (clock report)
+     - 175.3 ps, 20.5 ps
+     - 175.6 ps, 20.7 ps
+   * - pclk insertion and skew at SS (clock report)
+     -
+     - 104.5 ps, 7.2 ps
+   * - mean clk arrival at SS, port skew (sign-off)
+     - 239.7 ps, 14.9 ps
+     - 242.6 ps, 15.0 ps
+   * - power at TT, macros' share (estimate)
+     - 80.0 mW, 47.5 mW
+     - 80.0 mW, 47.5 mW
+   * - static IR drop VDD, VSS (estimate)
+     - 1.50 %, 1.53 %
+     - 1.50 %, 1.53 %
+   * - routed standard cells
+     - 99,792
+     - 100,317
+   * - Liberty model against block, worst interface
+     - -0.7 ps setup (s_axis), 0.0 ps hold
+     - -0.7 ps setup (s_axis), 0.0 ps hold
+
+The clock tree path of ``clk`` in the SS model, the reference register's mid
+arrival that the port budgets count from, moved from 233.5 ps to 234.0 ps.
+The mean over all sinks moved by 2.9 ps.

@@ -3,8 +3,9 @@ Runs
 
 Each run that decided something has a record in this folder. Slack is at
 the slow corner unless marked, hold at the fast corner. ``signoff.csv`` is
-generated: the sign-off command writes it when run with ``--record`` (last on
-run T15, the recovered layout of release 1.1), and its record check compares
+generated: the sign-off command writes it when run with ``--record`` (on run
+T15 for release 1.1, the rows named ``chest``, and on run T18 for the ECO of
+release 1.2, the rows named ``chest-eco``), and its record check compares
 later runs with it. ``area_breakdown_1_0.rst`` counts release 1.0's netlist by part,
 with the floors that the area recovery started from.
 
@@ -193,3 +194,39 @@ quote that count.
      - 0
      - 0
      - 15,926 cells
+   * - T17
+     - d913cbd
+     - ECO of release 1.2 on release 1.1's routed database, first whole
+       sign-off of its configuration with record, stopped by the kernel's
+       out-of-memory kill 29 minutes in, beside a CI trial; parasitics failed
+       on the new registers' nets (unescaped names)
+     - 92,469 synthesized, 100,317 routed, 539 added by the ECO
+     - +7.2 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - 15,975 cells
+   * - T18
+     - ed3c53c
+     - the ECO with escaped register names, sign-off of the timing, layout
+       and bench groups with record (``--only``), all 17 passed, 15 figures
+       written
+     - 92,469 synthesized, 100,317 routed, 539 added by the ECO
+     - +7.2 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - 15,975 cells
+   * - T19
+     - 25cc2c4
+     - release 1.2: release 1.1 and the ECO from a clean clone, both whole
+       sign-offs with ``--release``, SIGNOFF PASS for both (30 and 31 passed), every project check passed on both layouts
+     - 92,469 synthesized, 100,317 routed, 539 added by the ECO
+     - +7.2 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - 15,975 cells
