@@ -5,8 +5,6 @@ PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)/model
 
 include flow/flow.mk
-include eco/eco.mk
-include eco/function.mk
 include tests/formal/formal.mk
 
 .PHONY: all ci test model-test unit-test bench function early signoff clean
@@ -38,10 +36,10 @@ early: $(BUILD)/place/$(DESIGN).def
 test: model-test unit-test bench
 
 # Every step stops make on failure, so reaching the last line means all passed.
-# The two function groups and the flow share the machine, side by side, to keep the
+# The function group and the flow share the machine, side by side, to keep the
 # run near half an hour.
-CI_FIRST = model-test eco-model-test unit-test formal-lane-cycles formal-symbol-close
-CI_TOGETHER = function eco-function route
+CI_FIRST = model-test unit-test formal-lane-cycles formal-symbol-close
+CI_TOGETHER = function route
 CI_LAST = check-route early scan-check equiv
 CI_STEPS = $(CI_FIRST) $(CI_TOGETHER) $(CI_LAST)
 
@@ -52,7 +50,6 @@ ci:
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Own checks on the routed block
-# The ECO's checks run the same targets with these set to its own layout.
 CHECK_LAYOUT ?= $(ROUTED)/$(DESIGN).def
 CHECKS ?= $(BUILD)/checks
 CHECK_VIEWS ?= $(VIEW_DIR)
@@ -135,12 +132,38 @@ reset-xcheck:
 # Sign-off of the whole block, then the own checks (SIGNOFF_FLAGS=--release for a release)
 SIGNOFF_FLAGS ?=
 
-# Release 1.1 first, then the full-scale ECO built on its routed database.
-signoff: flow views eco-flow eco-views
+signoff: flow views
 	signoff run signoff/chest.toml -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) checks
-	signoff run signoff/chest_eco.toml -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) eco-checks eco-bench eco-reset-xcheck
+	$(MAKE) checks extra-bench
+
+# Runs of the configuration's extra bench, which a release does not count
+EXTRA_BENCH_WORK = $(BUILD)/extra_bench
+EXTRA_BENCH_CELLS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+.PHONY: extra-bench
+extra-bench: THREADS = 4
+extra-bench:
+	@rm -rf $(EXTRA_BENCH_WORK)
+	@mkdir -p $(EXTRA_BENCH_WORK)
+	@$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(["rtl/macros/%s.v" % m for m in d["macros"]] + d["files"] + sys.argv[2:]))' \
+	  $(DESIGN_JSON) $(EXTRA_BENCH_CELLS) > $(EXTRA_BENCH_WORK)/files.f
+	@$(PYTHON) -c 'import sys, tomllib; c = tomllib.load(open(sys.argv[1], "rb")); b = c["extra_bench"]; assert len(b) == 1; print(b[0]["top"]); print("\n".join(b[0]["files"])); print("\n".join(b[0]["plusargs"]))' \
+	  signoff/$(DESIGN).toml > $(EXTRA_BENCH_WORK)/bench.txt
+	@top=$$(sed -n 1p $(EXTRA_BENCH_WORK)/bench.txt); sed -n 2p $(EXTRA_BENCH_WORK)/bench.txt >> $(EXTRA_BENCH_WORK)/files.f; \
+	sed -n '3,$$p' $(EXTRA_BENCH_WORK)/bench.txt > $(EXTRA_BENCH_WORK)/runs.txt; \
+	command='$(subst {files},$(EXTRA_BENCH_WORK)/files.f,$(SIMULATOR))'; command=$${command/\{top\}/$$top}; \
+	runs=0; failed=0; \
+	while read -r plusargs; do \
+	  runs=$$((runs + 1)); log=$(EXTRA_BENCH_WORK)/run_$$runs.log; \
+	  $$command $$plusargs +period_ns=0.709 > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "pass  $$plusargs"; \
+	  else \
+	    echo "FAIL  $$plusargs (exit $$status, $$log)"; grep -m 5 '^ERROR' $$log; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(EXTRA_BENCH_WORK)/runs.txt; \
+	echo "extra-bench: $$((runs - failed)) of $$runs runs passed"; \
+	test $$runs -gt 0 && test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)/*

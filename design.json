@@ -45,25 +45,26 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
-    "top": "chest_tb",
-    "files": ["tb/chest_tb.sv"],
+    "top": "chest_full_scale_tb",
+    "files": ["tb/chest_full_scale_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=full_scale +seed=21",
+      "+test=full_scale_resets +seed=22",
       "+test=ltf +seed=1",
       "+test=window +seed=2 +reset=both +verilator+rand+reset+2 +verilator+seed+2",
       "+test=twotap +seed=3 +reset=core +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=pilots +seed=4 +reset=apb +verilator+rand+reset+2 +verilator+seed+4",
       "+test=backpressure +seed=5",
       "+test=format +seed=6",
       "+test=apb +seed=7",
       "+test=resets +seed=8",
       "+test=derotation +seed=9 +reset=apb +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=random_start +seed=31 +reset=both +verilator+rand+reset+2 +verilator+seed+31",
-      "+test=random_start +seed=12 +reset=core +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=random_start +seed=31 +reset=both +verilator+rand+reset+2 +verilator+seed+31"
+
     ]
   },
   "spec": "doc/spec.rst",

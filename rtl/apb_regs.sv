@@ -32,6 +32,7 @@ module apb_regs #(
     input  logic [15:0]       done_discards,
     input  logic [23:0]       done_ndp_cycles,
     input  logic [15:0]       done_lane_cycles,
+    input  logic              done_full_scale,
 
     // core levels, synchronized
     input  logic              core_busy_sync,
@@ -84,6 +85,7 @@ module apb_regs #(
     logic [15:0]       discards;
     logic [23:0]       ndp_cycles;
     logic [15:0]       lane_cycles;
+    logic              full_scale;
     logic              irq_pending;
     logic              irq_enable;
     logic [15:0][31:0] sign_words;
@@ -146,7 +148,7 @@ module apb_regs #(
             read_value = sign_words[index[3:0]];
         end else begin
             case (index)
-                INDEX_STATUS:      read_value = {discards, 12'd0, error_code, done_flag, busy};
+                INDEX_STATUS:      read_value = {discards, 11'd0, full_scale, error_code, done_flag, busy};
                 INDEX_IRQ:         read_value = {30'd0, irq_enable, irq_pending};
                 INDEX_LTF_COUNT:   read_value = {29'd0, ltf_count};
                 4, 5, 6, 7:        read_value = {22'd0, csd[index[1:0]]};
@@ -239,6 +241,7 @@ module apb_regs #(
             discards    <= 16'd0;
             ndp_cycles  <= 24'd0;
             lane_cycles <= 16'd0;
+            full_scale  <= 1'b0;
         end else begin
             if (record_done) begin
                 busy_flag   <= 1'b0;
@@ -247,6 +250,7 @@ module apb_regs #(
                 discards    <= done_discards;
                 ndp_cycles  <= done_ndp_cycles;
                 lane_cycles <= done_lane_cycles;
+                full_scale  <= done_full_scale;
             end
             if (reset_outcome) begin
                 busy_flag  <= 1'b0;

@@ -81,6 +81,7 @@ module chest #(
     logic [15:0]     done_discards;
     logic [23:0]     done_ndp_cycles;
     logic [15:0]     done_lane_cycles;
+    logic            done_full_scale;
     logic [2:0]      config_ltf_count;
     logic [3:0][9:0] config_csd;
     logic [8:0]      config_window_start;
@@ -110,6 +111,7 @@ module chest #(
         .done_discards    (done_discards),
         .done_ndp_cycles  (done_ndp_cycles),
         .done_lane_cycles (done_lane_cycles),
+        .done_full_scale  (done_full_scale),
         .core_busy_sync   (core_busy_sync),
         .core_reset_sync  (core_reset_sync),
         .ltf_count        (config_ltf_count),
@@ -136,6 +138,7 @@ module chest #(
     logic [LANES-1:0][15:0] pair_cycles;
     logic                   readout_start;
     logic                   readout_done;
+    logic                   readout_full_scale;
     logic [1:0]             buffer_owner;
     logic                   capture_active;
     logic                   phase_active;
@@ -167,6 +170,7 @@ module chest #(
         .done_discards        (done_discards),
         .done_ndp_cycles      (done_ndp_cycles),
         .done_lane_cycles     (done_lane_cycles),
+        .done_full_scale      (done_full_scale),
         .core_busy            (core_busy),
         .ltf_count            (ltf_count),
         .csd                  (csd),
@@ -189,6 +193,7 @@ module chest #(
         .pair_cycles          (pair_cycles),
         .readout_start        (readout_start),
         .readout_done         (readout_done),
+        .readout_full_scale   (readout_full_scale),
         .s_axis_tvalid        (s_axis_tvalid),
         .s_axis_tready        (s_axis_tready),
         .s_axis_tlast         (s_axis_tlast),
@@ -460,7 +465,8 @@ module chest #(
         .m_axis_tlast  (m_axis_tlast),
         .m_axis_tvalid (m_axis_tvalid),
         .m_axis_tready (m_axis_tready),
-        .done          (readout_done)
+        .done          (readout_done),
+        .full_scale    (readout_full_scale)
     );
 
     // Scan chains are stitched after synthesis

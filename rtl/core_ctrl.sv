@@ -4,7 +4,8 @@
 // that edge. The units then run one after the other (capture with common
 // phase, despread, lanes, readout), each owning the buffer while it runs, and
 // a format error from capture ends the NDP early. The done request carries
-// the error code, discard count and cycle counters as held data.
+// the error code, discard count, cycle counters and full-scale flag as held
+// data.
 module core_ctrl #(
     parameter int LANES = 2
 ) (
@@ -29,6 +30,7 @@ module core_ctrl #(
     output logic [15:0]            done_discards,
     output logic [23:0]            done_ndp_cycles,
     output logic [15:0]            done_lane_cycles,
+    output logic                   done_full_scale,
     output logic                   core_busy,
 
     // sampled configuration
@@ -57,6 +59,7 @@ module core_ctrl #(
     input  logic [LANES-1:0][15:0] pair_cycles,
     output logic                   readout_start,
     input  logic                   readout_done,
+    input  logic                   readout_full_scale,
 
     // input transfers seen at the port
     input  logic                   s_axis_tvalid,
@@ -378,8 +381,9 @@ module core_ctrl #(
     // Done data
     always_ff @(posedge clk) begin
         if (send_done) begin
-            done_error    <= {1'b0, format_failed};
-            done_discards <= discard_count;
+            done_error      <= {1'b0, format_failed};
+            done_discards   <= discard_count;
+            done_full_scale <= readout_full_scale && !format_failed;
         end
     end
 

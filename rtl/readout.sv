@@ -22,7 +22,8 @@ module readout (
     output logic              m_axis_tvalid,
     input  logic              m_axis_tready,
 
-    output logic              done
+    output logic              done,
+    output logic              full_scale
 );
 
     logic [3:0] used;
@@ -96,6 +97,38 @@ module readout (
     always_comb begin
         for (int s = 0; s < 4; s++)
             buf_addr[s] = r1_address;
+    end
+
+    // Full-scale detection
+    // Every word that reaches read_data is sent, or dropped and read again
+    // unchanged, so checking it here covers exactly the beats of the NDP. Each
+    // stream's check is registered next to its read data, because the words of
+    // the four streams lie far apart.
+    logic [3:0][7:0] extreme;
+    logic [3:0]      stream_extreme;
+
+    always_comb begin
+        for (int s = 0; s < 4; s++) begin
+            for (int v = 0; v < 8; v++)
+                extreme[s][v] = (read_data[s][16*v +: 16] == 16'h8000)
+                             || (read_data[s][16*v +: 16] == 16'h7FFF);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            stream_extreme <= 4'd0;
+        end else begin
+            for (int s = 0; s < 4; s++)
+                stream_extreme[s] <= r3_valid && used[s] && (|extreme[s]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || start)
+            full_scale <= 1'b0;
+        else if (|stream_extreme)
+            full_scale <= 1'b1;
     end
 
     // Arriving words as beat halves

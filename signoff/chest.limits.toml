@@ -77,12 +77,17 @@ top_supply_layer = "M7"
 # NDP completion, last input tone to last output beat
 [[goal]]
 figure = "bench_ndp_cycles"
-max = 6200
+max = 64.0
 
 # one stream pair through a denoise lane
 [[goal]]
 figure = "bench_lane_cycles"
 max = 1200
+
+# power at TT over the sustained workload, macros' analysis power included
+[[goal]]
+figure = "power_mw"
+max = 64.0
 
 # outline fixed at RTL freeze: 62 % starting utilization at 1.6:1 for the frozen netlist
 [[goal]]

@@ -65,7 +65,7 @@ reason = "configuration held stable while busy; the core samples it on the synch
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ctrl.done_error", "u_ctrl.done_discards", "u_ctrl.ndp_counter", "u_ctrl.done_lane_cycles"]
+from = ["u_ctrl.done_error", "u_ctrl.done_discards", "u_ctrl.ndp_counter", "u_ctrl.done_lane_cycles", "u_ctrl.done_full_scale"]
 reason = "results held stable through the done handshake; the APB side loads them on the synchronized done request"
 
 [[allow]]
@@ -80,6 +80,18 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.354]
 output_ns = [0.0, 0.354]
+
+# Sign-off takes twelve runs of a bench at most, so the three runs that the design's
+# bench has no room for stand here. A release counts no extra bench, so make signoff
+# runs these itself (make extra-bench).
+[[extra_bench]]
+top = "chest_full_scale_tb"
+files = ["tb/chest_full_scale_tb.sv"]
+plusargs = [
+  "+test=full_scale_resets +seed=23 +reset=apb +verilator+rand+reset+2 +verilator+seed+23",
+  "+test=pilots +seed=4 +reset=apb +verilator+rand+reset+2 +verilator+seed+4",
+  "+test=random_start +seed=12 +reset=core +verilator+rand+reset+2 +verilator+seed+12"
+]
 
 # Committed hand-off views, copied by make release-views from make views
 [[rebuilt]]

@@ -571,3 +571,62 @@ def test_case_reader_rejects_bad_lines(tmp_path):
         handle.write("// comment\n")
     with pytest.raises(ValueError):
         casefiles.read_case(str(tmp_path))
+
+
+# Full-scale flag
+
+FULL_SCALE_CASES = {"full_scale": [1, 1, 1, 1, 1, 1], "near_full_scale": [0, 0, 0, 0]}
+
+
+def beats_with(value, stream, chain, imaginary):
+    beats = [(0, int(k == N - 1)) for k in range(N)]
+    shift = 32 * (4 * chain + stream) + 16 * int(imaginary)
+    beats[300] = ((value & 0xFFFF) << shift, 0)
+    return beats
+
+
+@pytest.mark.parametrize("value, flag", [(-32768, 1), (32767, 1), (-32767, 0), (32766, 0), (0, 0), (-1, 0)])
+def test_full_scale_values(value, flag):
+    for stream in range(4):
+        for chain in range(2):
+            for imaginary in (False, True):
+                assert readout.full_scale(beats_with(value, stream, chain, imaginary)) == flag
+
+
+def test_status_full_scale_rules():
+    hot = beats_with(-32768, 3, 1, True)
+    cold = beats_with(32766, 0, 0, False)
+    assert readout.status_full_scale(readout.ERROR_NONE, hot, 0) == 1
+    assert readout.status_full_scale(readout.ERROR_NONE, cold, 1) == 0
+    assert readout.status_full_scale(readout.ERROR_FORMAT, [], 1) == 0
+    assert readout.status_full_scale(readout.ERROR_CORE_RESET, hot[:100], 0) == 0
+    assert readout.status_full_scale(readout.ERROR_CORE_RESET, cold[:100], 1) == 1
+    with pytest.raises(ValueError):
+        readout.status_full_scale(3, hot, 0)
+
+
+def test_block_trace_full_scale():
+    rng = np.random.default_rng(35)
+    ndp = stimulus.make_ndp(rng, 1, flat_taps(1), [0])
+    trace = block.run_ndp_trace(ndp.config, ndp.beats)
+    assert trace["full_scale"] == readout.full_scale(trace["beats"]) == 0
+
+
+def test_full_scale_case_flags():
+    for name, flags in FULL_SCALE_CASES.items():
+        ndps = casefiles.read_case(os.path.join(CASES, name))
+        assert [readout.full_scale([(word & ((1 << 256) - 1), word >> 256) for word in out])
+                for _, _, out in ndps] == flags
+        assert {config.ltf_count for config, _, _ in ndps} == {1, 2, 4}
+        for config, beats, outputs in ndps:
+            expected = [readout.output_word(tdata, tlast) for tdata, tlast in block.run_ndp(config, beats)]
+            assert outputs == expected
+
+
+def test_full_scale_generator_reproduces_cases(tmp_path):
+    subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "gen_full_scale_cases.py"), "--out", str(tmp_path)],
+                   check=True, capture_output=True, timeout=300)
+    for name in FULL_SCALE_CASES:
+        for file in ("count.hex", "ndp.hex", "in.hex", "out.hex"):
+            with open(tmp_path / name / file) as new, open(os.path.join(CASES, name, file)) as old:
+                assert new.read() == old.read(), f"{name}/{file} differs from the generator"

@@ -67,6 +67,7 @@ def run_ndp_trace(config, beats):
         lanes.append([lane.denoise_trace(chain, config.window_start, config.window_length)
                       for chain in spread["out"][s]])
     streams = [[trace["out"] for trace in per_chain] for per_chain in lanes]
+    beats = readout.beats(streams)
 
     return {
         "captured": captured,
@@ -78,7 +79,8 @@ def run_ndp_trace(config, beats):
         "lanes": lanes,
         "streams": streams,
         "lane_image": capture.stream_image(streams),
-        "beats": readout.beats(streams),
+        "beats": beats,
+        "full_scale": readout.full_scale(beats),
     }
 
 

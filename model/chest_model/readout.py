@@ -3,6 +3,13 @@
 from .arith import pack, unpack
 from .constants import CHAINS, MAX_STREAMS, N
 
+FULL_SCALE_VALUES = (-32768, 32767)
+
+# STATUS.ERROR codes
+ERROR_NONE = 0
+ERROR_FORMAT = 1
+ERROR_CORE_RESET = 2
+
 
 def beat_data(streams, k):
     tdata = 0
@@ -25,3 +32,24 @@ def output_word(tdata, tlast):
 
 def sample_of(tdata, stream, chain):
     return unpack(tdata >> (32 * (4 * chain + stream)))
+
+
+def full_scale(beats):
+    """1 when any I or Q value of the output beats is -32768 or +32767."""
+    for tdata, _ in beats:
+        for index in range(2 * CHAINS * MAX_STREAMS):
+            value = (tdata >> (16 * index)) & 0xFFFF
+            if value - (value >> 15 << 16) in FULL_SCALE_VALUES:
+                return 1
+    return 0
+
+
+def status_full_scale(error, beats, previous):
+    """STATUS.FULL_SCALE after a recorded outcome with this error code."""
+    if error == ERROR_NONE:
+        return full_scale(beats)
+    if error == ERROR_FORMAT:
+        return 0
+    if error == ERROR_CORE_RESET:
+        return previous
+    raise ValueError(f"STATUS.ERROR {error} is not 0, 1 or 2")

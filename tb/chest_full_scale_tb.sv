@@ -1,7 +1,7 @@
-// Self-checking top-level testbench of chest
+// Top-level testbench of chest with the STATUS.FULL_SCALE checks of release 1.2
 `timescale 1ns/1ps
 
-module chest_tb;
+module chest_full_scale_tb;
 
   // register map
   localparam logic [7:0] REG_CTRL        = 8'h00;
@@ -510,6 +510,43 @@ module chest_tb;
   int           core_reset_count = 0;
   int           out_held_resets = 0;
 
+  // Full-scale flag
+  // Every STATUS read is judged. A recorded done with ERROR 0 takes the flag of the beats received
+  // since the last tone 0, ERROR 1 takes 0, and ERROR 2 and an accepted START keep the value.
+  // A START accepted before its NDP's outcome was read leaves that outcome's code unknown, so the
+  // flag is not judged until the code is learned or a later outcome is read.
+  bit fs_seen = 1'b0;
+  bit fs_expected = 1'b0;
+  bit fs_known = 1'b1;
+  bit fs_open = 1'b0;
+  bit fs_unresolved = 1'b0;
+  bit fs_restart_valid = 1'b0;
+  bit fs_restart_seen = 1'b0;
+  int fs_checks = 0;
+  int fs_set = 0;
+  int fs_unjudged = 0;
+
+  function automatic bit full_scale_beat(input logic [255:0] data);
+    for (int i = 0; i < 16; i++)
+      if (data[16 * i +: 16] == 16'h8000 || data[16 * i +: 16] == 16'h7fff)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit full_scale_stored(input int ndp);
+    for (int k = 0; k < 512; k++)
+      if (full_scale_beat(out_mem[ndp_out_base[ndp] + k][255:0]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int first_full_scale_tone(input int ndp);
+    for (int k = 0; k < 512; k++)
+      if (full_scale_beat(out_mem[ndp_out_base[ndp] + k][255:0]))
+        return k;
+    return -1;
+  endfunction
+
   task automatic expect_output(input int tag);
     out_item_t item;
     int n;
@@ -569,6 +606,10 @@ module chest_tb;
           error($sformatf("m_axis: unexpected beat (tlast %b, tdata[31:0] %08h)", m_axis_tlast, m_axis_tdata[31:0]));
         else begin
           expected = expected_queue.pop_front();
+          if (expected.tone == 0)
+            fs_seen = 1'b0;
+          if (full_scale_beat(m_axis_tdata))
+            fs_seen = 1'b1;
           compare_beat(expected, {m_axis_tlast, m_axis_tdata});
           if (expected.tone == 511)
             tag_out_last[expected.tag] = clk_cycle + 1;
@@ -758,9 +799,43 @@ module chest_tb;
     apb_idle_at = $realtime;
   endtask
 
+  task automatic full_scale_observe();
+    if (apb_write && apb_addr == REG_CTRL && apb_wdata[0] && apb_slverr !== 1'b1) begin
+      if (fs_open) begin
+        fs_restart_valid = !fs_unresolved;
+        fs_restart_seen = fs_seen;
+        fs_unresolved = 1'b1;
+        fs_known = 1'b0;
+      end
+      fs_open = 1'b1;
+    end else if (!apb_write && apb_addr == REG_STATUS && !apb_aborted && apb_slverr === 1'b0) begin
+      if (fs_open && apb_rdata[1:0] === 2'b10) begin
+        fs_open = 1'b0;
+        fs_unresolved = 1'b0;
+        if (apb_rdata[3:2] === 2'd0) begin
+          fs_expected = fs_seen;
+          fs_known = 1'b1;
+        end else if (apb_rdata[3:2] === 2'd1) begin
+          fs_expected = 1'b0;
+          fs_known = 1'b1;
+        end
+      end
+      if (!fs_known)
+        fs_unjudged++;
+      else begin
+        fs_checks++;
+        if (fs_expected)
+          fs_set++;
+        if (apb_rdata[4] !== fs_expected)
+          error($sformatf("STATUS %08h: FULL_SCALE %b, expected %0d", apb_rdata, apb_rdata[4], fs_expected));
+      end
+    end
+  endtask
+
   initial forever begin
     wait (apb_request);
     apb_transfer();
+    full_scale_observe();
     if (apb_check) begin
       if (apb_aborted)
         error($sformatf("APB %s of %s aborted by the APB reset", pick(apb_write, "write", "read"), reg_name(apb_addr)));
@@ -1046,6 +1121,11 @@ module chest_tb;
     logic [31:0] status;
     logic [31:0] ndp_cycles;
     logic [31:0] lane_cycles;
+    if (fs_unresolved && fs_restart_valid) begin
+      fs_unresolved = 1'b0;
+      fs_expected = format_error ? 1'b0 : fs_restart_seen;
+      fs_known = 1'b1;
+    end
     reg_read(REG_STATUS, status);
     if (status[3:0] !== 4'b0001)
       error($sformatf("%s: STATUS %08h after the next START, expected BUSY 1, DONE 0, ERROR 0", tag_name(tag), status));
@@ -2219,9 +2299,173 @@ module chest_tb;
     fail($sformatf("watchdog: test %s not finished after %0d clk cycles", test_name, watchdog_cycles));
   end
 
+
+  // full-scale tests
+  task automatic full_scale_intent(input bit value, input string what);
+    if (!fs_known || fs_expected !== value)
+      error($sformatf("%s: the beats received give FULL_SCALE %0d (known %0d), the case intends %0d", what, fs_expected, fs_known, value));
+  endtask
+
+  // STATUS is read between START and the input too, where the flag must still hold the last outcome's value.
+  task automatic full_scale_ndp(input int ndp);
+    int tag;
+    int discards;
+    logic [31:0] status;
+    new_tag(ndp, tag);
+    program_ndp(ndp);
+    expect_output(tag);
+    start();
+    reg_read(REG_STATUS, status);
+    if (status[1:0] !== 2'b01)
+      error($sformatf("%s: STATUS %08h after START, expected BUSY 1 and DONE 0", tag_name(tag), status));
+    send_input(tag);
+    wait_done(tag_name(tag));
+    check_done(tag, 0, -1, discards);
+    full_scale_intent(full_scale_stored(ndp), tag_name(tag));
+  endtask
+
+  // LTF count 1, with a wrong symbol index on the third beat and the rest of the symbol discarded
+  task automatic format_error_ndp(input int ndp);
+    int tag;
+    int discards;
+    logic [66:0] beat;
+    new_tag(ndp, tag);
+    program_ndp(ndp);
+    start();
+    for (int i = 0; i < 512; i++) begin
+      beat = stored_beat(ndp, i);
+      if (i == 2)
+        beat[65:64] = 2'd1;
+      push_beat(beat, tag, 1'b0);
+    end
+    wait_done("format error on the third beat");
+    check_done(tag, 1, -1, discards);
+    full_scale_intent(1'b0, "format error on the third beat");
+  endtask
+
+  // A core reset once the NDP's first full-scale beat has been sent, before its last beat
+  task automatic reset_in_readout(input int ndp);
+    int tag;
+    int tone;
+    int discards;
+    tone = first_full_scale_tone(ndp);
+    if (tone < 0 || tone > 500)
+      fail($sformatf("%s #%0d has no full-scale beat before tone 500", case_names[ndp_case[ndp]], ndp - case_first[ndp_case[ndp]]));
+    new_tag(ndp, tag);
+    program_ndp(ndp);
+    expect_output(tag);
+    start();
+    send_input(tag);
+    while (pending_beats(tag) > 511 - tone)
+      @(negedge clk);
+    clk_cycles(random_control(8));
+    random_phase();
+    reset_pulse(1'b1, 1'b0);
+    wait_done($sformatf("core reset in readout after tone %0d", tone));
+    check_done(-1, 2, -1, discards);
+  endtask
+
+  task automatic test_full_scale();
+    int hot;
+    int near;
+    int one;
+    int two;
+    int four;
+    load_case("full_scale", hot);
+    load_case("near_full_scale", near);
+    load_case("ltf1", one);
+    load_case("ltf2", two);
+    load_case("ltf4", four);
+    enable_irq();
+    in_gap_percent = 10;
+    out_ready_percent = 80;
+
+    // each LTF count, reaching full scale and not
+    full_scale_ndp(hot);
+    full_scale_ndp(one);
+    full_scale_ndp(hot + 1);
+    full_scale_ndp(near);
+    full_scale_ndp(hot + 2);
+    full_scale_ndp(near + 2);
+    full_scale_ndp(hot + 3);
+    full_scale_ndp(two);
+    full_scale_ndp(hot + 4);
+    full_scale_ndp(near + 3);
+    full_scale_ndp(four);
+    full_scale_ndp(near + 1);
+
+    // Stream 3 alone reaches full scale, and its macro keeps those words under the next NDPs.
+    full_scale_ndp(hot + 5);
+    full_scale_ndp(one);
+    full_scale_ndp(hot + 5);
+    full_scale_ndp(two);
+
+    // full scale, then a format error
+    full_scale_ndp(hot + 1);
+    format_error_ndp(one);
+    full_scale_ndp(one);
+    if (fs_set < 8 || fs_checks < 2 * ndps_checked - 2)
+      error($sformatf("full_scale: %0d STATUS reads judged with the flag set, %0d in all, for %0d NDPs", fs_set, fs_checks, ndps_checked));
+  endtask
+
+  task automatic test_full_scale_resets();
+    int hot;
+    int one;
+    int two;
+    logic [31:0] status;
+    load_case("full_scale", hot);
+    load_case("ltf1", one);
+    load_case("ltf2", two);
+    enable_irq();
+    in_gap_percent = 10;
+    out_ready_percent = 80;
+
+    // core reset in readout after a full-scale NDP, then a format error
+    full_scale_ndp(hot);
+    reset_in_readout(hot + 1);
+    full_scale_intent(1'b1, "core reset in readout after a full-scale NDP");
+    format_error_ndp(one);
+    full_scale_ndp(two);
+
+    // the same after an NDP below full scale
+    reset_in_readout(hot + 3);
+    full_scale_intent(1'b0, "core reset in readout after an NDP below full scale");
+    full_scale_ndp(hot + 2);
+    reset_in_readout(hot);
+    format_error_ndp(one);
+
+    // APB reset after a full-scale done, then a core-reset outcome, which keeps the reset value
+    full_scale_ndp(hot + 4);
+    random_phase();
+    reset_pulse(1'b0, 1'b1);
+    first_access();
+    reg_read(REG_STATUS, status);
+    if (status !== 32'h0)
+      error($sformatf("STATUS %08h after an APB reset that followed a full-scale done, expected 0", status));
+    enable_irq();
+    reset_in_readout(hot + 5);
+    full_scale_intent(1'b0, "core reset in readout after an APB reset");
+    full_scale_ndp(hot + 5);
+    full_scale_ndp(one);
+    if (fs_set < 4 || fs_checks < 2 * ndps_checked - 2)
+      error($sformatf("full_scale_resets: %0d STATUS reads judged with the flag set, %0d in all, for %0d NDPs", fs_set, fs_checks, ndps_checked));
+  endtask
+
   // Power-up. With +reset=MODE every reset is exactly 20 ns and starts once both clocks run: both resets
   // together, or the core's or the APB side's alone, with the other domain reset after it.
   string reset_mode = "";
+
+  // In mode apb the core runs from its start state after the first APB reset and may record a done
+  // of unknown flag, so we judge from the first outcome with ERROR 0 or 1 after it.
+  int fs_apb_resets = 0;
+
+  initial forever begin
+    @(negedge presetn);
+    fs_apb_resets++;
+    fs_expected = 1'b0;
+    fs_known = !(reset_mode == "apb" && fs_apb_resets == 1);
+    fs_unresolved = 1'b0;
+  end
 
   task automatic power_up_core();
     if (held_tag >= 0)
@@ -2330,6 +2574,7 @@ module chest_tb;
     case (test_name)
       "workload": watchdog_cycles = 150000;
       "resets": watchdog_cycles = 400000;
+      "full_scale", "full_scale_resets": watchdog_cycles = 300000;
       default: watchdog_cycles = 120000;
     endcase
 
@@ -2373,6 +2618,8 @@ module chest_tb;
       "resets": test_resets();
       "derotation": test_derotation();
       "random_start": test_random_start();
+      "full_scale": test_full_scale();
+      "full_scale_resets": test_full_scale_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2381,6 +2628,8 @@ module chest_tb;
       error($sformatf("%0d expected output beat(s) never came", expected_queue.size()));
     note($sformatf("test %s: %0d NDP(s) checked, %0d input and %0d output beats, %0d clk cycles",
              test_name, ndps_checked, in_accepted, out_accepted, clk_cycle));
+    note($sformatf("full-scale: %0d STATUS read(s) judged, %0d with the flag set, %0d not judged",
+             fs_checks, fs_set, fs_unjudged));
     finish_run();
   end
 
