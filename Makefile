@@ -167,3 +167,13 @@ extra-bench:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Power by unit and kind from a whole sign-off run, with the workload's clock gate and
+# macro duties, for the run record
+POWER_RUN ?= $(BUILD)/signoff/chest
+POWER_TABLE ?= $(BUILD)/signoff/power_table.rst
+POWER_LIMITS ?= signoff/chest.limits.toml
+
+.PHONY: power-table
+power-table:
+	$(PYTHON) scripts/power_table.py $(POWER_RUN) --limits $(POWER_LIMITS) -o $(POWER_TABLE)
