@@ -21,6 +21,8 @@ unit-test:
 	$(PYTHON) tests/unit/front/run_front.py --work $(BUILD)/unit/front
 	bash tests/unit/lane/run.sh $(BUILD)/unit/lane
 	bash tests/unit/ctrl/run.sh $(BUILD)/unit/ctrl
+	SIMULATOR='$(SIMULATOR)' bash tests/unit/macro_gates/run.sh $(BUILD)/unit/macro_gates
+	SIMULATOR='$(SIMULATOR)' bash tests/unit/split_gate/run.sh $(BUILD)/unit/split_gate
 
 # Sign-off groups that need only the sources
 bench:
@@ -56,7 +58,7 @@ CHECK_VIEWS ?= $(VIEW_DIR)
 CHECK_CHAINS ?= $(BUILD)/scan/chains.txt
 CHECK_CONFIG ?= signoff/$(DESIGN).toml
 
-.PHONY: unit-breakdown checks clock-report clock-insertion loop-report flat-timing lockup-hops port-slack liberty-boundary utilization vt-share ir-sources reset-xcheck
+.PHONY: unit-breakdown checks clock-report clock-insertion loop-report loop-report-place flat-timing lockup-hops port-slack liberty-boundary utilization vt-share ir-sources reset-xcheck
 
 checks: clock-report clock-insertion loop-report flat-timing lockup-hops port-slack liberty-boundary utilization vt-share ir-sources reset-xcheck scan-check formal-lane-cycles formal-symbol-close
 
@@ -64,6 +66,12 @@ clock-report loop-report clock-insertion: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS)
 	@LAYOUT_FILE=$(CHECK_LAYOUT) EXTRACTED_SPEF=$(CHECKS)/$@.spef $(TIMING_REPORT) scripts/$(subst -,_,$@).tcl \
 	  > $(CHECKS)/$@.log 2>&1; status=$$?; tail -14 $(CHECKS)/$@.log; exit $$status
+
+# The loop report on the placement, with ideal clocks and estimated wires
+loop-report-place: $(BUILD)/place/$(DESIGN).def
+	@mkdir -p $(CHECKS)
+	@LAYOUT_FILE=$(BUILD)/place/$(DESIGN).odb IDEAL_CLOCKS=1 $(TIMING_REPORT) scripts/loop_report.tcl \
+	  > $(CHECKS)/loop-report-place.log 2>&1; status=$$?; tail -14 $(CHECKS)/loop-report-place.log; exit $$status
 
 # Flat timing: one session a mode, on the routed wires
 FLAT_TIMING_SDCS ?= $(FUNC_SDC) $(SHIFT_SDC)

@@ -13,6 +13,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/macro_gate_check.sv",
     "rtl/ram_256x128.sv",
     "rtl/regfile_128x64.sv",
     "rtl/regfile_64x64.sv",

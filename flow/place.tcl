@@ -21,6 +21,35 @@ source [file join [file dirname [info script]] pins.tcl]
 # Timing-driven placement, both corners loaded
 global_placement -timing_driven -density $density
 
+# Macro clock gates beside their clock pins
+# Each macro clock pin has a gate of its own. Left to the placer, the lower banks'
+# gates stood up to 28 um away in the corridor, so each gate is moved to the pin's
+# side of the macro, just outside the halo, and legalized from there.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set gate_clearance [expr {round(2.7 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} { continue }
+  foreach iterm [$gated_net getITerms] {
+    set macro [$iterm getInst]
+    if {![[$macro getMaster] isBlock]} { continue }
+    set pin [$iterm getBBox]
+    set outline [$macro getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gate_width [[$inst getMaster] getWidth]
+    if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
+      set x [expr {[$outline xMin] - $gate_clearance - $gate_width}]
+    } else {
+      set x [expr {[$outline xMax] + $gate_clearance}]
+    }
+    $inst setLocation $x [expr {$pin_y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

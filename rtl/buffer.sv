@@ -9,6 +9,7 @@ module buffer #(
 ) (
     input  logic                    clk,
     input  logic                    rst,
+    input  logic                    test_mode,
     input  logic [1:0]              owner,
 
     // capture
@@ -125,6 +126,7 @@ module buffer #(
 
         ram_256x128 u_ram (
             .clk          (clk),
+            .test_mode    (test_mode),
             .chip_enable  (chip_enable),
             .write_enable (write_enable),
             .address      (address),

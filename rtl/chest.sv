@@ -229,17 +229,25 @@ module chest #(
         .gated_clk   (phase_clk)
     );
 
-    // Derotation runs on despread's datapath, so despread's clock also runs
-    // while derotation works on a symbol. It stops with the phase clock, so
+    // Derotation runs on part of despread's datapath, so that part's clock also
+    // runs while derotation works on a symbol. It stops with the phase clock, so
     // that after a format error the borrowed datapath holds its state just as
-    // derotation does.
+    // derotation does. The rest of despread has a clock of its own.
     logic rotate;
+    logic despread_streams_clk;
 
     clock_gate u_gate_despread (
         .clk         (clk),
         .enable      (despread_active || (rotate && phase_active) || rst),
         .test_enable (test_mode),
         .gated_clk   (despread_clk)
+    );
+
+    clock_gate u_gate_despread_streams (
+        .clk         (clk),
+        .enable      (despread_active || rst),
+        .test_enable (test_mode),
+        .gated_clk   (despread_streams_clk)
     );
 
     clock_gate u_gate_readout (
@@ -285,6 +293,7 @@ module chest #(
     ) u_buffer (
         .clk            (buffer_clk),
         .rst            (rst),
+        .test_mode      (test_mode),
         .owner          (buffer_owner),
         .capture_ce     (capture_ce),
         .capture_we     (capture_we),
@@ -400,6 +409,7 @@ module chest #(
     // Despread
     despread u_despread (
         .clk           (despread_clk),
+        .streams_clk   (despread_streams_clk),
         .rst           (rst),
         .start         (despread_start),
         .ltf_count     (ltf_count),
@@ -435,6 +445,7 @@ module chest #(
         ) u_unit (
             .clk          (lane_clk),
             .rst          (rst),
+            .test_mode    (test_mode),
             .start        (lane_start),
             .ltf_count    (ltf_count),
             .win_start    (window_start),

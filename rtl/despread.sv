@@ -11,8 +11,14 @@
 // layout. Derotation, which always ends before despread starts, runs its
 // words through the read registers, stream 0's table and rotators and stream
 // 0's tone pipeline.
+//
+// Those parts, the control, the read registers and the accumulators run on
+// clk, which derotation also opens. The other streams' tables and rotators,
+// the later tone stages and the write staging run on streams_clk, which runs
+// only while despread is active.
 module despread (
     input  logic              clk,
+    input  logic              streams_clk,
     input  logic              rst,
     input  logic              start,
     input  logic [2:0]        ltf_count,
@@ -70,8 +76,11 @@ module despread (
     logic [1:0] scale_shift;
     logic       odd;
 
+    logic       busy_next;
+
     assign launch = start && !busy;
     assign count_next = launch ? 10'd0 : (busy ? count + 10'd1 : count);
+    assign busy_next = launch || (busy && count != 10'(LAST_COUNT));
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -109,6 +118,8 @@ module despread (
     // tree. Synthesis must keep these registers apart. A sample of an unused
     // symbol is selected by neither copy and enters as zero. Tone t takes its
     // second pair of symbols where the parity of the next count differs from t.
+    // Both copies are cleared while despread is idle, so that the accumulators
+    // hold still while derotation loads the read registers.
     logic [1:0][1:0][1:0] take_first;
     logic [1:0][1:0][1:0] take_second;
     logic [7:0]           ramp_odd;
@@ -119,8 +130,8 @@ module despread (
         for (int l = 0; l < 2; l++) begin
             for (int t = 0; t < 2; t++) begin
                 for (int c = 0; c < 2; c++) begin
-                    take_first[l][t][c] <= (count_next[0] == 1'(t)) && used[l];
-                    take_second[l][t][c] <= (count_next[0] != 1'(t)) && used[l+2];
+                    take_first[l][t][c] <= busy_next && (count_next[0] == 1'(t)) && used[l];
+                    take_second[l][t][c] <= busy_next && (count_next[0] != 1'(t)) && used[l+2];
                 end
             end
         end
@@ -294,7 +305,7 @@ module despread (
     for (genvar s = 0; s < 4; s++) begin : g_rom
         logic [9:0] table_phase;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge streams_clk) begin
             if (count == 10'(RAMP_PHASE_ZERO - 1)) begin
                 rom_phase[s] <= '0;
             end else begin
@@ -305,16 +316,23 @@ module despread (
         // Derotation holds its symbol's phase on stream 0's table
         if (s == 0) begin : g_shared
             assign table_phase = rotate ? rotate_phase : rom_phase[s];
+
+            phase_rom u_rom (
+                .clk    (clk),
+                .phase  (table_phase),
+                .cosine (rom_cos[s]),
+                .sine   (rom_sin[s])
+            );
         end else begin : g_own
             assign table_phase = rom_phase[s];
-        end
 
-        phase_rom u_rom (
-            .clk    (clk),
-            .phase  (table_phase),
-            .cosine (rom_cos[s]),
-            .sine   (rom_sin[s])
-        );
+            phase_rom u_rom (
+                .clk    (streams_clk),
+                .phase  (table_phase),
+                .cosine (rom_cos[s]),
+                .sine   (rom_sin[s])
+            );
+        end
     end
 
     // Ramp rotators: tone 2a, then tone 2a + 1 a cycle later, each from its
@@ -323,12 +341,15 @@ module despread (
     logic signed [15:0]          ramp_q [4][2];
 
     for (genvar s = 0; s < 4; s++) begin : g_ramp
+        logic            ramp_clk;
         logic [7:0][2:0] cos_digits;
         logic [8:0][2:0] difference_digits;
         logic [8:0][2:0] total_digits;
 
+        assign ramp_clk = (s == 0) ? clk : streams_clk;
+
         rotator_digits u_digits (
-            .clk               (clk),
+            .clk               (ramp_clk),
             .cosine            (rom_cos[s]),
             .sine              (rom_sin[s]),
             .cos_digits        (cos_digits),
@@ -362,7 +383,7 @@ module despread (
                 .SHIFT           (15),
                 .MAX_EXTRA_SHIFT (2)
             ) u_ramp (
-                .clk               (clk),
+                .clk               (ramp_clk),
                 .in_i              (ramp_in_i),
                 .in_q              (ramp_in_q),
                 .extra_shift       (shift),
@@ -385,13 +406,35 @@ module despread (
 
     always_ff @(posedge clk) begin
         pilot_center <= busy && is_pilot(9'(count - 10'(FILL_FIRST - 1)));
-        tone_i[1] <= ramp_i;
-        tone_q[1] <= ramp_q;
-        tone_i[2] <= filled_i;
-        tone_q[2] <= filled_q;
-        for (int k = 3; k <= 7; k++) begin
-            tone_i[k] <= tone_i[k-1];
-            tone_q[k] <= tone_q[k-1];
+    end
+
+    // Stream 0's first three stages carry derotation too, so they stay on clk
+    for (genvar s = 0; s < 4; s++) begin : g_pipe
+        if (s == 0) begin : g_shared
+            always_ff @(posedge clk) begin
+                tone_i[1][s] <= ramp_i[s];
+                tone_q[1][s] <= ramp_q[s];
+                tone_i[2][s] <= filled_i[s];
+                tone_q[2][s] <= filled_q[s];
+                tone_i[3][s] <= tone_i[2][s];
+                tone_q[3][s] <= tone_q[2][s];
+            end
+        end else begin : g_own
+            always_ff @(posedge streams_clk) begin
+                tone_i[1][s] <= ramp_i[s];
+                tone_q[1][s] <= ramp_q[s];
+                tone_i[2][s] <= filled_i[s];
+                tone_q[2][s] <= filled_q[s];
+                tone_i[3][s] <= tone_i[2][s];
+                tone_q[3][s] <= tone_q[2][s];
+            end
+        end
+
+        always_ff @(posedge streams_clk) begin
+            for (int k = 4; k <= 7; k++) begin
+                tone_i[k][s] <= tone_i[k-1][s];
+                tone_q[k][s] <= tone_q[k-1][s];
+            end
         end
     end
 
@@ -413,7 +456,7 @@ module despread (
     // later from further down. One select copy a stream.
     logic [3:0] write_chain_0;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge streams_clk) begin
         write_chain_0 <= {4{count[1:0] == 2'(WRITE_LOAD_FIRST)}};
     end
 

@@ -14,6 +14,7 @@ module lane #(
 ) (
     input  logic         clk,
     input  logic         rst,
+    input  logic         test_mode,
     input  logic         start,
     input  logic [2:0]   ltf_count,
     input  logic [8:0]   win_start,
@@ -48,6 +49,7 @@ module lane #(
     logic [2:0]      window_step;
     logic            transpose_out_start;
     logic [3:0][9:0] rotator_phase;
+    logic            rotator_enable;
 
     lane_ctrl #(
         .LANE  (LANE),
@@ -82,6 +84,7 @@ module lane #(
         .window_step              (window_step),
         .transpose_out_start      (transpose_out_start),
         .rotator_phase            (rotator_phase),
+        .rotator_enable           (rotator_enable),
         .done                     (done),
         .pair_cycles              (pair_cycles)
     );
@@ -100,6 +103,7 @@ module lane #(
 
     lane_store u_store (
         .clk           (clk),
+        .test_mode     (test_mode),
         .read_request  (read_request),
         .read_quad     (read_quad),
         .read_data     (store_data),
@@ -184,7 +188,17 @@ module lane #(
     );
 
     // W512 rotators
+    // They work only in F1 and I1, so their tables and pipelines have a clock
+    // of their own that stops in F2 and I2.
+    logic             rotator_clk;
     logic [3:0][31:0] rotated_data;
+
+    clock_gate u_gate_rotators (
+        .clk         (clk),
+        .enable      (rotator_enable || rst),
+        .test_enable (test_mode),
+        .gated_clk   (rotator_clk)
+    );
 
     for (genvar t = 0; t < 4; t++) begin : g_rotator
         logic signed [15:0] cosine;
@@ -195,7 +209,7 @@ module lane #(
         lane_phase_table #(
             .ROTATOR (t)
         ) u_table (
-            .clk    (clk),
+            .clk    (rotator_clk),
             .phase  (rotator_phase[t]),
             .cosine (cosine),
             .sine   (sine)
@@ -205,7 +219,7 @@ module lane #(
             .WIDTH (16),
             .SHIFT (15)
         ) u_rotator (
-            .clk         (clk),
+            .clk         (rotator_clk),
             .rst         (rst),
             .in_valid    (1'b1),
             .in_i        (quad_data[t][15:0]),

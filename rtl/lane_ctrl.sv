@@ -46,6 +46,7 @@ module lane_ctrl #(
     output logic [2:0]      window_step,
     output logic            transpose_out_start,
     output logic [3:0][9:0] rotator_phase,
+    output logic            rotator_enable,
 
     output logic            done,
     output logic [15:0]     pair_cycles
@@ -327,6 +328,25 @@ module lane_ctrl #(
             logic [9:0] angle;
             angle = group_base + 10'(t) * row_step;
             rotator_phase[t] <= i1_rotating ? 10'd0 - angle : angle;
+        end
+    end
+
+    // Rotator clock, from the first phase into the tables to the last rotated
+    // quad of F1 and I1, with a cycle to spare at each end
+    localparam int ROTATOR_CLOCK_LEAD = PHASE_LEAD + 1;
+    localparam int ROTATOR_CLOCK_SPAN = ROTATOR_CLOCK_LEAD + ROTATOR_LATENCY + 128 + 1;
+
+    function automatic logic in_span(input logic [9:0] value, input int first, input int length);
+        return value >= 10'(first) && value < 10'(first + length);
+    endfunction
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            rotator_enable <= 1'b0;
+        end else begin
+            rotator_enable <= next_busy
+                && (in_span(next_f1_time, F1_ROTATE - ROTATOR_CLOCK_LEAD, ROTATOR_CLOCK_SPAN)
+                    || in_span(next_i1_time, I1_ROTATE - ROTATOR_CLOCK_LEAD, ROTATOR_CLOCK_SPAN));
         end
     end
 

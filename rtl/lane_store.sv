@@ -8,6 +8,7 @@
 // data is registered on every output before the bank select.
 module lane_store (
     input  logic             clk,
+    input  logic             test_mode,
     input  logic             read_request,
     input  logic [6:0]       read_quad,
     output logic [3:0][31:0] read_data,
@@ -52,6 +53,7 @@ module lane_store (
 
     regfile_128x64 u_low (
         .clk           (clk),
+        .test_mode     (test_mode),
         .read_enable   (read_low),
         .read_address  (read_address),
         .read_data     (low_data),
@@ -62,6 +64,7 @@ module lane_store (
 
     regfile_64x64 u_upper_first (
         .clk           (clk),
+        .test_mode     (test_mode),
         .read_enable   (read_upper_first),
         .read_address  (read_address[5:0]),
         .read_data     (upper_first_data),
@@ -72,6 +75,7 @@ module lane_store (
 
     regfile_64x64 u_upper_second (
         .clk           (clk),
+        .test_mode     (test_mode),
         .read_enable   (read_upper_second),
         .read_address  (read_address[5:0]),
         .read_data     (upper_second_data),

@@ -64,6 +64,7 @@ module tb_ctrl;
     logic [15:0]            done_discards;
     logic [23:0]            done_ndp_cycles;
     logic [15:0]            done_lane_cycles;
+    logic                   done_full_scale;
     logic [2:0]             config_ltf_count;
     logic [3:0][9:0]        config_csd;
     logic [8:0]             config_window_start;
@@ -150,6 +151,7 @@ module tb_ctrl;
         .done_discards    (done_discards),
         .done_ndp_cycles  (done_ndp_cycles),
         .done_lane_cycles (done_lane_cycles),
+        .done_full_scale  (done_full_scale),
         .core_busy_sync   (core_busy_sync),
         .core_reset_sync  (core_reset_sync),
         .ltf_count        (config_ltf_count),
@@ -177,6 +179,7 @@ module tb_ctrl;
         .done_discards        (done_discards),
         .done_ndp_cycles      (done_ndp_cycles),
         .done_lane_cycles     (done_lane_cycles),
+        .done_full_scale      (done_full_scale),
         .core_busy            (core_busy),
         .ltf_count            (ltf_count),
         .csd                  (csd),
@@ -199,6 +202,7 @@ module tb_ctrl;
         .pair_cycles          (pair_cycles),
         .readout_start        (readout_start),
         .readout_done         (readout_done),
+        .readout_full_scale   (1'b0),
         .s_axis_tvalid        (s_axis_tvalid),
         .s_axis_tready        (s_axis_tready),
         .s_axis_tlast         (s_axis_tlast),

@@ -6,6 +6,7 @@ here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
 build="$(mkdir -p "${1:-$root/build/unit/despread}" && cd "${1:-$root/build/unit/despread}" && pwd)"
 rtl="$root/rtl"
+cells="${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/verilog/stdcell"
 jobs="${JOBS:-4}"
 
 arith_sources=(
@@ -18,6 +19,9 @@ arith_sources=(
 )
 memory_sources=(
     "$rtl/macros/fakeram_256x128.v"
+    "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+    "$rtl/clock_gate.sv"
+    "$rtl/macro_gate_check.sv"
     "$rtl/ram_256x128.sv"
 )
 despread_sources=(

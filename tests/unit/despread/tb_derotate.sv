@@ -53,6 +53,7 @@ module tb_derotate;
     // Despread stays idle and lends its datapath
     despread u_despread (
         .clk           (clk),
+        .streams_clk   (clk),
         .rst           (rst),
         .start         (1'b0),
         .ltf_count     (3'd4),
@@ -102,6 +103,7 @@ module tb_derotate;
     for (genvar n = 0; n < 4; n++) begin : g_ram
         ram_256x128 u_ram (
             .clk          (clk),
+            .test_mode    (1'b0),
             .chip_enable  (mem_ce[n] && rst === 1'b0),
             .write_enable (mem_we[n]),
             .address      (mem_addr[n]),

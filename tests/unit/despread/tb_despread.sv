@@ -26,6 +26,7 @@ module tb_despread;
 
     despread u_dut (
         .clk           (clk),
+        .streams_clk   (clk),
         .rst           (rst),
         .start         (start),
         .ltf_count     (ltf_count),
@@ -69,6 +70,7 @@ module tb_despread;
     for (genvar n = 0; n < 4; n++) begin : g_ram
         ram_256x128 u_ram (
             .clk          (clk),
+            .test_mode    (1'b0),
             .chip_enable  (mem_ce[n] && rst === 1'b0),
             .write_enable (mem_we[n]),
             .address      (mem_addr[n]),

@@ -39,6 +39,7 @@ module lane_tb;
         ) u_lane (
             .clk         (clk),
             .rst         (rst),
+            .test_mode   (1'b0),
             .start       (start),
             .ltf_count   (ltf_count),
             .win_start   (win_start),

@@ -6,6 +6,7 @@ here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
 build="$(mkdir -p "${1:-$root/build/unit/lane}" && cd "${1:-$root/build/unit/lane}" && pwd)"
 rtl="$root/rtl"
+cells="${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/verilog/stdcell"
 jobs="${JOBS:-4}"
 
 engine_sources=(
@@ -25,6 +26,9 @@ lane_sources=(
     "$rtl/window_mask.sv"
     "$rtl/macros/fakeregfile_128x64.v"
     "$rtl/macros/fakeregfile_64x64.v"
+    "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+    "$rtl/clock_gate.sv"
+    "$rtl/macro_gate_check.sv"
     "$rtl/regfile_128x64.sv"
     "$rtl/regfile_64x64.sv"
     "$rtl/lane_store.sv"
