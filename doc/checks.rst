@@ -481,70 +481,225 @@ Each check was run once on an input made bad on purpose.
      - the lane table with one stray line appended
      - the test fails on ``lane_phase_table.sv``
 
-Full-scale flag ECO
--------------------
+Extra bench
+-----------
 
-The ECO of release 1.2 has three checks of its own in ``eco/function.mk``.
-``make eco-function`` runs sign-off's lock, design, bench, coverage and
-mutant checks on the ECO's configuration, where the patched testbench is an
-extra bench beside the locked one. A release counts no extra bench, so
-``make eco-bench`` runs every entry of that extra bench in the simulator on
-the patched RTL and fails unless each run ends with ``BENCH PASS``. ``make
-eco-reset-xcheck`` runs the reset simulation on the patched RTL. That script
-finds the design's files from the folder of its design file, while
-``eco/design.json`` names them from the project root as sign-off does, so the
-target writes a copy whose names start in the patched tree.
+Sign-off takes at most twelve runs of a bench, so three runs of the testbench
+stand in the ``[[extra_bench]]`` entry of ``signoff/chest.toml`` rather than
+in ``design.json`` (*Top-level testbench*, section Runs). Sign-off counts them
+for coverage and mutants, but a release counts no extra bench, so ``make
+signoff`` also runs ``make extra-bench``. The target takes the entry's runs
+from the configuration and runs each in the simulator on the RTL of
+``design.json``, and it fails unless every run ends with ``BENCH PASS``. An
+entry with no runs, or a configuration that cannot be read, fails it too.
+It was seen to fail on a bad input: with one run's test renamed to a test that
+the testbench does not know, the run stopped with ``ERROR: unknown test`` and
+the target reported 2 of 3 runs passed and failed.
+
+
+Power table
+-----------
+
+Sign-off gives the block's power as one figure, ``power_mw``, at TT over the
+sustained workload. ``scripts/power_table.py`` divides that figure by unit and
+kind for the run record, so that each power change of release 1.3 can be
+shown where it lands. ``make power-table`` runs it on the folder of a whole
+sign-off run, ``$(BUILD)/signoff/chest`` unless ``POWER_RUN`` names another,
+and writes the reStructuredText tables to ``$(BUILD)/signoff/power_table.rst``
+(``POWER_TABLE``). The table has no limit of its own, since the power goal is
+sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - input
+     - use
+   * - ``power/instances.tsv``
+     - internal, switching, leakage and total power of every leaf instance
+   * - ``activity/activity.tcl``
+     - rate and duty of every pin over the workload, as sign-off applied them
+   * - ``report.json``
+     - the figure ``power_mw``, which the table must add up to
+   * - ``signoff/chest.limits.toml`` (``POWER_LIMITS``)
+     - ``[power] macro_mw``, the analysis power that sign-off adds to every
+       macro instance
+
+An instance's unit is the first part of its hierarchical name, such as
+``u_despread`` or ``u_lane[0].u_unit``, and each block clock gate
+(``u_gate_buffer``) and synchronizer is a unit of its own. Cells with flat
+names, that is synthesis's gates (``_123456_``) and the buffers, latches and
+tree cells that the flow adds, go into one row that is not split by unit.
+Their nets carry flat names too (``_000021_``, ``net7128``), so the driven net
+names no unit either. Following each gate to the first register that it feeds,
+as ``count_cells.py`` does for cell counts, would give it a unit, but a gate
+that feeds several units would then count with one of them, so the table
+leaves these cells unsplit. The kind comes from the cell. Macros are
+``fakeram*`` and ``fakeregfile*``, registers are the kit's flip-flops and
+latches (``SDF*``, ``DFF*``, ``DHL*``, ``DLL*``, ``ASYNC*``), clock gates are
+``ICG*``, the clock tree is the tree builder's ``clkbuf_*`` and ``clkload*``
+instances, and every other cell of the kit is other. The macros' analysis
+power stands in a column of its own.
+
+Below the power table, the script lists every clock gate with the duty of its
+``ENA`` pin and the rate of ``GCLK`` against its ``CLK`` and against ``clk``.
+It then lists every macro with the duty of each enable (``ce_in``, or
+``ren_in`` and ``wen_in``) and the rate of each clock pin against ``clk``, in
+clocks a cycle, since release 1.3 puts a gate in front of each of those pins.
+
+The script stops with exit 1 when an input is missing, when a row of the
+instance report has another header, another column count, a field that is not
+a number or parts that do not add up to its total, when an activity line has
+another form than sign-off writes or the file ends before sign-off's closing
+loop, when a gate or macro pin has no activity, when a cell matches no kind,
+when a macro has no analysis power in the limits, and when ``power_mw`` is
+missing. It also fails when its total differs from ``power_mw`` by more than
+0.05 mW, which catches an instance report cut short at a line's end. The tests
+in ``tests/test_power_table.py`` run it on a small run folder in
+``tests/cases/power_table`` and on broken copies of it.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 48 30
 
-   * - target
+   * - script
      - bad input
      - outcome
-   * - ``make eco-bench``
-     - a scratch copy of the patched testbench that expects FULL_SCALE 1
-       after a format error (``ECO_BENCH_FILE=`` the copy)
-     - 7 of 12 runs passed, for example ``STATUS 00000006: FULL_SCALE 0,
-       expected 1`` in test=resets
-   * - ``make eco-bench``
-     - a scratch copy of the patched RTL whose core control loads readout's
-       flag also after a format error (``ECO_DESIGN_JSON=`` a design file
-       naming the copy), review case G3
-     - 11 of 12 runs passed, test=full_scale failed with ``STATUS 00030016:
-       FULL_SCALE 1, expected 0``
-   * - reset simulation on the patched RTL
-     - a scratch copy of the patched RTL without the APB reset of ``irq``
-     - ``irq is x in APB reset``, 4 of 1,970 checks failed
-
-The reset simulation does not read STATUS, so it passed on a copy without the
-APB reset of FULL_SCALE. ``make eco-bench`` fails on that copy, with 5 of 12
-runs passed, because the simulator starts every register unknown and the
-testbench judges bit 4 at the first STATUS read (``STATUS 000000X0:
-FULL_SCALE x, expected 0``).
+   * - power table
+     - run T19's run folder with the row of buffer macro 2 removed from the
+       instance report
+     - total 72.331 mW differs from ``power_mw`` 79.990 mW by -7.658 mW
+   * - power table
+     - the same report cut short after 10 MB, and the activity file cut
+       short after 400,000 lines
+     - 1 column where 6 were expected on line 197,123, and a missing
+       closing loop
 
 
-The ECO's layout scripts stop on their own findings. The proof of the placed
-ECO netlist, ``make eco-equiv-place``, must end EQUIVALENT before
-``eco/route.tcl`` runs, and ``eco/cones.py`` refuses a patched netlist that has
-no new register or that lost a release register.
+Macro clock gates
+-----------------
+
+Each macro wrapper (``ram_256x128``, ``regfile_128x64``, ``regfile_64x64``)
+gates every macro clock pin with that port's own enable, and holds the
+simulation check ``macro_gate_check``, which runs in every simulation of the
+RTL. In functional mode the check fails on a macro clock edge that carries no
+access (chip enable, or the port's read or write enable), and it counts
+accesses and edges, so an access that gets no edge fails too. In test mode the
+gates are open and the check is off.
+
+``tests/unit/macro_gates/run.sh`` drives the three wrappers from one bench
+with random enables, addresses and data, in stretches of heavy and light
+traffic, and compares the read data of every cycle with reference arrays in
+the bench. A register file read never takes the address written on the same
+edge, since the two-clock macros do not define that case. The enables start
+unknown for four cycles, as before a reset, and the bench then runs 4,000
+functional cycles, 1,000 cycles in test mode and 4,000 functional cycles
+again. In test mode each of the five gated clocks must pass every edge of
+``clk`` while the checks stay quiet. At the end the access count of each check
+must equal the bench's own, which shows that the checks ran. ``make
+unit-test`` runs the bench with seeds 1 and 2, in the simulator of
+``tools/tools.mk`` (``SIMULATOR``), in well under a second each.
+
+The script then runs the same bench on copies made in its build folder. Each
+copy must fail with the message below, or the script fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 18 44 38
 
-   * - step
+   * - run
      - bad input
      - outcome
-   * - ``make eco-equiv-place``
-     - the placed ECO netlist against release 1.1's RTL instead of the patched
-       copy (``ECO_RTL_FILES=`` the release files, into a scratch folder)
-     - NOT-EQUIVALENT, exit 1, 3,672 registers without a partner
-   * - ``eco/cones.py``
-     - release 1.1's synthesized netlist in place of the patched one
-     - ``the patched netlist has no new register``, exit 1
+   * - ``tied_high``
+     - ``ram_256x128`` with its gate enable tied high, so the macro is clocked
+       in idle cycles
+     - ``macro clock edge without an access``
+   * - ``wrong_port``
+     - ``regfile_128x64`` whose read gate takes the write enable, so reads
+       without a write get no edge
+     - ``1 accesses but 0 macro clock edges``, and wrong read data
+   * - ``bad_data``
+     - ``ram_256x128`` writing inverted data, which the gate check cannot see
+     - ``ram_256x128 read data ..., expected ...`` from the reference arrays
+   * - ``no_test_mode``
+     - ``macro_gate_check`` without its test-mode condition
+     - ``macro clock edge without an access`` in the test-mode stretch
 
-The other stops in ``eco/edit.tcl``, ``eco/route.tcl`` and ``eco/repair.tcl``
-(a start cell moved by legalization, a port without an input buffer, a touched
-net missing from the database, router violations, negative hold after repair)
-were not tried on a bad input.
+
+Despread gate after a format error
+----------------------------------
+
+The part of despread on ``despread_clk`` (the read registers, the
+accumulators, stream 0's table, digits and ramp rotators and stream 0's first
+three tone stages) runs while despread is active, or while derotation works
+on a symbol and the phase clock runs. The rest of despread runs on
+``despread_streams_clk``, only while despread is active. A format error stops
+the phase clock, and both parts must then hold their state until the next
+START, which must give an exact NDP (*chest specification*, sections
+Derotation in place and Despread and cyclic-shift removal).
+
+``tests/unit/split_gate/run.sh`` runs a bench of the whole block,
+``split_gate_tb``, written for this case. ``vectors.py`` takes the first NDP
+of case ltf4, breaks one beat of symbol 2, so that capture ends with a format
+error while derotation works on symbol 1, and appends the first NDP of case
+streams. It runs the model on that NDP and stops when the model's beats differ
+from the case's. The bench configures and starts the broken NDP, feeds every
+beat at one a cycle and reads STATUS at its done, which must show ERROR 1. It
+then configures the good NDP, holds that NDP's tone 0 at the input for 300
+cycles after the broken NDP's last beat has been discarded, and writes START.
+Every output beat of the good NDP is compared with the model. STATUS at its
+done must show ERROR 0 and the model's FULL_SCALE, and the DISCARDS of the two
+dones must add up to the beats sent from the bad beat on.
+
+The hold check looks inside the design by hierarchical names. At the first
+falling clock edge after the error at which the phase clock's enable is low,
+it stores 246 registers: despread's control, read registers, sample selects, P
+signs and accumulators, stream 0's table, digits and rotator stages, every
+ramp output and tone stage, despread's registers on the streams clock,
+derotation's state and the phase unit's angles and valid bits. It compares
+them at every falling edge until the core takes the START. It also counts the
+edges of ``despread_clk`` and ``phase_clk`` in that time, and those of
+``despread_streams_clk`` from the transfer of the bad beat. A changed register
+or an edge fails the run, and so does a run in which derotation was not
+working when the phase clock stopped. Both runs take about a second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - run
+     - bad beat
+     - result
+   * - ``read_held``
+     - symbol index 3 on tone 200 of symbol 2
+     - derotation of symbol 1 held at step 185 with a read in its port
+       registers, 246 registers unchanged over 1,954 cycles, no gated clock
+       edge, 512 exact beats, DISCARDS 3 and 821
+   * - ``write_held``
+     - ``tlast`` on tone 201 of symbol 2
+     - held at step 186 with a write, unchanged over 1,953 cycles, no edge,
+       512 exact beats, DISCARDS 3 and 820
+
+The bench starts from unknown registers in a four-state simulation, so a
+register that was never loaded compares as unknown against unknown and would
+not show a change from one unknown value to another. The check covers only
+the registers it names, so a register added to the borrowed part later needs
+a line in the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - run
+     - bad input
+     - outcome
+   * - ``gate_runs_on``
+     - a copy of ``chest.sv`` in the build folder whose ``despread_clk``
+       enable is ``despread_active || rotate || rst``, so the gate keeps
+       running after the error, with the bad beat of ``write_held``
+     - ``u_despread.read_word changed in cycle 1 after the phase clock
+       stopped``, 171 changes and 1,953 edges of ``despread_clk``. The good
+       NDP's 512 beats were still exact, so only the hold check finds it.
+   * - ``wrong_beat``
+     - the vectors of ``read_held`` with one bit of expected beat 300 flipped
+     - ``beat 300: got ..., expected ...``

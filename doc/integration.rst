@@ -527,9 +527,10 @@ and fields are release 1.1's. The ID register reads 0x4348_0101 in both
 releases, so software cannot tell them apart by it and must know which
 release the SoC carries before it trusts bit 4.
 
-The SoC takes release 1.2's abstract and Liberty models from
-``views/full_scale/`` (``make eco-views`` builds all views of the ECO into
-``build/full_scale/views/``, GDS, netlist and SPEF included). The models are
+Commit cb0a87d builds and signs off releases 1.1 and 1.2, and the SoC takes
+release 1.2's views from that commit. Its abstract and Liberty models are
+committed there in ``views/full_scale/``, and the same commit builds the
+ECO's other views, GDS, netlist and SPEF included. The models are
 written and trimmed as release 1.1's are, so the sections above hold for them
 too. The routed ECO adds 539 cells (seven registers and 532 gates), removes
 14, moves none, and reroutes 1,288 nets, mostly short ones in readout, core

@@ -354,11 +354,13 @@ shift, which gives exactly rot(y, theta_n, 15). The rotated tones pass through
 the first three stages of stream 0's tone pipeline, and the word to be written
 is taken from its second and third stages in the cycle of the write. The pilot
 fill is off outside despread, so those stages hold the rotated tones
-unchanged. The despread clock runs whenever derotation works on a symbol and
-the phase clock runs, so after a format error the borrowed datapath holds its
-state just as derotation does. The latency from the phase register to the
-rotated samples is that of despread's own ramp (table, digits and rotator), so
-the port schedule above holds.
+unchanged. The borrowed part of despread is on ``despread_clk``, which runs
+whenever derotation works on a symbol and the phase clock runs, so after a
+format error the borrowed datapath holds its state just as derotation does.
+The rest of despread stays stopped meanwhile (section Despread and
+cyclic-shift removal, Clock split). The latency from the phase register to
+the rotated samples is that of despread's own ramp (table, digits and
+rotator), so the port schedule above holds.
 
 Symbols 1 to L - 2 are derotated while later symbols are captured. Capture
 then writes macro n + 1 and reads macro 0, so macro n is free. The last
@@ -459,6 +461,42 @@ tone 4j + t in bits [32t + 31 : 32t] as a packed sample. Group j of the
 capture layout is exactly addresses 2j and 2j + 1, and a group is written only
 after both its addresses were read, so no word is overwritten before it is
 read. Macros s >= L are not written and keep whatever they held.
+
+Clock split
+~~~~~~~~~~~
+
+Despread has two clocks, so that derotation, which borrows only part of the
+unit, does not clock the whole of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - clock
+     - runs while
+     - registers
+   * - ``despread_clk``
+     - despread is active, or derotation works on a symbol and the phase
+       clock runs
+     - control and buffer port, read registers, sample selects, P signs,
+       accumulators, stream 0's phase table, digits and ramp rotators, and
+       stages 1 to 3 of stream 0's tone pipeline
+   * - ``despread_streams_clk``
+     - despread is active
+     - ramp phases of all four streams, the phase tables, digits and ramp
+       rotators of streams 1 to 3, stages 1 to 3 of streams 1 to 3, stages 4
+       to 7 of every stream, and the write select
+
+The accumulators stay on ``despread_clk`` beside the read registers, because
+the worst paths into them start there, and a gate between the two would add
+clock divergence to every one of those paths. Derotation loads the read
+registers while despread is idle, so the accumulators' inputs are held off
+instead. Their sample selects (``take_first`` and ``take_second``) are
+registers, cleared whenever despread will not be busy in the next cycle, so
+the accumulators' inputs hold at zero while despread is idle and no logic
+level is added in front of the one-cycle loop. Stream 0's ramp phase can move
+to ``despread_streams_clk``, because derotation drives stream 0's table from
+its own phase register.
 
 
 Denoise lane
@@ -569,6 +607,16 @@ the full one over all of these phases. In the same way path 2 of the engine
 only meets even powers of W32, which fold onto the octant angles 0, 64 and 128,
 and its multiplier has rows for those three alone.
 
+The rotators work only in F1 and I1, so the four rotators and their phase
+tables run on a clock of their own, gated by ``rotator_enable`` from
+``lane_ctrl``. Like the other datapath controls, the enable is registered from
+the timer of the next cycle. It is high from four cycles before the first
+sample of F1 or I1 reaches the rotators (the three cycles by which the
+phases lead the samples, and one to spare) until one cycle after the pass's
+last rotated quad is written. The window mask stays on the lane's clock,
+because its four keep registers must read 1 outside F2, where every tap is
+kept.
+
 The kit's flops have only an inverted output, and synthesis keeps the
 polarity that the RTL gives a register, so a delay line of equal stages
 would need an inverter behind every flop. The lines of the butterflies, of
@@ -599,8 +647,9 @@ Lane store
 ~~~~~~~~~~
 
 The lane store is one 128x64 and two 64x64 two-clock macros, 16 kbit, exactly
-one vector of 512 samples at 32 bits. Both ports of each macro are on
-``clk``. We keep it as 128 quads of four samples, quad q = 8 n1 + g holding
+one vector of 512 samples at 32 bits. Both ports of each macro are on the
+lane's clock, each through a gate of its own that its enable opens (section
+Memories). We keep it as 128 quads of four samples, quad q = 8 n1 + g holding
 four samples of row n1. Samples 0 and 1 of a quad are in the 128x64 file at
 address q, and samples 2 and 3 in one of the two 64x64 files, the first for
 n1 < 8 and the second for n1 >= 8, at address q mod 64.
@@ -822,6 +871,25 @@ register. That register therefore sits in the channel beside the macro pins.
 The macros' Liberty is a typical-only view, so every figure that rests on it
 is an estimate.
 
+Each wrapper also gates its macro's clock. The macro model charges power on
+every edge of a clock pin, whether or not the macro is enabled, so every clock
+pin has a gate of its own that passes only the edges of cycles in which that
+port is used. The 256x128 macro's gate takes the chip enable, and each
+register file has a gate on ``rclk`` with the read enable and one on ``wclk``
+with the write enable. These enables are registers, reaching the gate through
+at most the buffer's owner select, so the gate's enable path is short. The
+macros have no reset, so unlike the gates in front of registers these enables
+are not ORed with the reset. Their test enable is ``test_mode``. A simulation
+check in every wrapper (``macro_gate_check``, left out of synthesis) asserts
+that in functional mode every edge that the gate passes carries an access and
+that no access is lost. It counts accesses on the wrapper's clock and edges on
+the gated clock and compares the two counts at every falling edge.
+
+The placement script moves each macro gate next to its clock pin, on the pin
+side of the macro just outside its halo, before legalization. Left to the
+placer, the gates of the lower buffer macros stood up to 28 um away in the
+corridor.
+
 
 Clocks, resets and modes
 ------------------------
@@ -857,10 +925,11 @@ Every register with a reset uses a synchronous reset from its domain's
 synchronizer, because the kit's scan flops have no asynchronous reset, and the
 synchronizer flops have none either. Every register of a domain therefore
 enters and leaves reset on the same edge. Datapath registers that are always
-written before they are used have no reset. Every clock-gate enable is ORed
-with its domain's synchronized reset, so a gated register still sees its
-reset. With ``test_mode`` high the synchronizers are bypassed and both resets
-come straight from their pins, under the tester's control. What each reset
+written before they are used have no reset. The enable of every clock gate
+in front of registers is ORed with its domain's synchronized reset, so a gated
+register still sees its reset. With ``test_mode`` high the synchronizers are
+bypassed and both resets come straight from their pins, under the tester's
+control. What each reset
 does at the ports, and its minimum length of 20 ns, are specified in *chest
 ports and registers*.
 
@@ -910,10 +979,62 @@ the APB side loads it into STATUS.FULL_SCALE with them on a recorded done. A
 core-reset outcome loads none of them.
 
 Clock gates (ICGx2_ASAP7_75t_R behind the ``clock_gate`` wrapper) sit in front
-of every unit and every register bank with an enable. Their test enable is
-``test_mode``, so in test mode every clock runs and shift reaches every flop.
-The gates that synthesis infers stand for the enables of their registers, so
-they get ``scan_en`` on their test enable when the scan flops are swapped in:
+of every datapath unit, of the parts of despread and of the lane that work
+only part of the time, and of every macro clock pin. The gates written in the
+RTL are listed below. Every gate in front of registers also has the reset
+ORed into its enable, which the table leaves out. Core control (``u_ctrl``)
+and the reset synchronizers run on ``clk`` itself, and the APB registers on
+``pclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - gate
+     - enable
+     - clocks
+   * - ``u_gate_capture``
+     - ``capture_active``
+     - capture
+   * - ``u_gate_phase``
+     - ``phase_active``
+     - common phase and derotation control (``u_phase``, ``u_derotate``)
+   * - ``u_gate_despread``
+     - ``despread_active``, or ``rotate`` with ``phase_active``
+     - ``despread_clk``, the part of despread that derotation borrows, with
+       the accumulators (section Despread and cyclic-shift removal, Clock
+       split)
+   * - ``u_gate_despread_streams``
+     - ``despread_active``
+     - ``despread_streams_clk``, the rest of despread
+   * - ``u_gate_readout``
+     - ``readout_active``
+     - readout
+   * - ``u_gate_buffer``
+     - ``buffer_active``
+     - the buffer's owner selects and read-return select, and the four
+       macro gates
+   * - ``u_lane[0].u_gate``
+     - ``lane_active``
+     - the lane, with its rotator gate and its store's macro gates
+   * - ``u_gate_rotators`` in the lane
+     - ``rotator_enable``
+     - the four W512 rotators and their phase tables
+   * - ``u_gate`` in each ``ram_256x128`` (4)
+     - chip enable
+     - ``clk`` of the 256x128 macro
+   * - ``u_read_gate`` in each register file wrapper (3)
+     - read enable
+     - ``rclk`` of the register file
+   * - ``u_write_gate`` in each register file wrapper (3)
+     - write enable
+     - ``wclk`` of the register file
+
+Synthesis infers more gates, one for each register bank with an enable of
+four bits or more. The written gates take ``test_mode`` on their test enable,
+so in test mode every clock runs and shift reaches every flop. The gates that
+synthesis infers stand for the enables of their registers, so they get
+``scan_en`` on their test enable when the scan flops are swapped in:
 they open while the chains shift and gate as their enables say in every other
 cycle, so the function in test mode is the function outside it. With
 ``test_mode`` there, every register behind them would load on every clock in
@@ -1130,8 +1251,9 @@ Clock tree
 
 The tree starts at the west pin and runs east along the corridor, with LVT
 buffers and wires estimated on M5 and M6, and branches north and south into
-the lane, the channel and the strip. The macros' clock pins are on the
-register tree, not on a tree of their own. The targets are an insertion delay
+the lane, the channel and the strip. The macros' clock pins hang on the
+register tree, not on a tree of their own, each behind its own gate, which is
+placed beside the pin (section Memories). The targets are an insertion delay
 of at most 380 ps and a skew of at most 60 ps over every register and macro
 clock pin, because the receive FFT and the report engine run on this clock
 and their port budgets assume balanced trees. A project script measures both
@@ -1373,8 +1495,8 @@ of 1 on four streams), streams (a different channel on each stream) and
 workload (six back-to-back NDPs of random configuration). Release 1.2
 adds full_scale and near_full_scale, NDPs at each LTF count just above and
 just below full scale, which ``scripts/gen_full_scale_cases.py`` writes with
-the patched model. The patched testbench that runs them is described in
-*Top-level testbench*, section Full-scale flag bench of release 1.2.
+the model. The testbench's full-scale tests that run them are described in
+*Top-level testbench*, section Full-scale flag.
 
 Testbench
 ~~~~~~~~~
