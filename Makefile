@@ -58,14 +58,20 @@ CHECK_VIEWS ?= $(VIEW_DIR)
 CHECK_CHAINS ?= $(BUILD)/scan/chains.txt
 CHECK_CONFIG ?= signoff/$(DESIGN).toml
 
-.PHONY: unit-breakdown checks clock-report clock-insertion loop-report loop-report-place flat-timing lockup-hops port-slack liberty-boundary utilization vt-share ir-sources reset-xcheck
+.PHONY: unit-breakdown checks clock-report clock-insertion loop-report loop-report-place macro-gates flat-timing lockup-hops port-slack liberty-boundary utilization vt-share ir-sources reset-xcheck
 
-checks: clock-report clock-insertion loop-report flat-timing lockup-hops port-slack liberty-boundary utilization vt-share ir-sources reset-xcheck scan-check formal-lane-cycles formal-symbol-close
+checks: clock-report clock-insertion loop-report macro-gates flat-timing lockup-hops port-slack liberty-boundary utilization vt-share ir-sources reset-xcheck scan-check formal-lane-cycles formal-symbol-close
 
 clock-report loop-report clock-insertion: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS)
 	@LAYOUT_FILE=$(CHECK_LAYOUT) EXTRACTED_SPEF=$(CHECKS)/$@.spef $(TIMING_REPORT) scripts/$(subst -,_,$@).tcl \
 	  > $(CHECKS)/$@.log 2>&1; status=$$?; tail -14 $(CHECKS)/$@.log; exit $$status
+
+# Macro clock gates on the routed wires at the slow corner
+macro-gates: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS)
+	@LAYOUT_FILE=$(CHECK_LAYOUT) LIB_CORNERS=slow EXTRACTED_SPEF=$(CHECKS)/macro-gates.spef $(TIMING_REPORT) scripts/macro_gates.tcl \
+	  > $(CHECKS)/macro-gates.log 2>&1; status=$$?; grep -v '^\[WARNING' $(CHECKS)/macro-gates.log | tail -14; exit $$status
 
 # The loop report on the placement, with ideal clocks and estimated wires
 loop-report-place: $(BUILD)/place/$(DESIGN).def

@@ -150,7 +150,22 @@ synthesis (``u_despread/acc_i[0][0][0][3]$_DFF_P_``) and hierarchical ones.
 ``LOOP_REGISTERS`` takes another pattern, and the report fails when nothing
 matches. For setup and hold at each corner it prints the worst path into the
 registers' data pins and the worst path that starts at one of them, which is
-the loop itself. Any negative slack fails.
+the loop itself. Any negative slack fails. ``make loop-report-place`` runs the
+same report on the placement, with ideal clocks and estimated wires, since
+the loop is judged there first.
+
+
+Macro clock gates
+-----------------
+
+``scripts/macro_gates.tcl`` (``make macro-gates``) reads the routed layout
+at the slow corner alone and follows every clock pin of every macro back to
+its driver. Each pin must be driven by a clock gate of its own, standing
+within 10 um of the pin, whose enable meets setup. It prints the pin, the
+gate, their distance and the enable's setup slack, and fails on a pin that is
+not connected or not behind a gate, on an enable with no timed path or with
+negative slack, on a gate further away, and when it does not find exactly ten
+clock pins.
 
 
 Flat timing
@@ -415,6 +430,10 @@ Each check was run once on an input made bad on purpose.
      - an older trial placement whose loop inputs miss setup, and a pattern
        that matches no register
      - -21 ps setup slack, no register found
+   * - macro gates
+     - release 1.2's routed layout, whose macro clock pins hang on the tree
+       without gates
+     - ten pins not driven by a clock gate, and none found
    * - SLVT share
      - a placement with every RVT cell renamed to SLVT, and a DEF cut short
      - 65.8 %, cut short
