@@ -1,4 +1,4 @@
-"""Writes the full-scale flag ECO's bench vectors in tests/cases, with the patched model."""
+"""Writes the full-scale flag's bench vectors in tests/cases."""
 
 import argparse
 import os
@@ -14,7 +14,7 @@ from chest_model import block, casefiles, readout, stimulus  # noqa: E402
 from gen_cases import STANDARD_CSD, random_channel  # noqa: E402
 
 if not hasattr(readout, "full_scale"):
-    sys.exit("gen_full_scale_cases: the model has no full-scale flag; run the copy that make eco-source patches")
+    sys.exit("gen_full_scale_cases: the model has no full-scale flag")
 
 
 FULL_SCALE = (32767, -32768)
