@@ -408,32 +408,53 @@ module despread (
         pilot_center <= busy && is_pilot(9'(count - 10'(FILL_FIRST - 1)));
     end
 
-    // Stream 0's first three stages carry derotation too, so they stay on clk
+    // Stream 0's first three stages carry derotation too, so they stay on clk.
+    // Each stream keeps its stages in registers of its own, one process each,
+    // which tone_i and tone_q gather; stages driven from several processes in
+    // one array were read as a memory.
     for (genvar s = 0; s < 4; s++) begin : g_pipe
+        logic signed [15:0] lead_i [1:3][2];
+        logic signed [15:0] lead_q [1:3][2];
+        logic signed [15:0] tail_i [4:7][2];
+        logic signed [15:0] tail_q [4:7][2];
+
         if (s == 0) begin : g_shared
             always_ff @(posedge clk) begin
-                tone_i[1][s] <= ramp_i[s];
-                tone_q[1][s] <= ramp_q[s];
-                tone_i[2][s] <= filled_i[s];
-                tone_q[2][s] <= filled_q[s];
-                tone_i[3][s] <= tone_i[2][s];
-                tone_q[3][s] <= tone_q[2][s];
+                lead_i[1] <= ramp_i[s];
+                lead_q[1] <= ramp_q[s];
+                lead_i[2] <= filled_i[s];
+                lead_q[2] <= filled_q[s];
+                lead_i[3] <= lead_i[2];
+                lead_q[3] <= lead_q[2];
             end
         end else begin : g_own
             always_ff @(posedge streams_clk) begin
-                tone_i[1][s] <= ramp_i[s];
-                tone_q[1][s] <= ramp_q[s];
-                tone_i[2][s] <= filled_i[s];
-                tone_q[2][s] <= filled_q[s];
-                tone_i[3][s] <= tone_i[2][s];
-                tone_q[3][s] <= tone_q[2][s];
+                lead_i[1] <= ramp_i[s];
+                lead_q[1] <= ramp_q[s];
+                lead_i[2] <= filled_i[s];
+                lead_q[2] <= filled_q[s];
+                lead_i[3] <= lead_i[2];
+                lead_q[3] <= lead_q[2];
             end
         end
 
         always_ff @(posedge streams_clk) begin
-            for (int k = 4; k <= 7; k++) begin
-                tone_i[k][s] <= tone_i[k-1][s];
-                tone_q[k][s] <= tone_q[k-1][s];
+            tail_i[4] <= lead_i[3];
+            tail_q[4] <= lead_q[3];
+            for (int k = 5; k <= 7; k++) begin
+                tail_i[k] <= tail_i[k-1];
+                tail_q[k] <= tail_q[k-1];
+            end
+        end
+
+        for (genvar c = 0; c < 2; c++) begin : g_chain
+            for (genvar k = 1; k <= 3; k++) begin : g_lead
+                assign tone_i[k][s][c] = lead_i[k][c];
+                assign tone_q[k][s][c] = lead_q[k][c];
+            end
+            for (genvar k = 4; k <= 7; k++) begin : g_tail
+                assign tone_i[k][s][c] = tail_i[k][c];
+                assign tone_q[k][s][c] = tail_q[k][c];
             end
         end
     end
