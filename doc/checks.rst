@@ -645,6 +645,75 @@ copy must fail with the message below, or the script fails.
      - ``macro clock edge without an access`` in the test-mode stretch
 
 
+Lane rotator clock
+------------------
+
+The lane's four W512 rotators and their phase tables run on ``rotator_clk``,
+which ``u_gate_rotators`` opens with ``rotator_enable`` from ``lane_ctrl``
+only around F1 and I1 (*chest specification*, section Passes). A gate that
+stays open changes no stream word, so comparing the lane's output with the
+model cannot show it. The lane bench (``tests/unit/lane/lane_tb.sv``)
+therefore also counts the edges of each lane's ``rotator_clk`` in every run
+and places each edge by its cycle since the lane's start. In every vector of
+558 cycles the enable must be high in cycles 24 to 160 and 288 to 424, from
+four cycles before the first sample reaches the rotators (cycles 28 and 292)
+to one cycle after the last rotated quad is written (159 and 423), and each
+gated edge comes one cycle after its enable. A vector must therefore give
+exactly 274 edges, all inside those spans. An edge anywhere else fails the
+run, whether in cycles 161 to 287 where F2 alone uses the engine, in I2,
+before the start, after the last vector or in a lane without streams, and so
+does any other count. Edges in reset are not counted, because the gate's
+enable includes the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 26 24
+
+   * - runs
+     - LTF count
+     - edges of lanes 0 and 1
+     - edges outside F1 and I1
+   * - ``lane_ltf4``, ``lane_window_wrap``
+     - 4
+     - 1,096 and 1,096
+     - 0
+   * - ``lane_ltf2``, ``lane_window_full``
+     - 2
+     - 548 and 548
+     - 0
+   * - ``lane_ltf1``, ``lane_window_one``, ``lane_bad``
+     - 1
+     - 548 and 0
+     - 0
+   * - ``lane_again``
+     - 4, then 1
+     - 1,644 and 1,096 over both
+     - 0
+
+``run.sh`` then builds the bench once more, on a copy of ``lane.sv`` in its
+build folder whose rotator gate enable is tied to 1. That is mutant 25, which
+survived sign-off's mutant check of run T20 (``u_gate_rotators.enable`` stuck
+at 1). The copy runs on the vectors of ``lane_ltf4`` and must fail on the
+rotator clock with every stream word exact, or the script fails. It adds 20
+to 40 seconds, most of it the second build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - run
+     - bad input
+     - outcome
+   * - ``rotator_clock_open``
+     - a copy of ``lane.sv`` with the rotator gate enable tied to 1
+     - ``rotator clock of lane 0: 2238 edges, expected 1096, with 1142
+       outside F1 and I1``, 508 of them in F2, and the same for lane 1. Every
+       stream word was exact.
+
+Sign-off's mutant check runs only the testbench and its extra bench, so it
+goes on listing this mutant as a survivor.
+
+
 Despread gate after a format error
 ----------------------------------
 
@@ -722,3 +791,68 @@ a line in the bench.
    * - ``wrong_beat``
      - the vectors of ``read_held`` with one bit of expected beat 300 flipped
      - ``beat 300: got ..., expected ...``
+
+
+Phase unit restart
+------------------
+
+The phase unit forms the eight products of a pilot pair in eight cycles
+(``stepping`` and ``step``). A format error stops the phase clock a few cycles
+after the bad beat, so at the full input rate a bad beat one to five tones
+after a pilot stops that sequence part-way, and the next START must clear it
+on the first edge of the phase clock. The ``+restart`` run of ``tb_phase``
+(``tests/unit/front``) puts every fourth of its 3,000 NDPs behind an NDP cut
+off in this way. That NDP starts at LTF count 4, ends symbol 0 and gets one
+pilot pair of random samples for symbol 1, 2 or 3, and the next start follows
+the pair by 1 to 7 cycles, while its products are still being formed. The new
+NDP's symbol 0 then ends in the cycle after its start, so a product left over
+from the cut-off pair would reach symbol 1's correlation. Every phase is
+compared with the model as in the plain run, and a done before the last
+symbol end fails too. The run makes 750 such starts and passes on the RTL.
+
+``run_front.py`` then builds ``tb_phase`` on a copy of ``phase.sv`` in its work
+folder with ``if (1'b0)`` in place of ``if (rst || start)`` in the sequence's
+register block, so that neither a reset nor a start clears the sequence. That
+is mutant 9, which survived sign-off's mutant check of run T20. The
+``+restart`` run must fail on the copy with a wrong phase, or the script
+fails. The copy adds about 6 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - run
+     - bad input
+     - outcome
+   * - ``sequence_kept``
+     - a copy of ``phase.sv`` whose product sequence neither ``rst`` nor
+       ``start`` clears
+     - ``NDP 31 (ltf 4): theta 208 379 123, model 891 379 123``, and ten more
+       wrong phases before the bench stops. The plain run passes on the copy.
+
+At the block's ports the mutant changes nothing, so no run of the testbench
+or of ``split_gate_tb`` can catch it, and sign-off goes on listing it as a
+survivor. In the block only a format error leaves the sequence part-way.
+After the next START the rest of its products reach the correlation within 11
+cycles, while capture is still taking symbol 0 of the new NDP. Symbol 0 ends
+at least 512 beats later, and its close sets both correlation registers to
+zero. No pilot pair belongs to symbol 0, so the leftover products cannot delay
+that close either, and the phases, valid bits and done of symbols 1 to 3 come
+out as without them. A core reset opens the phase clock for at least 28
+cycles, in which the sequence runs out and the reset clears every product it
+forms. The unit run catches the mutant only because the phase unit alone can
+be given a symbol end right after a start.
+
+We ran ``split_gate_tb`` on the block with the mutated phase unit for nine bad
+beats one to five tones after a pilot, with both kinds of error (tones 13 and
+501 of symbol 1, tones 201, 202, 204, 205 and 279 of symbol 2, and tones 47
+and 134 of symbol 3), each followed by a good NDP of case streams, ltf1, ltf2,
+ltf4, twotap, window or flat. In every run the sequence went on after the
+START, its products reached the correlation and symbol 0's close cleared them,
+and the good NDP's 512 beats were exact, as on the RTL. The two cases in symbol
+1 also fail the bench's own condition that derotation works when the phase
+clock stops, on the RTL too, since no symbol is derotated then. The
+``write_held`` run above is one such case, since its sequence stops at step 2
+of pilot 200. A proof at the block's ports, like those of mutants 105 and 108 (*Top-level
+testbench*, section Surviving mutants), would need an invariant that ties the
+sequence to capture's tone count, and was not attempted.

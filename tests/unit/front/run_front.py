@@ -20,17 +20,28 @@ RUNS = [
     ("tb_capture", []),
     ("tb_capture", ["+rate=100", "+seed=5"]),
     ("tb_phase", []),
+    ("tb_phase", ["+restart"]),
     ("tb_readout", []),
     ("tb_readout", ["+seed=9"]),
 ]
 
+# Copies of a unit made bad on purpose in the work folder, each of which one
+# run must fail with the given text: name, bench, file, text and its
+# replacement, plusargs, text of the failure
+BAD_COPIES = [
+    ("sequence_kept", "tb_phase", "rtl/phase.sv",
+     "        if (rst || start) begin\n            stepping <= 1'b0;",
+     "        if (1'b0) begin\n            stepping <= 1'b0;",
+     ["+restart"], "): theta "),
+]
 
-def build(work, top):
-    folder = os.path.join(work, "build", top)
+
+def build(work, top, name=None, files=None):
+    folder = os.path.join(work, "build", name or top)
     os.makedirs(folder, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", top, "-Mdir", folder, "-o", top]
-    command += [os.path.join(ROOT, path) for path in BENCHES[top]]
+    command += files or [os.path.join(ROOT, path) for path in BENCHES[top]]
     result = subprocess.run(command, capture_output=True, text=True, timeout=600)
     if result.returncode != 0:
         print(result.stdout[-3000:], result.stderr[-3000:])
@@ -84,6 +95,32 @@ def main():
         if not passed:
             print(text)
             failures += 1
+
+    for name, top, path, text, replacement, plusargs, message in BAD_COPIES:
+        source = open(os.path.join(ROOT, path)).read()
+        if source.count(text) != 1:
+            print(f"FAIL {name}: the text to replace is not in {path} exactly once")
+            failures += 1
+            continue
+        copy = os.path.join(args.work, name, os.path.basename(path))
+        os.makedirs(os.path.dirname(copy), exist_ok=True)
+        with open(copy, "w") as handle:
+            handle.write(source.replace(text, replacement))
+        files = [copy if entry == path else os.path.join(ROOT, entry) for entry in BENCHES[top]]
+        binary = build(args.work, top, name, files)
+        if binary is None:
+            print(f"FAIL {name}: the copy does not build")
+            failures += 1
+            continue
+        passed, text_out = run(binary, vectors, plusargs)
+        if passed or message not in text_out:
+            print(f"FAIL {name}: {top} {' '.join(plusargs)} on {copy} must fail with \"{message}\"")
+            print(text_out)
+            failures += 1
+        else:
+            first = next(line for line in text_out.splitlines() if message in line)
+            print(f"PASS {name}: {top} {' '.join(plusargs)} fails on the copy: {first}")
+
     print("front unit benches:", "PASS" if failures == 0 else f"FAIL ({failures} runs)")
     return 0 if failures == 0 else 1
 

@@ -96,9 +96,16 @@ module tb_phase;
         int dones_before;
         int max_latency;
         logic [29:0] expected;
+        bit restart;
+        bit cut_off;
+        int cut_offs;
+        int restarts;
 
         if (!$value$plusargs("vectors=%s", folder))
             folder = "vectors";
+        restart = $test$plusargs("restart");
+        cut_offs = 0;
+        restarts = 0;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         void'($urandom(seed));
@@ -133,6 +140,33 @@ module tb_phase;
             expected = configs[i][33:4];
             dones_before = early_dones;
 
+            // An NDP cut off a few cycles after a pilot pair, as a format error
+            // stops the phase clock. The next start lands in the pair's product
+            // sequence, and its symbol 0 ends at once, so a product left over
+            // would reach symbol 1.
+            cut_off = restart && i % 4 == 3;
+            if (cut_off) begin
+                ltf_count = 3'd4;
+                start = 1'b1;
+                wait_cycles(1);
+                start = 1'b0;
+                expect_done = 1'b0;
+                sym_end = 1'b1;
+                sym_end_index = 2'd0;
+                wait_cycles(1);
+                sym_end = 1'b0;
+                wait_cycles(8 + $urandom_range(20));
+                pilot_valid = 1'b1;
+                pilot_sym = 2'($urandom_range(1, 3));
+                {pilot_y0, pilot_yn} = {$urandom, $urandom, $urandom, $urandom};
+                wait_cycles(1);
+                pilot_valid = 1'b0;
+                wait_cycles($urandom_range(6));
+                cut_offs++;
+                if (dut.stepping === 1'b1)
+                    restarts++;
+            end
+
             ltf_count = 3'(ltf);
             start = 1'b1;
             wait_cycles(1);
@@ -140,7 +174,7 @@ module tb_phase;
             expect_done = 1'b0;
             if (theta_valid !== 4'b0001)
                 fail($sformatf("NDP %0d: theta_valid %b after start", i, theta_valid));
-            wait_cycles($urandom_range(12));
+            wait_cycles(cut_off ? 0 : $urandom_range(12));
 
             for (int n = 0; n < ltf; n++) begin
                 if (n > 0) begin
@@ -156,7 +190,7 @@ module tb_phase;
                         {pilot_y0, pilot_yn} = {$urandom, $urandom, $urandom, $urandom};
                     end
                 end
-                wait_cycles(i % 4 == 1 ? 0 : $urandom_range(20));
+                wait_cycles(i % 4 == 1 || cut_off ? 0 : $urandom_range(20));
                 sym_end = 1'b1;
                 sym_end_index = 2'(n);
                 end_cycle = cycle;
@@ -192,9 +226,11 @@ module tb_phase;
 
         if (valid_errors != 0)
             fail($sformatf("%0d cycles with a valid phase that changed or lost its valid bit", valid_errors));
+        if (restart && (cut_offs == 0 || restarts != cut_offs))
+            fail($sformatf("%0d of %0d starts after a cut-off NDP came in a product sequence", restarts, cut_offs));
         if (errors == 0)
-            $display("PASS tb_phase: %0d NDPs, %0d phases, done at most %0d cycles after the last symbol end",
-                     ndp_count, pair_at / 16, max_latency);
+            $display("PASS tb_phase: %0d NDPs, %0d phases, %0d starts in a product sequence, done at most %0d cycles after the last symbol end",
+                     ndp_count, pair_at / 16, restarts, max_latency);
         else
             $display("FAIL tb_phase: %0d errors", errors);
         $finish;

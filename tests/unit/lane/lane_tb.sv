@@ -109,6 +109,69 @@ module lane_tb;
         end
     end
 
+    // Rotator clock, edges inside F1 and I1 of each vector only. The gate
+    // opens four cycles before the first sample reaches the rotators (vector
+    // cycles 28 and 292) and closes one cycle after the last rotated quad is
+    // written (159 and 423), and the gated edge follows the enable by a cycle.
+    localparam int VECTOR = 558;
+    localparam int F1_CLOCK = 24;
+    localparam int I1_CLOCK = 288;
+    localparam int CLOCK_SPAN = 137;
+
+    int  since_start = 0;
+    bit  started = 1'b0;
+    bit  reset_edge = 1'b1;
+    int  vectors [LANES];
+    int  rotator_edges [LANES];
+    int  expected_edges [LANES];
+    int  rotator_strays [LANES];
+    int  rotator_f2 [LANES];
+
+    always @(posedge clk) begin
+        reset_edge <= rst;
+        if (start) begin
+            since_start <= 0;
+            started <= 1'b1;
+        end else begin
+            since_start <= since_start + 1;
+        end
+    end
+
+    for (genvar l = 0; l < LANES; l++) begin : g_rotator_clock
+        int edges = 0;
+        int edges_seen = 0;
+
+        always @(posedge g_lane[l].u_lane.rotator_clk) begin
+            edges++;
+        end
+
+        // Each edge is placed by its cycle since the start, between edges.
+        // The gate also opens in reset, so edges on which rst was high count
+        // for neither side.
+        always @(negedge clk) begin
+            int cycle;
+            int position;
+
+            if (reset_edge) begin
+                edges_seen = edges;
+            end else if (edges != edges_seen) begin
+                edges_seen = edges;
+                rotator_edges[l]++;
+                cycle = since_start - 1;
+                position = cycle % VECTOR;
+                if (!started || cycle < 0 || cycle / VECTOR >= vectors[l]) begin
+                    rotator_strays[l]++;
+                end else if (!(position >= F1_CLOCK && position < F1_CLOCK + CLOCK_SPAN)
+                             && !(position >= I1_CLOCK && position < I1_CLOCK + CLOCK_SPAN)) begin
+                    rotator_strays[l]++;
+                    if (position >= F1_CLOCK + CLOCK_SPAN && position < I1_CLOCK) begin
+                        rotator_f2[l]++;
+                    end
+                end
+            end
+        end
+    end
+
     string files [3] = '{"lane_before.hex", "lane_after.hex", "lane_cfg.hex"};
     int errors;
     int cycles;
@@ -140,6 +203,14 @@ module lane_tb;
             g_macro[1].u_macro.memory[a] = before_words[256 + a];
             g_macro[2].u_macro.memory[a] = before_words[512 + a];
             g_macro[3].u_macro.memory[a] = before_words[768 + a];
+        end
+
+        for (int l = 0; l < LANES; l++) begin
+            vectors[l] = 0;
+            for (int s = l; s < int'(ltf_count); s += LANES) begin
+                vectors[l] += 2;
+            end
+            expected_edges[l] += 2 * CLOCK_SPAN * vectors[l];
         end
 
         finished = '0;
@@ -177,9 +248,15 @@ module lane_tb;
             end
         end
         for (int l = 0; l < LANES; l++) begin
-            $display("lane %0d: pair_cycles %0d", l, pair_cycles[l]);
+            $display("lane %0d: pair_cycles %0d, rotator clock %0d edges (%0d expected), %0d outside F1 and I1, %0d in F2",
+                     l, pair_cycles[l], rotator_edges[l], expected_edges[l], rotator_strays[l], rotator_f2[l]);
             if (pair_cycles[l] > 16'(PAIR_LIMIT) || (l < int'(ltf_count) && pair_cycles[l] == 16'd0)
                 || (l >= int'(ltf_count) && pair_cycles[l] != 16'd0)) begin
+                errors++;
+            end
+            if (rotator_edges[l] != expected_edges[l] || rotator_strays[l] != 0) begin
+                $display("rotator clock of lane %0d: %0d edges, expected %0d, with %0d outside F1 and I1",
+                         l, rotator_edges[l], expected_edges[l], rotator_strays[l]);
                 errors++;
             end
         end
@@ -197,6 +274,10 @@ module lane_tb;
         collisions = 0;
         strays = 0;
         errors = 0;
+        rotator_edges = '{default: 0};
+        expected_edges = '{default: 0};
+        rotator_strays = '{default: 0};
+        rotator_f2 = '{default: 0};
         rst = 1'b1;
         start = 1'b0;
         ltf_count = 3'd1;

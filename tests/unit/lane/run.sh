@@ -37,12 +37,14 @@ lane_sources=(
     "$rtl/macros/fakeram_256x128.v"
 )
 
+# Builds a bench into a folder of the same name, or of the name in $bench_folder
 build_bench() {
     local top="$1"
+    local name="${bench_folder:-$1}"
     shift
     verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
-        --Mdir "$build/$top" --top-module "$top" -o "$top" "$@" >"$build/$top.build.log" 2>&1 \
-        || { cat "$build/$top.build.log"; echo "FAIL build of $top"; exit 1; }
+        --Mdir "$build/$name" --top-module "$top" -o "$top" "$@" >"$build/$name.build.log" 2>&1 \
+        || { cat "$build/$name.build.log"; echo "FAIL build of $name"; exit 1; }
 }
 
 # Runs one bench; the last argument says whether it must pass or fail.
@@ -102,6 +104,31 @@ run_case lane_bad fail --seed 27 --ltf 1 --corrupt
 python3 "$here/lane_vectors.py" "$build/lane_first" --lane-only --seed 28 --ltf 4
 python3 "$here/lane_vectors.py" "$build/lane_second" --lane-only --seed 29 --ltf 1 --start 7 --length 100
 run_bench lane_again pass "$build/lane_tb/lane_tb" "+dir=$build/lane_first" "+again=$build/lane_second"
+
+# Rotator clock gate held open in a copy of the lane. The streams stay exact,
+# so only the rotator clock check can fail it.
+open_copy="$build/rotator_clock_open"
+mkdir -p "$open_copy"
+sed 's/(rotator_enable || rst)/(1'"'"'b1)/' "$rtl/lane.sv" >"$open_copy/lane.sv"
+if cmp -s "$rtl/lane.sv" "$open_copy/lane.sv"; then
+    echo "FAIL rotator_clock_open: the rotator gate enable was not found in lane.sv"
+    failures=$((failures + 1))
+else
+    open_sources=()
+    for file in "${lane_sources[@]}"; do
+        if [[ $file == "$rtl/lane.sv" ]]; then
+            file="$open_copy/lane.sv"
+        fi
+        open_sources+=("$file")
+    done
+    bench_folder=lane_tb_open build_bench lane_tb "$here/lane_tb.sv" "${open_sources[@]}"
+    run_bench rotator_clock_open fail "$build/lane_tb_open/lane_tb" "+dir=$build/lane_ltf4"
+    if ! grep -q "^rotator clock of lane 0: .* outside F1 and I1" "$build/rotator_clock_open.log" \
+        || grep -q "^stream " "$build/rotator_clock_open.log"; then
+        echo "FAIL rotator_clock_open: the copy did not fail on the rotator clock alone"
+        failures=$((failures + 1))
+    fi
+fi
 
 if [ "$failures" -ne 0 ]; then
     echo "lane benches: $failures failed"
