@@ -13,7 +13,8 @@ from the review of its RTL changes, in which a reviewer who had no part in
 them worked the schedules, macro ownership, hazards, resets, timing, budgets
 and arithmetic through the changed RTL with their own harness and model. Rows
 G1 to G4 come from the review of the plan for the full-scale flag, the ECO
-that makes release 1.2.
+that makes release 1.2, and rows P1 to P3 from the review of the plan for the
+power recovery of release 1.3.
 Bench runs are named by their plusargs, model tests are functions in
 ``tests/test_model.py``, unit benches are folders in ``tests/unit/``, and
 trial synthesis and placement are recorded in ``runs/``.
@@ -489,3 +490,45 @@ trial synthesis and placement are recorded in ``runs/``.
        their reasons, and the clock tree is left out, since the ECO adds
        sinks to it.
      - sign-off's frozen check in the ECO's configuration, run T19
+   * - P1
+     - The macro saving scaled the whole Liberty figure by the enable duty,
+       input pins included. Counting clock pins alone, four pins at 91.7 %
+       and six at 45.8 % of 3.79 mW come to 13.9 and 10.4 mW, and gated at
+       their enable duties to 2.9 and 4.8 mW, so the gates save 16.7 mW, not
+       17.5, and the input pins' 1.2 mW stays. With despread's split worth
+       about 1.5 mW, 80.0 - 16.7 - 1.5 = 61.8 mW left 0.2 mW against a goal
+       of 62.0 mW.
+     - medium
+     - Figures corrected. The goal is 64.0 mW, which holds about 2 mW over
+       both estimates and the new gates' own power, and the lane's rotator
+       gate adds to it.
+     - sign-off's power figure and goal at every whole run (57.9 mW in run
+       T20), with the table of power by unit and kind before and after each
+       change in the run record (``make power-table``)
+   * - P2
+     - ID cannot tell the releases apart. The interface document and the
+       locked testbench hold ID[31:4] at 0x4348_010 and ID[3:0] at the lane
+       count, and the testbench checks that unmapped addresses read zero, so
+       a release code in either field, or a new version register, fails
+       test=apb and the first access after each reset in test=resets.
+     - medium
+     - ID stays 0x4348_0101 in release 1.3. The integration notes say that
+       releases are told apart by their views.
+     - test=apb,seed=7 and test=resets,seed=8 of the testbench
+   * - P3
+     - Moving the accumulators behind the new gate, with the read registers
+       on the borrowed one, makes every path from a read register into an
+       accumulator (the worst into ``acc_*``, +17.1 ps at SS, against +60.9
+       ps around the loop) cross two gated branches. That costs one gate
+       stage of 30 to 50 ps and about 100 ps of tree on each side that is no
+       longer shared, some 10 ps more of OCV pessimism before any branch
+       mismatch, and hold buffers on those paths eat the same setup.
+     - medium
+     - The accumulators stay on the borrowed gate beside the read registers.
+       Their sample selects, which are registers, are cleared while despread
+       is idle, so their inputs hold at zero with no level added in front of
+       the loop. Only the other streams' tables, digits and ramp rotators,
+       the later tone stages and the write staging move to the new gate,
+       which gives up about 0.2 mW.
+     - ``make loop-report-place`` at the first placement, ``make
+       loop-report`` and sign-off's setup and hold at every routed run
