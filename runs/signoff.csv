@@ -1,19 +1,19 @@
 name,figure,value
 chest,bench_lane_cycles,1117
 chest,bench_ndp_cycles,6087
-chest,cell_area_um2,15925.5
+chest,cell_area_um2,15796.4
 chest,core_area_um2,34574
 chest,die_area_um2,36245.9
-chest,excepted_endpoints,1864
+chest,excepted_endpoints,1866
 chest,exceptions,11
-chest,hold_slack_ns,0.009931
+chest,hold_slack_ns,0.007786
 chest,max_delays_ns,0.709
 chest,period_ns,0.709
-chest,power_mw,79.9896
-chest,setup_slack_ns,0.007185
-chest,synth_cells,92373
-chest,timed_endpoints,72630
-chest,wire_length_um,624977
+chest,power_mw,57.3675
+chest,setup_slack_ns,0.011867
+chest,synth_cells,92869
+chest,timed_endpoints,72686
+chest,wire_length_um,648365
 chest-eco,bench_lane_cycles,1117
 chest-eco,bench_ndp_cycles,6087
 chest-eco,cell_area_um2,15975.5
