@@ -584,3 +584,72 @@ configuration's sign-off or from the project checks on the ECO's layout.
 The clock tree path of ``clk`` in the SS model, the reference register's mid
 arrival that the port budgets count from, moved from 233.5 ps to 234.0 ps.
 The mean over all sinks moved by 2.9 ps.
+
+
+Release 1.3: power recovery
+---------------------------
+
+Release 1.3 has release 1.2's function, ports, registers and arithmetic, and
+release 1.1's outline, pins, pin order and macro placement, so the SoC's
+partition and its port budgets hold. The ID register still reads
+0x4348_0101, as it does in releases 1.1 and 1.2, so the SoC tells the
+releases apart by the views it carries, not by a register (design review
+P2). What the SoC sees change is the power, the views and the netlist behind
+them. Nothing changes at the pins.
+
+The block now takes 57.4 mW at TT over the sustained workload, against 80.0
+mW in release 1.2. Of that, 22.0 mW is the analysis power that the limits
+add to the seven macros, 8.8 mW the macros' own Liberty power and 26.6 mW the
+logic. The macro figures rest on the macros' typical-only models, so the
+total is an estimate. The SoC's power budget and its grid analysis should
+take the new figure, and the static drop inside the block fell from 1.50 %
+to 1.00 % of VDD (0.97 % of VSS).
+
+Each macro clock pin is now behind a clock gate of its own, with
+``test_mode`` on its test enable, so in test mode every macro clock runs as
+before. The clock tree still reaches every macro pin within the tree's skew,
+and the views' clock tree path moved with the tree. Scan is unchanged at the
+ports: eight chains, the same scan ports and the same two lockup latches,
+with 17,511 flops.
+
+Release 1.3 figures
+-------------------
+
+These come from run T23, the release run of release 1.3, from its sign-off or
+from the project checks on its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2 (run T19)
+     - release 1.3 (run T23)
+   * - setup WNS at SS, hold WNS at FF
+     - +7.2 ps, +9.9 ps
+     - +11.9 ps, +7.8 ps
+   * - clk insertion and skew at SS (clock report)
+     - 277.3 ps, 24.6 ps
+     - 283.0 ps, 28.3 ps
+   * - clk insertion and skew at FF (clock report)
+     - 175.6 ps, 20.7 ps
+     - 179.4 ps, 21.7 ps
+   * - pclk insertion and skew at SS (clock report)
+     - 104.5 ps, 7.2 ps
+     - 101.3 ps, 4.7 ps
+   * - mean clk arrival at SS, port skew (sign-off)
+     - 242.6 ps, 15.0 ps
+     - 248.9 ps, 10.8 ps
+   * - power at TT (estimate)
+     - 80.0 mW
+     - 57.4 mW
+   * - static IR drop VDD, VSS (estimate)
+     - 1.50 %, 1.53 %
+     - 1.00 %, 0.97 %
+   * - routed standard cells
+     - 100,317
+     - 100,561
+   * - Liberty model against block, worst interface
+     - -0.7 ps setup (s_axis), 0.0 ps hold
+     - -0.1 ps setup (s_axis), 0.0 ps hold
+

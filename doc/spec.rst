@@ -1569,11 +1569,19 @@ intermediate results:
    * - ``despread``
      - the rotator arithmetic, the derotated image and the despread image
    * - ``lane``
-     - the transform engine in each kind of transform, and the lane's output
-       for each LTF count and the window's edge cases
+     - the transform engine in each kind of transform, the lane's output
+       for each LTF count and the window's edge cases, and the rotator
+       clock's edges in every vector
    * - ``ctrl``
      - the APB registers, both crossings and the sequencer, with stub units
        and a synchronizer model of random latency
+   * - ``macro_gates``
+     - the three memory wrappers with random enables, against reference
+       arrays, with the gate checks on, and in test mode
+   * - ``split_gate``
+     - the block with a format error while derotation works, then START:
+       the borrowed datapath held, no edge of the second despread clock, and
+       the next NDP exact
 
 Other simulations
 ~~~~~~~~~~~~~~~~~
@@ -1592,7 +1600,8 @@ Sign-off is ``signoff run signoff/chest.toml`` with the modes ``func`` and
 netlists, coverage and mutants, equivalence, clock-domain crossings, timing,
 the electrical checks, the layout checks and the static IR drop. Project
 scripts cover the rest: the clock tree's insertion delay and skew over every
-register and macro clock pin, the despread loop's worst slack, the SLVT share
+register and macro clock pin, the despread loop's worst slack, the macro
+clock gates' distance and enable setup, the SLVT share
 (at most 32 % of cells), the IR-drop sources, the scan shift simulation, the
 four-state reset simulation, and a floorplan check in CI of utilization,
 keep-outs, pin sides, macro orientation, chains and routing layers. Each has a

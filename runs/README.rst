@@ -4,9 +4,10 @@ Runs
 Each run that decided something has a record in this folder. Slack is at
 the slow corner unless marked, hold at the fast corner. ``signoff.csv`` is
 generated: the sign-off command writes it when run with ``--record`` (on run
-T15 for release 1.1, the rows named ``chest``, and on run T18 for the ECO of
-release 1.2, the rows named ``chest-eco``), and its record check compares
-later runs with it. ``area_breakdown_1_0.rst`` counts release 1.0's netlist by part,
+T22 for release 1.3; releases 1.1 and 1.2 kept theirs at commit cb0a87d), and its record check compares
+later runs with it. The ``power_*.rst`` tables in ``t19/``, ``t20/`` and ``t23/`` are generated
+too, written unedited by ``make power-table`` (``scripts/power_table.py``) from
+the sign-off folder of the run that the record names. ``area_breakdown_1_0.rst`` counts release 1.0's netlist by part,
 with the floors that the area recovery started from.
 
 Cell counts are of standard cells, with the macros left out and taps, fill
@@ -230,3 +231,62 @@ quote that count.
      - 0
      - 0
      - 15,975 cells
+   * - T20
+     - 0c9e487
+     - release 1.3's first full pass: GDS and a whole sign-off, 57.9 mW;
+       failed only the register comparison (a tone pipeline read as a
+       memory), the views and the record
+     - 92,869 synthesized, 101,163 routed
+     - +19.5 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0
+     - 15,853 cells
+   * - T20a, T20b
+     - variants of 0c9e487
+     - GDS and sign-off's power check alone, on the macro gates alone
+       (62.5 mW) and with despread's split as well (60.2 mW)
+     - not counted
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+   * - T21
+     - b4781b3
+     - whole sign-off with ``--record``, 57.4 mW; failed electrical (0.334
+       ns of slew on two clock gates' test enables)
+     - 92,869 synthesized, 100,714 routed
+     - +11.1 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 15,808 cells
+   * - T22
+     - 6cbdfc4
+     - whole sign-off with ``--record`` and every project check, SIGNOFF
+       OPEN (27 passed, the NDP goal open), 57.4 mW; record and views in
+       33e88db
+     - 92,869 synthesized, 100,561 routed
+     - +11.9 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 15,796 cells
+   * - T23
+     - 33e88db
+     - release 1.3 from a clean clone beside the locked files, whole
+       sign-off with ``--release``: SIGNOFF FAIL, 29 passed, only the NDP
+       goal failed (locked at 64.0 cycles); every project check passed; the
+       layout of T22, byte for byte
+     - 92,869 synthesized, 100,561 routed
+     - +11.9 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 15,796 cells
