@@ -136,6 +136,10 @@ sit in arrays of their own (commit eb6cf66). The views and the record still
 held release 1.2's. The mutant check left two new survivors, 9 and 25, which
 got unit tests of their own (commit 4ad95fe).
 
+Run T20 was the first full pass to meet timing, so the RTL of release 1.3 was
+frozen at it. The one RTL change after it, the despread arrays, had its
+reason in run T20's register comparison and changes no function.
+
 ::
 
    ERROR rtl          0 of 1 items passed, 182 s

@@ -83,7 +83,9 @@ stages and the radix-2 butterflies, all at the widths that the bit-exact
 arithmetic fixes. A lower count needs another engine or rotator
 architecture, which changes the arithmetic and so the specification.
 Release 1.3 has 92,869 synthesized cells, 400 more than release 1.2, for
-its clock gates and their enables.
+its clock gates and their enables. Its RTL was frozen at run T20, the first full pass to
+meet timing, and changed once after that, where run T20's register comparison
+found despread's tone pipeline read as a memory.
 
 These items stay open:
 
