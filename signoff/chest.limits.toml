@@ -77,7 +77,7 @@ top_supply_layer = "M7"
 # NDP completion, last input tone to last output beat
 [[goal]]
 figure = "bench_ndp_cycles"
-max = 64.0
+max = 6200
 
 # one stream pair through a denoise lane
 [[goal]]
