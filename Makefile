@@ -7,7 +7,7 @@ export PYTHONPATH := $(CURDIR)/model
 include flow/flow.mk
 include tests/formal/formal.mk
 
-.PHONY: all ci test model-test unit-test bench function early signoff clean
+.PHONY: all ci test model-test unit-test bench bench-1500 function early signoff grade-checks clean
 
 all: flow
 
@@ -24,15 +24,27 @@ unit-test:
 	SIMULATOR='$(SIMULATOR)' bash tests/unit/macro_gates/run.sh $(BUILD)/unit/macro_gates
 	SIMULATOR='$(SIMULATOR)' bash tests/unit/split_gate/run.sh $(BUILD)/unit/split_gate
 
+# Speed grades
+# One layout is signed off at two grades: 1.41 GHz under signoff/chest.toml and
+# 1.5 GHz under signoff/chest_1500.toml. Each grade has its own functional
+# constraints and design file; design_1500.json is written by scripts/grade_design.py.
+
 # Sign-off groups that need only the sources
+# The bench runs at each grade's period; coverage and mutants, which repeat the same
+# runs on the same RTL many times, run at the 1.41 GHz grade here and at both in
+# make signoff.
 bench:
 	signoff run signoff/chest.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/bench
+
+bench-1500:
+	signoff run signoff/chest_1500.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/bench_1500
 
 function:
 	signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
 
-# Constraints and taps on the placed design
+# Constraints and taps on the placed design, at both grades
 early: $(BUILD)/place/$(DESIGN).def
+	signoff run signoff/chest_1500.toml --early $(BUILD)/place/$(DESIGN).def -j 4 --out $(BUILD)/signoff/early_1500
 	signoff run signoff/chest.toml --early $(BUILD)/place/$(DESIGN).def -j 4 --out $(BUILD)/signoff/early
 
 test: model-test unit-test bench
@@ -40,7 +52,7 @@ test: model-test unit-test bench
 # Every step stops make on failure, so reaching the last line means all passed.
 # The function group and the flow share the machine, side by side, to keep the
 # run near half an hour.
-CI_FIRST = model-test unit-test formal-lane-cycles formal-symbol-close
+CI_FIRST = model-test unit-test formal-lane-cycles formal-symbol-close bench-1500
 CI_TOGETHER = function route
 CI_LAST = check-route early scan-check equiv
 CI_STEPS = $(CI_FIRST) $(CI_TOGETHER) $(CI_LAST)
@@ -56,7 +68,8 @@ CHECK_LAYOUT ?= $(ROUTED)/$(DESIGN).def
 CHECKS ?= $(BUILD)/checks
 CHECK_VIEWS ?= $(VIEW_DIR)
 CHECK_CHAINS ?= $(BUILD)/scan/chains.txt
-CHECK_CONFIG ?= signoff/$(DESIGN).toml
+# The power sources stand in the part that both grades share.
+CHECK_CONFIG ?= signoff/$(DESIGN)_block.toml
 
 .PHONY: unit-breakdown checks clock-report clock-insertion loop-report loop-report-place macro-gates flat-timing lockup-hops port-slack liberty-boundary utilization vt-share ir-sources reset-xcheck
 
@@ -146,12 +159,25 @@ reset-xcheck:
 # Sign-off of the whole block, then the own checks (SIGNOFF_FLAGS=--release for a release)
 SIGNOFF_FLAGS ?=
 
+# Both grades judge the one layout in turn (a whole sign-off takes too much memory to
+# run two side by side). The own checks run at the implementation grade (1.5 GHz),
+# and those that take the period run again at 1.41 GHz in build/checks_1410.
+GRADE_CHECKS = clock-report loop-report macro-gates flat-timing port-slack liberty-boundary
+
 signoff: flow views
+	signoff run signoff/chest_1500.toml -j 4 $(SIGNOFF_FLAGS)
 	signoff run signoff/chest.toml -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) checks extra-bench
+	$(MAKE) grade-checks
+
+grade-checks:
+	$(MAKE) $(GRADE_CHECKS) extra-bench FUNC_SDC=$(FUNC_SDC_1410) CHECKS=$(BUILD)/checks_1410 \
+	  EXTRA_BENCH_WORK=$(BUILD)/extra_bench_1410 EXTRA_BENCH_DESIGN=design.json
 
 # Runs of the configuration's extra bench, which a release does not count
-EXTRA_BENCH_WORK = $(BUILD)/extra_bench
+# The runs take the core period of the grade's design file, as sign-off's bench does.
+EXTRA_BENCH_WORK ?= $(BUILD)/extra_bench
+EXTRA_BENCH_DESIGN ?= design_1500.json
 EXTRA_BENCH_CELLS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
 .PHONY: extra-bench
@@ -162,14 +188,16 @@ extra-bench:
 	@$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(["rtl/macros/%s.v" % m for m in d["macros"]] + d["files"] + sys.argv[2:]))' \
 	  $(DESIGN_JSON) $(EXTRA_BENCH_CELLS) > $(EXTRA_BENCH_WORK)/files.f
 	@$(PYTHON) -c 'import sys, tomllib; c = tomllib.load(open(sys.argv[1], "rb")); b = c["extra_bench"]; assert len(b) == 1; print(b[0]["top"]); print("\n".join(b[0]["files"])); print("\n".join(b[0]["plusargs"]))' \
-	  signoff/$(DESIGN).toml > $(EXTRA_BENCH_WORK)/bench.txt
+	  signoff/$(DESIGN)_block.toml > $(EXTRA_BENCH_WORK)/bench.txt
 	@top=$$(sed -n 1p $(EXTRA_BENCH_WORK)/bench.txt); sed -n 2p $(EXTRA_BENCH_WORK)/bench.txt >> $(EXTRA_BENCH_WORK)/files.f; \
 	sed -n '3,$$p' $(EXTRA_BENCH_WORK)/bench.txt > $(EXTRA_BENCH_WORK)/runs.txt; \
 	command='$(subst {files},$(EXTRA_BENCH_WORK)/files.f,$(SIMULATOR))'; command=$${command/\{top\}/$$top}; \
+	period=$$($(PYTHON) -c 'import json, sys; c = [c for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"]; assert len(c) == 1; print(c[0]["period_ns"])' $(EXTRA_BENCH_DESIGN)) || exit 1; \
+	echo "extra-bench: core period $$period ns from $(EXTRA_BENCH_DESIGN)"; \
 	runs=0; failed=0; \
 	while read -r plusargs; do \
 	  runs=$$((runs + 1)); log=$(EXTRA_BENCH_WORK)/run_$$runs.log; \
-	  $$command $$plusargs +period_ns=0.709 > $$log 2>&1; status=$$?; \
+	  $$command $$plusargs +period_ns=$$period > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
 	    echo "pass  $$plusargs"; \
 	  else \

@@ -2,9 +2,12 @@
 
 DESIGN ?= chest
 BUILD ?= build
-FUNC_SDC ?= flow/constraints/chest_func.sdc
+# The block is implemented at the 1.5 GHz grade, and the 1.41 GHz grade signs off the
+# same layout.
+FUNC_SDC ?= flow/constraints/chest_1500_func.sdc
+FUNC_SDC_1410 ?= flow/constraints/chest_func.sdc
 SHIFT_SDC ?= flow/constraints/chest_shift.sdc
-COMMON_SDC ?= flow/constraints/chest_common.sdc
+COMMON_SDC ?= flow/constraints/chest_common.sdc flow/constraints/func_mode.sdc
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 # Routed result, after the hold ECO
@@ -12,7 +15,7 @@ ROUTED = $(BUILD)/eco
 EQUIV_NETLIST ?= $(ROUTED)/$(DESIGN)_logic.v
 EQUIV_DIR ?= $(BUILD)/equiv
 VIEW_DIR = $(BUILD)/views
-VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .lef .v .spef _SS.lib _FF.lib _func.sdc _shift.sdc)
+VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .lef .v .spef _SS.lib _FF.lib _1500_func.sdc _func.sdc _shift.sdc)
 
 include tools/tools.mk
 
@@ -200,8 +203,9 @@ $(EQUIV_DIR)/result.txt: $(EQUIV_INPUTS)
 
 # Hand-off views
 VIEW_INPUTS = $(BUILD)/final/$(DESIGN).def flow/setup.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC)
+# $(call VIEW_SESSION,step,corners[,log name])
 VIEW_SESSION = env VIEW_DIR='$(VIEW_DIR)' VIEW_STEP=$(1) LIB_CORNERS='$(2)' $(LAYOUT) flow/views.tcl \
-	> $(VIEW_DIR)/log_$(1).txt 2>&1 || { tail -20 $(VIEW_DIR)/log_$(1).txt; exit 1; }
+	> $(VIEW_DIR)/log_$(or $(3),$(1)).txt 2>&1 || { tail -20 $(VIEW_DIR)/log_$(or $(3),$(1)).txt; exit 1; }
 
 # Each Liberty model gets the block's variation and budget reference from its session's
 # measurements (scripts/model_variation.py), and is then read in the Liberty boundary
@@ -215,7 +219,7 @@ env MODEL_LIB=$(VIEW_DIR)/$(DESIGN)_$(1).lib MODEL_CORNER=$(1) BOUNDARY_DIR=$(VI
 	  --trim $(VIEW_DIR)/$(DESIGN)_$(1).readings.txt > $(VIEW_DIR)/trim_$(1).txt || { cat $(VIEW_DIR)/trim_$(1).txt; exit 1; }
 	@head -1 $(VIEW_DIR)/trim_$(1).txt
 endef
-$(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_func.sdc &: $(VIEW_INPUTS) scripts/view_header.py scripts/model_variation.py scripts/liberty_boundary.tcl
+$(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v &: $(VIEW_INPUTS) scripts/view_header.py scripts/model_variation.py scripts/liberty_boundary.tcl
 	@mkdir -p $(VIEW_DIR)
 	$(call VIEW_SESSION,slow,slow)
 	python3 scripts/view_header.py $(VIEW_DIR)/$(DESIGN)_SS.lib --target views
@@ -229,6 +233,17 @@ $(VIEW_DIR)/$(DESIGN)_FF.lib: $(VIEW_INPUTS) scripts/view_header.py scripts/mode
 	python3 scripts/view_header.py $@ --target views
 	python3 scripts/model_variation.py $@ $(VIEW_DIR)/$(DESIGN)_FF.measured.txt
 	$(call MODEL_TRIM,FF)
+
+# Hand-off constraints of each speed grade: the 1.5 GHz grade's from the flow's own
+# constraints, the 1.41 GHz grade's from its file
+$(VIEW_DIR)/$(DESIGN)_1500_func.sdc: $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_DIR)
+	$(call VIEW_SESSION,func,slow)
+
+$(VIEW_DIR)/$(DESIGN)_func.sdc: FUNC_SDC = $(FUNC_SDC_1410)
+$(VIEW_DIR)/$(DESIGN)_func.sdc: $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_DIR)
+	$(call VIEW_SESSION,func,slow,func_1410)
 
 $(VIEW_DIR)/$(DESIGN)_shift.sdc: $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_DIR)

@@ -40,14 +40,15 @@ proc undriven_constraints {sdc folder} {
 set ::clock_tree_built 1
 switch -- $step {
   slow -
-  fast {
+  fast -
+  func {
     read_sdc [undriven_constraints $::env(FUNC_SDC) $folder]
   }
   shift {
     read_sdc [undriven_constraints $::env(SHIFT_SDC) $folder]
   }
   default {
-    error "VIEW_STEP must be slow, fast or shift, not '$step'"
+    error "VIEW_STEP must be slow, fast, func or shift, not '$step'"
   }
 }
 set_propagated_clock [all_clocks]
@@ -213,10 +214,16 @@ switch -- $step {
     if {$step eq "slow"} {
       write_abstract_lef -bloat_occupied_layers $folder/$design.lef
       write_verilog $folder/$design.v
-      write_sdc -digits 4 $folder/${design}_func.sdc
-      puts "views: $folder/$design.lef, $folder/$design.v, $folder/${design}_func.sdc"
+      puts "views: $folder/$design.lef, $folder/$design.v"
     }
     write_model_measurements $folder/${design}_$kit_corner.measured.txt [file join $folder constraints ${design}_common.sdc]
+  }
+  func {
+    # Each speed grade's functional constraints, as the timer reads them, under the
+    # name of the grade's source file
+    set grade_sdc $folder/[file tail $::env(FUNC_SDC)]
+    write_sdc -digits 4 $grade_sdc
+    puts "views: $grade_sdc"
   }
   shift {
     write_sdc -digits 4 $folder/${design}_shift.sdc

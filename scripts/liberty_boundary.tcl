@@ -5,7 +5,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {PLATFORM_DIR LAYOUT_VT DESIGN_TOP MODEL_LIB MODEL_CORNER BOUNDARY_DIR} {
+foreach name {PLATFORM_DIR LAYOUT_VT DESIGN_TOP MODEL_LIB MODEL_CORNER BOUNDARY_DIR FUNC_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -114,7 +114,19 @@ puts "liberty boundary: $model as $library, [llength $pin_names] pins, in $wrapp
 # it captures for hold or launches for setup. The model gives both as the arrival of
 # the register that the port budgets count from, so the block's registers sit where
 # the budgets put them against the neighbours' registers at the ideal edge.
-create_clock -name clk -period 709 [get_ports clk]
+# The core period is the grade's, read from its functional constraints, and the
+# budgets below follow it as those constraints derive them.
+set grade_file [open $::env(FUNC_SDC)]
+set grade_text [read $grade_file]
+close $grade_file
+if {![regexp -line {^set core_period_ps (\d+)$} $grade_text -> core_period_ps]} {
+  fail "$::env(FUNC_SDC) sets no core_period_ps"
+}
+set west_budget_ps [expr {int(ceil($core_period_ps * 0.4513))}]
+set east_budget_ps [expr {int(ceil($core_period_ps * 0.4019))}]
+set scan_budget_ps [expr {$core_period_ps / 2}]
+puts "liberty boundary: core period $core_period_ps ps from $::env(FUNC_SDC), budgets $west_budget_ps, $east_budget_ps and $scan_budget_ps ps"
+create_clock -name clk -period $core_period_ps [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -154,14 +166,14 @@ set_timing_derate -late 1.0 -cell_delay [get_lib_cells $library/$design]
 # The scan ports carry nothing in functional mode and get half a core period, as in
 # the block's functional constraints. The resets are asynchronous and have a setup
 # arc only, so they are timed for setup alone, with the pin changing at the clock edge.
-set groups {
-  s_axis  clk   320   {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}  {s_axis_tready}                       {setup hold}
-  m_axis  clk   285   {m_axis_tready}                                         {m_axis_tdata* m_axis_tlast m_axis_tvalid} {setup hold}
+set groups [subst -nocommands {
+  s_axis  clk   $west_budget_ps   {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}  {s_axis_tready}                       {setup hold}
+  m_axis  clk   $east_budget_ps   {m_axis_tready}                                         {m_axis_tdata* m_axis_tlast m_axis_tvalid} {setup hold}
   apb     pclk  2500  {psel penable pwrite paddr* pwdata*}                      {prdata* pready pslverr irq}           {setup hold}
-  scan    clk   354   {scan_in*}                                              {scan_out*}                            {setup hold}
+  scan    clk   $scan_budget_ps   {scan_in*}                                              {scan_out*}                            {setup hold}
   rst_n   clk   0     {rst_n}                                                 {}                                     {setup}
   presetn pclk  0     {presetn}                                               {}                                     {setup}
-}
+}]
 proc matching_ports {patterns} {
   set names {}
   foreach name $::pin_names {
