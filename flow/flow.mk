@@ -236,18 +236,21 @@ $(VIEW_DIR)/$(DESIGN)_FF.lib: $(VIEW_INPUTS) scripts/view_header.py scripts/mode
 
 # Hand-off constraints of each speed grade: the 1.5 GHz grade's from the flow's own
 # constraints, the 1.41 GHz grade's from its file
-$(VIEW_DIR)/$(DESIGN)_1500_func.sdc: $(VIEW_INPUTS)
+$(VIEW_DIR)/$(DESIGN)_1500_func.sdc: $(VIEW_INPUTS) scripts/view_header.py
 	@mkdir -p $(VIEW_DIR)
 	$(call VIEW_SESSION,func,slow)
+	python3 scripts/view_header.py $@ --target views
 
 $(VIEW_DIR)/$(DESIGN)_func.sdc: FUNC_SDC = $(FUNC_SDC_1410)
-$(VIEW_DIR)/$(DESIGN)_func.sdc: $(VIEW_INPUTS)
+$(VIEW_DIR)/$(DESIGN)_func.sdc: $(VIEW_INPUTS) scripts/view_header.py
 	@mkdir -p $(VIEW_DIR)
 	$(call VIEW_SESSION,func,slow,func_1410)
+	python3 scripts/view_header.py $@ --target views
 
-$(VIEW_DIR)/$(DESIGN)_shift.sdc: $(VIEW_INPUTS)
+$(VIEW_DIR)/$(DESIGN)_shift.sdc: $(VIEW_INPUTS) scripts/view_header.py
 	@mkdir -p $(VIEW_DIR)
 	$(call VIEW_SESSION,shift,slow)
+	python3 scripts/view_header.py $@ --target views
 
 $(VIEW_DIR)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(VIEW_DIR)
@@ -259,7 +262,9 @@ $(VIEW_DIR)/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).def
 
 # Committed views
 # Sign-off's rebuilt check compares these copies with the views just built.
-RELEASE_VIEWS = $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_FF.lib
+# The hand-off constraints of both speed grades and of shift go beside the abstract
+# and the models.
+RELEASE_VIEWS = $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_FF.lib $(DESIGN)_1500_func.sdc $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
 
 release-views: $(addprefix $(VIEW_DIR)/,$(RELEASE_VIEWS))
 	@mkdir -p views

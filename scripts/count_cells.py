@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Count the standard cells of a flat gate netlist by unit and by threshold voltage."""
+"""Count the standard cells of a flat gate netlist by unit and by threshold voltage, with each unit's SLVT cells."""
 import argparse
 import collections
 import re
@@ -90,6 +90,7 @@ def main():
     units = assign_units(cells)
 
     by_unit = collections.Counter()
+    slvt_by_unit = collections.Counter()
     flavors = collections.Counter()
     registers = 0
     macros = 0
@@ -100,14 +101,15 @@ def main():
             macros += 1
             continue
         by_unit[units[name]] += 1
+        slvt_by_unit[units[name]] += match.group(1) == "SL"
         flavors[match.group(1)] += 1
         registers += cell["master"].startswith(("DFF", "SDF"))
 
     total = sum(by_unit.values())
     if not total:
         sys.exit(f"{args.netlist}: no standard cells found")
-    lines = [f"{'unit':<28} {'cells':>8}"]
-    lines += [f"{unit:<28} {count:>8}" for unit, count in sorted(by_unit.items())]
+    lines = [f"{'unit':<28} {'cells':>8} {'SLVT':>8}"]
+    lines += [f"{unit:<28} {count:>8} {slvt_by_unit[unit]:>8}" for unit, count in sorted(by_unit.items())]
     lines += [f"{'standard cells':<28} {total:>8}", f"{'macros':<28} {macros:>8}",
               f"{'registers':<28} {registers:>8}", ""]
     for flavor in ("L", "R", "SL"):

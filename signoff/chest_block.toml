@@ -88,3 +88,7 @@ built = "build/views/chest.lef"
 [[rebuilt]]
 committed = "views/chest_*.lib"
 built = "build/views/chest_*.lib"
+
+[[rebuilt]]
+committed = "views/chest_*.sdc"
+built = "build/views/chest_*.sdc"
