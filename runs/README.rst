@@ -290,3 +290,15 @@ quote that count.
      - 0
      - 0
      - 15,796 cells
+   * - T24
+     - dbfe903
+     - release 1.3 from a clean clone beside the corrected locked limits,
+       whole sign-off with ``--release``: SIGNOFF PASS, 30 passed; every
+       project check passed; the layout of T22, byte for byte
+     - 92,869 synthesized, 100,561 routed
+     - +11.9 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 15,796 cells

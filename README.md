@@ -21,12 +21,10 @@ derotation does not borrow, and a gate on the lane's four W512 rotators
 (*chest specification*, section Clocks, resets and modes). The outline, the
 pin and macro placement and every cycle count are release 1.1's.
 
-Release 1.3 is commit 33e88db, built from a clean clone by run T23 with every
-check of the release bars. It is not signed off: the locked limits hold the
-NDP goal at 64.0 cycles, against the requirements' bound of 6,200, so
-sign-off fails that goal (6,087 cycles) and every other check passes.
+Release 1.3 is signed off by run T24 at commit dbfe903, which holds the
+design of commit 33e88db and the corrected locked limits.
 
-| target | limit | release 1.1 (run T16, commit e43adcc) | release 1.2 (run T19, commit 25cc2c4) | release 1.3 (run T23, commit 33e88db) |
+| target | limit | release 1.1 (run T16, commit e43adcc) | release 1.2 (run T19, commit 25cc2c4) | release 1.3 (run T24, commit dbfe903) |
 |---|---|---|---|---|
 | clock | 709 ps | 709 ps | 709 ps | 709 ps |
 | setup WNS, SS | 0 ps or more | +7.2 ps (sign-off), both modes | +7.2 ps (sign-off), both modes | +11.9 ps (sign-off), both modes |
@@ -37,7 +35,7 @@ sign-off fails that goal (6,087 cycles) and every other check passes.
 | SLVT share | at most 32 % of cells | 10.6 % (vt-share) | 10.6 % (vt-share) | 5.7 % (vt-share) |
 | utilization | 62 % | 62.0 % at the floorplan, 65.0 % routed | 65.1 % routed | 62.2 % at the floorplan, 64.6 % routed |
 | outline | the specification's die at its freeze | 36,246 um2, 150.498 x 240.840 um, 1.600:1 (sign-off goals) | release 1.1's, kept (sign-off frozen check) | 36,246 um2, 150.498 x 240.840 um (sign-off goals), release 1.1's pins and macro placement |
-| NDP cycles, LTF count 4 | at most 6,200 | 6,087, 113 in hand (sign-off bench) | 6,087 (sign-off bench) | 6,087 (sign-off bench; the locked goal reads 64.0, see below) |
+| NDP cycles, LTF count 4 | at most 6,200 | 6,087, 113 in hand (sign-off bench) | 6,087 (sign-off bench) | 6,087 (sign-off bench) |
 | lane cycles, one stream pair | at most 1,200 | 1,117 (sign-off bench) | 1,117 (sign-off bench) | 1,117 (sign-off bench) |
 | power, TT, workload | at most 64.0 mW (from release 1.3) | 80.0 mW, 47.5 mW of it the macros (sign-off, an estimate) | 80.0 mW: 22.0 macro analysis, 25.5 macro Liberty, 32.5 logic (sign-off, an estimate) | 57.4 mW: 22.0 macro analysis, 8.8 macro Liberty, 26.6 logic (sign-off, an estimate; goal met) |
 | Liberty models against the block | no interface more than 2 ps better | at most 0.0 ps better; worst -0.7 ps in setup at SS, 0.0 ps in hold at FF (liberty-boundary) | at most 0.0 ps better; worst -0.7 ps in setup at SS, 0.0 ps in hold at FF (liberty-boundary) | at most 0.0 ps better; worst -0.1 ps in setup at SS, 0.0 ps in hold at FF (liberty-boundary) |
@@ -51,20 +49,20 @@ for each register file, so every power figure is an estimate.
 
 ## Status
 
-Release 1.3 is commit 33e88db, where run T23 cloned the repository afresh
-beside the locked files and ran `make signoff SIGNOFF_FLAGS=--release` from
-an empty `build/`: the flow to GDS with its hold ECO, the hand-off views and
-the whole sign-off in both modes (`runs/t23_release_1_3.rst`). Sign-off gave
-SIGNOFF FAIL with 29 checks passed, the lock, the record, the views and the
-power goal among them, and one failed: the goal `bench_ndp_cycles`, which the
-locked limits hold at 64.0 cycles. The block takes 6,087 cycles against the
-requirements' 6,200, and the goal stands in `signoff/pending`, so a normal
-run gives SIGNOFF OPEN, but a release allows no open row. Release 1.3 is
-therefore not signed off. `make checks` and `make extra-bench` then passed on
-the same layout. `runs/signoff.csv` holds the record of run T22, whose layout
-T23 rebuilt byte for byte, and `views/` its abstract and Liberty models,
-which the SoC takes for release 1.3 (*chest integration notes*, section
-Release 1.3).
+Release 1.3 is signed off at commit dbfe903, where run T24 cloned the
+repository afresh beside the locked files and ran `make signoff
+SIGNOFF_FLAGS=--release` from an empty `build/`: the flow to GDS with its
+hold ECO, the hand-off views, the whole sign-off in both modes and the
+project checks (`runs/t24_release_1_3_signed.rst`). Sign-off gave SIGNOFF
+PASS with 30 checks passed, the lock, the record, the views and all eight
+goals among them (NDP 6,087 cycles, at most 6,200), and `make checks` and
+`make extra-bench` passed on the same layout. Commit dbfe903 holds the
+design of commit 33e88db, which run T23 built and judged when the locked
+limits still held the NDP goal at 64.0 cycles (`runs/t23_release_1_3.rst`),
+with the corrected locked limits and no pending row. T24's layout is run
+T22's byte for byte, so `runs/signoff.csv` holds the record of run T22, and
+`views/` its abstract and Liberty models, which the SoC takes for release
+1.3 (*chest integration notes*, section Release 1.3).
 
 Releases 1.1 and 1.2 are built and signed off at commit cb0a87d: release 1.1
 is commit e43adcc, signed off by run T16 (`runs/t16_release_1_1.rst`), and
@@ -89,11 +87,6 @@ found despread's tone pipeline read as a memory.
 
 These items stay open:
 
-- the locked limits hold the NDP goal `bench_ndp_cycles` at 64.0 cycles,
-  which misstates the requirements' bound of 6,200 cycles. The block takes
-  6,087, so the goal fails, and it stands in `signoff/pending` until the
-  locked file is corrected. With that row open, sign-off can give SIGNOFF
-  OPEN at best, never SIGNOFF PASS, so release 1.3 is not signed off
 - sign-off takes at most twelve runs of a bench, so three of the testbench's
   fifteen runs stand in the configuration's extra bench, which a release
   does not count. `make extra-bench` runs them in `make signoff`
