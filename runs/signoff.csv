@@ -1,19 +1,19 @@
 name,figure,value
 chest,bench_lane_cycles,1117
 chest,bench_ndp_cycles,6087
-chest,cell_area_um2,15796.4
+chest,cell_area_um2,16054.7
 chest,core_area_um2,34574
 chest,die_area_um2,36245.9
 chest,excepted_endpoints,1866
 chest,exceptions,11
-chest,hold_slack_ns,0.007786
+chest,hold_slack_ns,0.008304
 chest,max_delays_ns,0.709
 chest,period_ns,0.709
-chest,power_mw,57.3675
-chest,setup_slack_ns,0.011867
-chest,synth_cells,92869
+chest,power_mw,57.9034
+chest,setup_slack_ns,0.029165
+chest,synth_cells,95787
 chest,timed_endpoints,72686
-chest,wire_length_um,648365
+chest,wire_length_um,651924
 chest-eco,bench_lane_cycles,1117
 chest-eco,bench_ndp_cycles,6087
 chest-eco,cell_area_um2,15975.5
@@ -29,3 +29,18 @@ chest-eco,setup_slack_ns,0.007185
 chest-eco,synth_cells,92469
 chest-eco,timed_endpoints,72658
 chest-eco,wire_length_um,631942
+chest_1500,bench_lane_cycles,1117
+chest_1500,bench_ndp_cycles,6087
+chest_1500,cell_area_um2,16054.7
+chest_1500,core_area_um2,34574
+chest_1500,die_area_um2,36245.9
+chest_1500,excepted_endpoints,1866
+chest_1500,exceptions,11
+chest_1500,hold_slack_ns,0.008304
+chest_1500,max_delays_ns,0.666
+chest_1500,period_ns,0.666
+chest_1500,power_mw,59.9652
+chest_1500,setup_slack_ns,0.005165
+chest_1500,synth_cells,95787
+chest_1500,timed_endpoints,72686
+chest_1500,wire_length_um,651924
