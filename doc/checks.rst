@@ -114,14 +114,52 @@ never reads as a pass.
      - synthesized netlist
    * - ``tests/test_generated.py``
      - ``make model-test``
-     - that ``rtl/gen/phase_rom.sv`` and ``rtl/gen/lane_phase_table.sv``
-       equal what their generators write
+     - that ``rtl/gen/phase_rom.sv``, ``rtl/gen/lane_phase_table.sv`` and
+       ``design_1500.json`` equal what their generators write
      - no difference
-     - generators, committed tables
+     - generators, committed tables, ``design.json``
 
 The layout checks run on the routed layout, the reset simulation on the RTL
 and the scan check on the routed netlist. Every target takes its tool command
 lines from ``tools/tools.mk``.
+
+
+Speed grades
+------------
+
+One layout is signed off at two speed grades: 1.41 GHz (709 ps) under
+``signoff/chest.toml`` and 1.5 GHz (666 ps) under ``signoff/chest_1500.toml``.
+Each includes its own locked limits and ``signoff/chest_block.toml``, which
+holds what both judge alike: the files of the one layout, the macros, the
+power sources, the scan, the crossings, the extra bench and the committed
+views. A grade's own file adds its design file, its functional constraints
+and the scan ports' bound in the functional mode.
+
+The functional constraints are one file, ``flow/constraints/func_mode.sdc``,
+which each grade's file (``chest_func.sdc``, ``chest_1500_func.sdc``)
+sources after setting ``core_period_ps``. It derives the clock, the port
+budgets (each edge's share of the period, 45.13 % west and 40.19 % east,
+rounded up to a whole picosecond), the scan ports' half period and the
+one-period bounds of the resets and crossings, and stops when no period is
+set. ``design_1500.json`` differs from ``design.json`` only in the core
+clock's period and target and in its constraints; ``scripts/grade_design.py``
+writes it, and ``tests/test_generated.py`` fails when the committed copy
+differs from what the script writes (seen failing on a copy with 0.667 ns)
+or when the 1.41 GHz file has a second clock on ``clk``.
+
+The flow implements the block at 666 ps (``FUNC_SDC``), so synthesis, repair,
+the hold ECO and the views read the 1.5 GHz constraints. ``make signoff``
+runs sign-off under both configurations in turn, then ``make checks
+extra-bench`` at 1.5 GHz, then ``make grade-checks``, which runs the checks
+that take the period (clock report, loop report, macro gates, flat timing,
+port slack, Liberty boundary) and the extra bench again with the 1.41 GHz
+constraints and design file, into ``build/checks_1410`` and
+``build/extra_bench_1410``. The Liberty boundary wrapper reads the period from
+the grade's constraints and derives the budgets as they do; it fails when the
+file sets no ``core_period_ps`` (seen failing on ``chest_common.sdc``). The
+extra bench takes the core period from the grade's design file, as sign-off's
+bench does, and fails on a design file whose ``clk`` is not one entry (seen
+failing on a copy with two).
 
 Clock tree
 ----------
@@ -504,12 +542,14 @@ Extra bench
 -----------
 
 Sign-off takes at most twelve runs of a bench, so three runs of the testbench
-stand in the ``[[extra_bench]]`` entry of ``signoff/chest.toml`` rather than
-in ``design.json`` (*Top-level testbench*, section Runs). Sign-off counts them
-for coverage and mutants, but a release counts no extra bench, so ``make
-signoff`` also runs ``make extra-bench``. The target takes the entry's runs
-from the configuration and runs each in the simulator on the RTL of
-``design.json``, and it fails unless every run ends with ``BENCH PASS``. An
+stand in the ``[[extra_bench]]`` entry of ``signoff/chest_block.toml``, which
+both grades include, rather than in ``design.json`` (*Top-level testbench*,
+section Runs). Sign-off counts them for coverage and mutants, but a release
+counts no extra bench, so ``make signoff`` also runs ``make extra-bench`` at
+each grade. The target takes the entry's runs from the configuration and runs
+each in the simulator on the RTL of ``design.json``, at the core period of the
+grade's design file (``EXTRA_BENCH_DESIGN``, ``design_1500.json`` unless
+given), and it fails unless every run ends with ``BENCH PASS``. An
 entry with no runs, or a configuration that cannot be read, fails it too.
 It was seen to fail on a bad input: with one run's test renamed to a test that
 the testbench does not know, the run stopped with ``ERROR: unknown test`` and

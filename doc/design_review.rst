@@ -14,7 +14,8 @@ them worked the schedules, macro ownership, hazards, resets, timing, budgets
 and arithmetic through the changed RTL with their own harness and model. Rows
 G1 to G4 come from the review of the plan for the full-scale flag, the ECO
 that makes release 1.2, and rows P1 to P3 from the review of the plan for the
-power recovery of release 1.3.
+power recovery of release 1.3. The review of the 1.5 GHz speed grade has a
+section of its own at the end.
 Bench runs are named by their plusargs, model tests are functions in
 ``tests/test_model.py``, unit benches are folders in ``tests/unit/``, and
 trial synthesis and placement are recorded in ``runs/``.
@@ -532,3 +533,75 @@ trial synthesis and placement are recorded in ``runs/``.
        which gives up about 0.2 mW.
      - ``make loop-report-place`` at the first placement, ``make
        loop-report`` and sign-off's setup and hold at every routed run
+
+
+Review of the 1.5 GHz speed grade
+---------------------------------
+
+The plan for release 1.4, one layout signed off at 1.41 GHz and at 1.5 GHz,
+was reviewed before the work. Its rows keep the names S1 to S4 that the
+plan's section on the speed grade gives them; they are not rows S1 to S6 of
+the second plan review in the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - A lane register stage fails the locked testbench at both grades. The
+       testbench fixes a vector at 558 cycles and requires LANE_CYCLES to
+       read exactly 1,117 after every NDP, so one more cycle a vector gives
+       1,119 and every bench run fails, with gatesim, coverage and mutants,
+       under both configurations. The lane held 514 of the 1,079 endpoints
+       that missed 666 ps on release 1.3's layout, and the worst path.
+     - high
+     - The lane keeps its schedule exactly. No RTL changed: synthesis and
+       repair against the 666 ps constraints closed the lane (its SLVT cells
+       went from 1,771 to 2,860), so no lane stage was needed and none is
+       pending.
+     - the testbench in both configurations' sign-off (LANE_CYCLES 1,117),
+       and the lane's worst paths before and after in the run record of
+       release 1.4
+   * - S2
+     - One added despread cycle puts a buffer write on a read cycle. Writes
+       take chain 0 from tone stages 2 to 5 and chain 1 from stages 4 to 7,
+       and derotation from stream 0's stages 2 and 3, nine cycles after the
+       read; one stage more needs a stage 8 that does not exist, or stream
+       0's stage 4, which is on the despread streams clock and stopped during
+       derotation. Moving the hold-or-clear select out of the loop makes an
+       accumulator read 0 in the cycle its rotator takes the total.
+     - medium
+     - No despread stage was made: despread closed at 666 ps on its existing
+       registers, so the loop, its hold-or-clear select, the write staging
+       and derotation's staging are release 1.3's.
+     - the testbench at LTF counts 1, 2 and 4, the split gate unit bench
+       (format error during derotation, then START), and the loop report at
+       placement and on every routed run at both grades
+   * - S3
+     - The locked shares were tighter than the plan's derivation: 320/709 is
+       45.13 % and 285/709 is 40.197 %, but the draft held 45.2 % and
+       40.2 %, which need at least 301.03 and 267.73 ps at 666 ps.
+       Constraints scaled by the period give 300.59 and 267.72 ps and fail
+       both, and 301 ps fails the west edge.
+     - low
+     - The limits hold 45.13 % and 40.19 % (at least 300.6 and 267.7 ps).
+       The functional constraints take each edge's share of the period
+       rounded up to a whole picosecond: 301 and 268 ps at 666 ps, 320 and
+       285 ps at 709 ps.
+     - sign-off's sdc check under both configurations, early at every
+       ``make ci`` and whole in the release run
+   * - S4
+     - The 68.0 mW goal scaled the fixed macro analysis power too. At the
+       same energy per cycle it is 22.0 + 42.0 x 709 / 666 = 66.7 mW. On one
+       layout the 64.0 mW goal at 709 ps binds first, and leakage does not
+       pace the SLVT repair (the whole 32 % cap adds about 0.6 mW at TT).
+     - low
+     - The limits hold 66.7 mW with this derivation, and the workload is
+       simulated at each grade's own period.
+     - sign-off's power goal in both configurations, with the power table of
+       each grade in the run record of release 1.4

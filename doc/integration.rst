@@ -615,8 +615,10 @@ with 17,511 flops.
 Release 1.3 figures
 -------------------
 
-These come from run T23, the release run of release 1.3, from its sign-off or
-from the project checks on its layout.
+These come from run T23, a release run of release 1.3, from its sign-off or
+from the project checks on its layout. Run T24, which signed release 1.3 off
+against the corrected NDP goal, rebuilt the same layout byte for byte and read
+the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -653,3 +655,70 @@ from the project checks on its layout.
      - -0.7 ps setup (s_axis), 0.0 ps hold
      - -0.1 ps setup (s_axis), 0.0 ps hold
 
+
+
+Release 1.4: speed grades of 1.41 and 1.5 GHz
+---------------------------------------------
+
+Release 1.4 is one layout of release 1.3's function, implemented at 666 ps
+and signed off at two speed grades: 1.41 GHz (709 ps) exactly as the
+specification states it, and 1.5 GHz (666 ps) for the faster part, in which
+the core clock, the receive FFT and the report engine run at 1.5 GHz. The
+function, ports, registers, arithmetic, cycle counts, outline, pin placement,
+pin order and macro placement are release 1.3's, and the ID register still
+reads 0x4348_0101. Nothing changes at the pins. The netlist, the GDS, the
+abstract and both Liberty models are the same for both grades; the SoC picks
+the grade by the constraints it closes against.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - what the SoC sees
+     - 1.41 GHz grade
+     - 1.5 GHz grade
+     - note
+   * - ``clk`` period
+     - 709 ps
+     - 666 ps
+     - 21 ps setup and 8 ps hold uncertainty, 5 % OCV, at both
+   * - ``s_axis_*`` inputs and ``s_axis_tready``, external delay
+     - 320 ps (368 ps left inside)
+     - 301 ps (344 ps left inside)
+     - 45.13 % of the period, rounded up to a picosecond
+   * - ``m_axis_*`` outputs and ``m_axis_tready``, external delay
+     - 285 ps (403 ps left inside)
+     - 268 ps (377 ps left inside)
+     - 40.19 % of the period, rounded up
+   * - scan ports in the functional mode
+     - 354 ps
+     - 333 ps
+     - half a core period
+   * - resets to the first synchronizer stage, crossings
+     - 709 ps
+     - 666 ps
+     - one core period, no hold
+   * - APB and ``irq``, ``pclk``
+     - 2.5 ns at 5 ns
+     - 2.5 ns at 5 ns
+     - unchanged
+   * - scan shift
+     - 3 ns at 10 ns
+     - 3 ns at 10 ns
+     - unchanged
+   * - hand-off constraints
+     - ``views/chest_func.sdc``
+     - ``views/chest_1500_func.sdc``
+     - ``views/chest_shift.sdc`` for shift at both
+   * - sources of the constraints
+     - ``flow/constraints/chest_func.sdc``
+     - ``flow/constraints/chest_1500_func.sdc``
+     - both set the period and source ``func_mode.sdc``
+
+Each grade's budgets keep the share of the cycle that the 1.41 GHz grade
+gives each edge, since the FFT and the report engine close at the same
+period (design review of the speed grade, row S3). The SoC closes the 1.5 GHz
+part against ``chest_1500_func.sdc`` and the 1.41 GHz part against
+``chest_func.sdc``, with the same Liberty models, and derates neither model
+again (section Liberty boundary timing). The models' arcs do not depend on the
+period; ``make liberty-boundary`` holds them against the block at each grade.

@@ -11,7 +11,9 @@ stream in the delay domain and streams out one 2x4 channel matrix per tone to
 the beamforming-report engine.
 
 The block is one flat level named ``chest`` on ASAP7, timed at 1.41 GHz
-(709 ps) at SS, 0.63 V, 100 C. It has one denoise lane and seven SRAM macros,
+(709 ps) at SS, 0.63 V, 100 C. From release 1.4 the same layout is also
+signed off as a 1.5 GHz speed grade (666 ps), with the same function, ports,
+registers, arithmetic and cycle counts. It has one denoise lane and seven SRAM macros,
 four 256x128 macros for the corner-turn buffer and the lane's three register
 files. Its ports, registers and protocols are specified in the companion
 document *chest ports and registers*. Every result is bit-exact against the
@@ -866,8 +868,8 @@ passes one more select, since its words are taken from the tone stages in
 the write cycle rather than from a write register. The one exception is the lane's read return, which passes one AND-OR
 level that selects the buffer macro the lane addressed. The 256x128 macro's
 clock to output is 218 ps, 240 ps with a 10 % derate, which leaves about 420
-ps of the 709 ps period, after uncertainty and setup, for the wire to the
-register. That register therefore sits in the channel beside the macro pins.
+ps of the 709 ps period (about 377 ps at 666 ps), after uncertainty and
+setup, for the wire to the register. That register therefore sits in the channel beside the macro pins.
 The macros' Liberty is a typical-only view, so every figure that rests on it
 is an estimate.
 
@@ -903,7 +905,8 @@ Clocks, resets and modes
      - value
    * - ``clk``
      - core clock, west edge
-     - 709 ps, setup uncertainty 21 ps, hold 8 ps
+     - 709 ps at the 1.41 GHz grade, 666 ps at the 1.5 GHz grade; setup
+       uncertainty 21 ps, hold 8 ps, at both
    * - ``pclk``
      - APB clock, north edge
      - 5 ns, asynchronous to ``clk``
