@@ -83,4 +83,4 @@ SIMULATOR ?= poppy sim -nospecify --threads $(THREADS) -f {files} --top {top}
 CHECK_TIMEOUT ?= 1800
 TIMING_REPORT = env DESIGN_TOP='$(DESIGN)' PLATFORM_DIR='$(PLATFORM_DIR)' MACRO_NAMES='$(MACRO_NAMES)' \
 	LAYOUT_VT='$(LAYOUT_VT)' LAYOUT_DONT_USE='$(LAYOUT_DONT_USE)' HOLD_CELLS='$(HOLD_CELLS)' \
-	FUNC_SDC='$(FUNC_SDC)' timeout $(CHECK_TIMEOUT) laypnr -threads $(THREADS) -exit
+	FUNC_SDC='$(CHECK_SDC)' timeout $(CHECK_TIMEOUT) laypnr -threads $(THREADS) -exit
