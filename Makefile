@@ -93,7 +93,7 @@ loop-report-place: $(BUILD)/place/$(DESIGN).def
 	  > $(CHECKS)/loop-report-place.log 2>&1; status=$$?; tail -14 $(CHECKS)/loop-report-place.log; exit $$status
 
 # Flat timing: one session a mode, on the routed wires
-FLAT_TIMING_SDCS ?= $(FUNC_SDC) $(SHIFT_SDC)
+FLAT_TIMING_SDCS ?= $(CHECK_SDC) $(SHIFT_SDC)
 
 flat-timing: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS)
@@ -161,7 +161,9 @@ SIGNOFF_FLAGS ?=
 
 # Both grades judge the one layout in turn (a whole sign-off takes too much memory to
 # run two side by side). The own checks run at the implementation grade (1.5 GHz),
-# and those that take the period run again at 1.41 GHz in build/checks_1410.
+# and those that take the period run again at 1.41 GHz in build/checks_1410. The
+# checks take their grade from CHECK_SDC, never from FUNC_SDC, which the flow's stage
+# keys hold: a FUNC_SDC given here rebuilt the whole block at 709 ps.
 GRADE_CHECKS = clock-report loop-report macro-gates flat-timing port-slack liberty-boundary
 
 signoff: flow views
@@ -171,7 +173,7 @@ signoff: flow views
 	$(MAKE) grade-checks
 
 grade-checks:
-	$(MAKE) $(GRADE_CHECKS) extra-bench FUNC_SDC=$(FUNC_SDC_1410) CHECKS=$(BUILD)/checks_1410 \
+	$(MAKE) $(GRADE_CHECKS) extra-bench CHECK_SDC=$(FUNC_SDC_1410) CHECKS=$(BUILD)/checks_1410 \
 	  EXTRA_BENCH_WORK=$(BUILD)/extra_bench_1410 EXTRA_BENCH_DESIGN=design.json
 
 # Runs of the configuration's extra bench, which a release does not count

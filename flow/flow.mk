@@ -6,6 +6,8 @@ BUILD ?= build
 # same layout.
 FUNC_SDC ?= flow/constraints/chest_1500_func.sdc
 FUNC_SDC_1410 ?= flow/constraints/chest_func.sdc
+# Functional constraints of the grade that the project checks judge
+CHECK_SDC ?= $(FUNC_SDC)
 SHIFT_SDC ?= flow/constraints/chest_shift.sdc
 COMMON_SDC ?= flow/constraints/chest_common.sdc flow/constraints/func_mode.sdc
 DESIGN_JSON ?= design.json
@@ -238,13 +240,12 @@ $(VIEW_DIR)/$(DESIGN)_FF.lib: $(VIEW_INPUTS) scripts/view_header.py scripts/mode
 # constraints, the 1.41 GHz grade's from its file
 $(VIEW_DIR)/$(DESIGN)_1500_func.sdc: $(VIEW_INPUTS) scripts/view_header.py
 	@mkdir -p $(VIEW_DIR)
-	$(call VIEW_SESSION,func,slow)
+	env VIEW_SDC=$(FUNC_SDC) $(call VIEW_SESSION,func,slow)
 	python3 scripts/view_header.py $@ --target views
 
-$(VIEW_DIR)/$(DESIGN)_func.sdc: FUNC_SDC = $(FUNC_SDC_1410)
-$(VIEW_DIR)/$(DESIGN)_func.sdc: $(VIEW_INPUTS) scripts/view_header.py
+$(VIEW_DIR)/$(DESIGN)_func.sdc: $(VIEW_INPUTS) $(FUNC_SDC_1410) scripts/view_header.py
 	@mkdir -p $(VIEW_DIR)
-	$(call VIEW_SESSION,func,slow,func_1410)
+	env VIEW_SDC=$(FUNC_SDC_1410) $(call VIEW_SESSION,func,slow,func_1410)
 	python3 scripts/view_header.py $@ --target views
 
 $(VIEW_DIR)/$(DESIGN)_shift.sdc: $(VIEW_INPUTS) scripts/view_header.py

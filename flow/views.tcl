@@ -37,12 +37,22 @@ proc undriven_constraints {sdc folder} {
   return [file join $copy_folder [file tail $sdc]]
 }
 
+# Routed parasitics
+# They are read before the constraints, as sign-off reads them. The port budgets count
+# from the register nearest the mean clock arrival, which the constraints pick when
+# they are read, so that register has to be picked on the tree with its wires.
+read_spef $::env(BUILD_DIR)/final/$design.spef
+
 set ::clock_tree_built 1
 switch -- $step {
   slow -
-  fast -
-  func {
+  fast {
     read_sdc [undriven_constraints $::env(FUNC_SDC) $folder]
+  }
+  func {
+    # The grade's constraints come in VIEW_SDC, so that the flow's FUNC_SDC stays
+    # the implementation grade's.
+    read_sdc [undriven_constraints $::env(VIEW_SDC) $folder]
   }
   shift {
     read_sdc [undriven_constraints $::env(SHIFT_SDC) $folder]
@@ -52,9 +62,6 @@ switch -- $step {
   }
 }
 set_propagated_clock [all_clocks]
-
-# Routed parasitics
-read_spef $::env(BUILD_DIR)/final/$design.spef
 
 set corners {}
 foreach scene [sta::scenes] {
@@ -221,7 +228,7 @@ switch -- $step {
   func {
     # Each speed grade's functional constraints, as the timer reads them, under the
     # name of the grade's source file
-    set grade_sdc $folder/[file tail $::env(FUNC_SDC)]
+    set grade_sdc $folder/[file tail $::env(VIEW_SDC)]
     write_sdc -digits 4 $grade_sdc
     puts "views: $grade_sdc"
   }

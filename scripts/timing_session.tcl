@@ -19,14 +19,8 @@ if {[file extension $layout] eq ".odb"} {
   read_def $layout
 }
 
-# Clocks
 set ideal_clocks [expr {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS) eq "1"}]
-set ::clock_tree_built [expr {!$ideal_clocks}]
-read_sdc $::env(FUNC_SDC)
 layout_settings
-if {!$ideal_clocks} {
-  set_propagated_clock [all_clocks]
-}
 
 # Parasitics
 # An extraction is written out and read back, because only one of the two layout
@@ -51,6 +45,18 @@ if {$extracted_spef ne ""} {
   set parasitics "read from $spef_files"
 } else {
   error "SPEF_FILES must hold one file or pairs of corner and file, not '$spef_files'"
+}
+
+# Clocks and constraints
+# The constraints are read once the wires are in, as sign-off reads them. Their port
+# budgets count from the register nearest the mean clock arrival, which the
+# constraints pick when they are read; read on a tree without wires, they picked
+# another register, and the 1.5 GHz grade's west-edge budget then read 6 ps worse
+# than sign-off's (run T25).
+set ::clock_tree_built [expr {!$ideal_clocks}]
+read_sdc $::env(FUNC_SDC)
+if {!$ideal_clocks} {
+  set_propagated_clock [all_clocks]
 }
 
 # Corners
