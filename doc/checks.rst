@@ -154,7 +154,17 @@ extra-bench`` at 1.5 GHz, then ``make grade-checks``, which runs the checks
 that take the period (clock report, loop report, macro gates, flat timing,
 port slack, Liberty boundary) and the extra bench again with the 1.41 GHz
 constraints and design file, into ``build/checks_1410`` and
-``build/extra_bench_1410``. The Liberty boundary wrapper reads the period from
+``build/extra_bench_1410``. The checks take their grade's constraints from
+``CHECK_SDC`` and the views from ``VIEW_SDC``; ``FUNC_SDC`` stays the
+implementation grade's, since the flow's stage keys hold it, and giving it
+the 1.41 GHz file rebuilt the whole block at 709 ps.
+
+Every check's timer session (``scripts/timing_session.tcl``) and every views
+session reads the parasitics first and the constraints after, as sign-off
+does: the constraints pick the register that the port budgets count from when
+they are read, and on a tree without its wires they picked one whose wired
+arrival lay off the mean, which read the west edge 6 ps worse than sign-off
+at 666 ps (run T25). The Liberty boundary wrapper reads the period from
 the grade's constraints and derives the budgets as they do; it fails when the
 file sets no ``core_period_ps`` (seen failing on ``chest_common.sdc``). The
 extra bench takes the core period from the grade's design file, as sign-off's
@@ -333,7 +343,8 @@ cell lists).
    * - ``LAYOUT_FILE``
      - DEF or database to time
    * - ``FUNC_SDC``
-     - functional constraints
+     - functional constraints of the grade to judge; make sets it from
+       ``CHECK_SDC``
    * - ``EXTRACTED_SPEF``
      - extract the routed wires into this file and time with it
    * - ``SPEF_FILES``

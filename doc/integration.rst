@@ -722,3 +722,62 @@ part against ``chest_1500_func.sdc`` and the 1.41 GHz part against
 ``chest_func.sdc``, with the same Liberty models, and derates neither model
 again (section Liberty boundary timing). The models' arcs do not depend on the
 period; ``make liberty-boundary`` holds them against the block at each grade.
+
+Release 1.4 figures
+-------------------
+
+These come from run T25's sign-off under each configuration on release 1.4's
+layout (the 1.41 GHz one from the checks whose figures the record holds, and
+IR drop from run T26), from the project checks on that layout at each grade,
+and from run T26, the release run, which rebuilt it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.3 (run T24)
+     - release 1.4 at 1.41 GHz
+     - release 1.4 at 1.5 GHz
+   * - setup WNS at SS, hold WNS at FF
+     - +11.9 ps, +7.8 ps
+     - +29.2 ps, +8.3 ps
+     - +5.2 ps, +8.3 ps
+   * - clk insertion and skew at SS (clock report)
+     - 283.0 ps, 28.3 ps
+     - 285.7 ps, 26.3 ps
+     - the same
+   * - clk insertion and skew at FF (clock report)
+     - 179.4 ps, 21.7 ps
+     - 182.0 ps, 21.2 ps
+     - the same
+   * - pclk insertion and skew at SS (clock report)
+     - 101.3 ps, 4.7 ps
+     - 104.8 ps, 10.0 ps
+     - the same
+   * - mean clk arrival at SS (sign-off)
+     - 248.9 ps
+     - 250.8 ps
+     - the same
+   * - power at TT (estimate)
+     - 57.4 mW
+     - 57.9 mW
+     - 60.0 mW
+   * - static IR drop VDD, VSS (estimate)
+     - 1.00 %, 0.97 %
+     - 1.00 %, 0.97 %
+     - 1.03 %, 0.98 %
+   * - routed standard cells
+     - 100,561
+     - 103,389
+     - the same
+   * - Liberty model against block, worst interface
+     - -0.1 ps setup (s_axis), 0.0 ps hold
+     - -0.5 ps setup (scan), 0.0 ps hold
+     - -0.5 ps setup (scan), 0.0 ps hold
+
+The ``pclk`` skew of 10.0 ps is the lockup latch ``scan_lockup_1``, whose
+clock arrives 10 ps before the latest ``pclk`` register at SS; among the
+registers alone it is 5.2 ps (``make clock-insertion``). The SoC should take
+the power of its grade: the same energy per cycle gives 2.1 mW more at 666
+ps.

@@ -4,10 +4,15 @@ Runs
 Each run that decided something has a record in this folder. Slack is at
 the slow corner unless marked, hold at the fast corner. ``signoff.csv`` is
 generated: the sign-off command writes it when run with ``--record`` (on run
-T22 for release 1.3; releases 1.1 and 1.2 kept theirs at commit cb0a87d), and its record check compares
+T25 for release 1.4, a row set for each grade; release 1.3 kept its own at
+commit dbfe903, releases 1.1 and 1.2 theirs at commit cb0a87d, whose
+``chest-eco`` rows still stand in the file and are read by no configuration
+here), and its record check compares
 later runs with it. The ``power_*.rst`` tables in ``t19/``, ``t20/`` and ``t23/`` are generated
 too, written unedited by ``make power-table`` (``scripts/power_table.py``) from
-the sign-off folder of the run that the record names. ``area_breakdown_1_0.rst`` counts release 1.0's netlist by part,
+the sign-off folder of the run that the record names, and so are
+``t25/power_table_1410.rst`` and ``t25/power_table_1500.rst``, one for each
+grade. ``area_breakdown_1_0.rst`` counts release 1.0's netlist by part,
 with the floors that the area recovery started from.
 
 Cell counts are of standard cells, with the macros left out and taps, fill
@@ -302,3 +307,29 @@ quote that count.
      - 0
      - 0
      - 15,796 cells
+   * - T25
+     - c693f80 (views and record in 2403599)
+     - release 1.4's layout, implemented at 666 ps: whole sign-off of
+       ``chest_1500`` with ``--record`` (SIGNOFF PASS, 29 passed), then the
+       record's checks of ``chest`` with ``--record``; project checks at both
+       grades after commit 1ffff3c
+     - 95,787 synthesized, 103,389 routed
+     - +5.2 at 666 ps, +29.2 at 709 ps (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 16,055 cells
+   * - T26
+     - a51abf9
+     - release 1.4 from a clean clone beside the locked files, whole
+       sign-off of both grades with ``--release``: SIGNOFF PASS under
+       ``chest_1500`` and ``chest``, 30 passed each; every project check
+       passed at both grades; the layout of T25, byte for byte
+     - 95,787 synthesized, 103,389 routed
+     - +5.2 at 666 ps, +29.2 at 709 ps (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 16,055 cells

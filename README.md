@@ -1,14 +1,25 @@
 # chest
 
 chest is the sounding NDP channel estimator of a Wi-Fi 7 station SoC, one flat
-ASAP7 block at 1.41 GHz. It captures up to four 2x EHT-LTF symbols of one
+ASAP7 block at 1.41 GHz, and from release 1.4 also a 1.5 GHz speed grade of the
+same layout. It captures up to four 2x EHT-LTF symbols of one
 80 MHz subblock from the receive FFT, removes the known LTF values and each
 symbol's common phase, despreads the spatial streams, removes their cyclic
 shifts, denoises each stream in the delay domain and sends out one 2x4 channel
 matrix per tone. The SoC carries four instances, one for each subblock of a
 320 MHz channel.
 
-![Layout of chest, release 1.3](runs/t23/chest.png)
+![Layout of chest, release 1.4](runs/t25/chest.png)
+
+Release 1.4 is release 1.3's function implemented at 666 ps and signed off at
+two speed grades on one layout: 1.41 GHz (709 ps) under
+`signoff/chest.toml`, as the specification states it, and 1.5 GHz (666 ps)
+under `signoff/chest_1500.toml`, with its own locked limits. One set of
+constraints holds both grades, with the core period as each grade's only
+figure (`flow/constraints/func_mode.sdc`). The RTL, the testbench and its
+cases, the ports, registers, arithmetic, cycle counts, outline, pins and
+macro placement are release 1.3's. Synthesis and repair against the 666 ps
+constraints closed the block, so no RTL changed (`runs/t25_release_1_4.rst`).
 
 Release 1.3 is release 1.2's function at lower power. The full-scale flag,
 STATUS[4], which release 1.2 added as an ECO, is now part of the RTL, the
@@ -24,30 +35,49 @@ pin and macro placement and every cycle count are release 1.1's.
 Release 1.3 is signed off by run T24 at commit dbfe903, which holds the
 design of commit 33e88db and the corrected locked limits.
 
-| target | limit | release 1.1 (run T16, commit e43adcc) | release 1.2 (run T19, commit 25cc2c4) | release 1.3 (run T24, commit dbfe903) |
-|---|---|---|---|---|
-| clock | 709 ps | 709 ps | 709 ps | 709 ps |
-| setup WNS, SS | 0 ps or more | +7.2 ps (sign-off), both modes | +7.2 ps (sign-off), both modes | +11.9 ps (sign-off), both modes |
-| hold WNS, FF | 0 ps or more | +9.9 ps (sign-off), both modes, +4,969.9 ps on the hop out of `scan_lockup_1` in shift | +9.9 ps (sign-off), both modes, +4,969.9 ps on the hop out of `scan_lockup_1` in shift | +7.8 ps (sign-off), both modes, +4,951.6 ps on the hop out of `scan_lockup_1` in shift (lockup-hops) |
-| clock insertion delay | at most 380 ps | 276.7 ps at SS, mean 239.7 ps (clock report) | 277.3 ps at SS (clock report), mean 242.6 ps (sign-off) | 283.0 ps at SS (clock report, all ten macro clock pins counted), mean 248.9 ps (sign-off) |
-| clock skew | at most 60 ps | 24.5 ps at SS (clock report), 23.4 ps (sign-off) | 24.6 ps at SS (clock report), 23.8 ps (sign-off) | 28.3 ps at SS (clock report), 28.4 ps (sign-off) |
-| static IR drop | at most 3 % per rail | 1.53 % VSS, 1.50 % VDD (sign-off) | 1.53 % VSS, 1.50 % VDD (sign-off) | 1.00 % VDD, 0.97 % VSS (sign-off) |
-| SLVT share | at most 32 % of cells | 10.6 % (vt-share) | 10.6 % (vt-share) | 5.7 % (vt-share) |
-| utilization | 62 % | 62.0 % at the floorplan, 65.0 % routed | 65.1 % routed | 62.2 % at the floorplan, 64.6 % routed |
-| outline | the specification's die at its freeze | 36,246 um2, 150.498 x 240.840 um, 1.600:1 (sign-off goals) | release 1.1's, kept (sign-off frozen check) | 36,246 um2, 150.498 x 240.840 um (sign-off goals), release 1.1's pins and macro placement |
-| NDP cycles, LTF count 4 | at most 6,200 | 6,087, 113 in hand (sign-off bench) | 6,087 (sign-off bench) | 6,087 (sign-off bench) |
-| lane cycles, one stream pair | at most 1,200 | 1,117 (sign-off bench) | 1,117 (sign-off bench) | 1,117 (sign-off bench) |
-| power, TT, workload | at most 64.0 mW (from release 1.3) | 80.0 mW, 47.5 mW of it the macros (sign-off, an estimate) | 80.0 mW: 22.0 macro analysis, 25.5 macro Liberty, 32.5 logic (sign-off, an estimate) | 57.4 mW: 22.0 macro analysis, 8.8 macro Liberty, 26.6 logic (sign-off, an estimate; goal met) |
-| Liberty models against the block | no interface more than 2 ps better | at most 0.0 ps better; worst -0.7 ps in setup at SS, 0.0 ps in hold at FF (liberty-boundary) | at most 0.0 ps better; worst -0.7 ps in setup at SS, 0.0 ps in hold at FF (liberty-boundary) | at most 0.0 ps better; worst -0.1 ps in setup at SS, 0.0 ps in hold at FF (liberty-boundary) |
-| standard cells | about 80,000 | 92,373 synthesized, 99,792 routed | 92,469 synthesized from the patched RTL; 100,317 routed | 92,869 synthesized, 100,561 routed |
-| SRAM macros | ten planned | seven with one lane | seven with one lane | seven with one lane, each clock pin behind its own gate |
-| full-scale flag, STATUS[4] | as *chest ports and registers* states it | none | patched testbench 12 of 12 runs (eco-bench) | testbench, twelve design runs (sign-off bench) and three extra runs (extra-bench) |
+| target | limit | release 1.1 (run T16, commit e43adcc) | release 1.2 (run T19, commit 25cc2c4) | release 1.3 (run T24, commit dbfe903) | release 1.4 at 1.41 GHz (run T26, commit a51abf9) | release 1.4 at 1.5 GHz (run T26, commit a51abf9) |
+|---|---|---|---|---|---|---|
+| clock | 709 ps (1.41 GHz), 666 ps (1.5 GHz) | 709 ps | 709 ps | 709 ps | 709 ps | 666 ps |
+| setup WNS, SS | 0 ps or more | +7.2 ps (sign-off), both modes | +7.2 ps (sign-off), both modes | +11.9 ps (sign-off), both modes | +29.2 ps (sign-off), both modes | +5.2 ps (sign-off), both modes |
+| hold WNS, FF | 0 ps or more | +9.9 ps (sign-off), both modes, +4,969.9 ps on the hop out of `scan_lockup_1` in shift | +9.9 ps (sign-off), both modes, +4,969.9 ps on the hop out of `scan_lockup_1` in shift | +7.8 ps (sign-off), both modes, +4,951.6 ps on the hop out of `scan_lockup_1` in shift (lockup-hops) | +8.3 ps (sign-off), both modes, +4,955.9 ps on the hop out of `scan_lockup_1` in shift (lockup-hops) | the same: one layout, and hold does not follow the period |
+| clock insertion delay | at most 380 ps | 276.7 ps at SS, mean 239.7 ps (clock report) | 277.3 ps at SS (clock report), mean 242.6 ps (sign-off) | 283.0 ps at SS (clock report, all ten macro clock pins counted), mean 248.9 ps (sign-off) | 285.7 ps at SS (clock report, all ten macro clock pins counted), mean 250.8 ps (sign-off) | the same |
+| clock skew | at most 60 ps | 24.5 ps at SS (clock report), 23.4 ps (sign-off) | 24.6 ps at SS (clock report), 23.8 ps (sign-off) | 28.3 ps at SS (clock report), 28.4 ps (sign-off) | 26.3 ps at SS (clock report), 25.9 ps (sign-off) | the same |
+| static IR drop | at most 3 % per rail | 1.53 % VSS, 1.50 % VDD (sign-off) | 1.53 % VSS, 1.50 % VDD (sign-off) | 1.00 % VDD, 0.97 % VSS (sign-off) | 1.00 % VDD, 0.97 % VSS (sign-off) | 1.03 % VDD, 0.98 % VSS (sign-off) |
+| SLVT share | at most 32 % of cells | 10.6 % (vt-share) | 10.6 % (vt-share) | 5.7 % (vt-share) | 9.0 % (vt-share) | 9.0 % (vt-share) |
+| utilization | 62 % | 62.0 % at the floorplan, 65.0 % routed | 65.1 % routed | 62.2 % at the floorplan, 64.6 % routed | 62.9 % at the floorplan, 65.3 % routed | the same |
+| outline | the specification's die at its freeze | 36,246 um2, 150.498 x 240.840 um, 1.600:1 (sign-off goals) | release 1.1's, kept (sign-off frozen check) | 36,246 um2, 150.498 x 240.840 um (sign-off goals), release 1.1's pins and macro placement | release 1.3's outline, pins and macro placement (sign-off goals) | the same |
+| NDP cycles, LTF count 4 | at most 6,200 | 6,087, 113 in hand (sign-off bench) | 6,087 (sign-off bench) | 6,087 (sign-off bench) | 6,087 (sign-off bench) | 6,087 (sign-off bench at 666 ps) |
+| lane cycles, one stream pair | at most 1,200 | 1,117 (sign-off bench) | 1,117 (sign-off bench) | 1,117 (sign-off bench) | 1,117 (sign-off bench) | 1,117 (sign-off bench at 666 ps) |
+| power, TT, workload | at most 64.0 mW (from release 1.3), 66.7 mW at 1.5 GHz | 80.0 mW, 47.5 mW of it the macros (sign-off, an estimate) | 80.0 mW: 22.0 macro analysis, 25.5 macro Liberty, 32.5 logic (sign-off, an estimate) | 57.4 mW: 22.0 macro analysis, 8.8 macro Liberty, 26.6 logic (sign-off, an estimate; goal met) | 57.9 mW: 22.0 macro analysis, 8.8 macro Liberty, 27.1 logic (sign-off, an estimate; goal 64.0 met) | 60.0 mW: 22.0 macro analysis, 9.3 macro Liberty, 28.7 logic (sign-off, an estimate; goal 66.7 met) |
+| Liberty models against the block | no interface more than 2 ps better | at most 0.0 ps better; worst -0.7 ps in setup at SS, 0.0 ps in hold at FF (liberty-boundary) | at most 0.0 ps better; worst -0.7 ps in setup at SS, 0.0 ps in hold at FF (liberty-boundary) | at most 0.0 ps better; worst -0.1 ps in setup at SS, 0.0 ps in hold at FF (liberty-boundary) | at most 0.0 ps better; worst -0.5 ps in setup at SS (scan), 0.0 ps in hold at FF (liberty-boundary at 709 ps) | the same at 666 ps (liberty-boundary) |
+| standard cells | about 80,000 | 92,373 synthesized, 99,792 routed | 92,469 synthesized from the patched RTL; 100,317 routed | 92,869 synthesized, 100,561 routed | 95,787 synthesized, 103,389 routed | the same netlist |
+| SRAM macros | ten planned | seven with one lane | seven with one lane | seven with one lane, each clock pin behind its own gate | seven with one lane, release 1.3's gates and placement | the same |
+| full-scale flag, STATUS[4] | as *chest ports and registers* states it | none | patched testbench 12 of 12 runs (eco-bench) | testbench, twelve design runs (sign-off bench) and three extra runs (extra-bench) | testbench, twelve design runs (sign-off bench) and three extra runs (extra-bench) | the same at 666 ps |
 
 The macro figures rest on the macros' typical-only models, and the macro
 analysis power is the limits' fixed 4.0 mW for each 256x128 macro and 2.0 mW
 for each register file, so every power figure is an estimate.
 
 ## Status
+
+Release 1.4 is commit a51abf9, where run T26 cloned the repository afresh
+beside the locked files and ran `make signoff SIGNOFF_FLAGS=--release` from
+an empty `build/`: the flow to GDS at 666 ps with its hold ECO, the hand-off
+views, the whole sign-off under both configurations, the project checks at
+1.5 GHz and those that take the period again at 1.41 GHz
+(`runs/t25_release_1_4.rst`). Both configurations gave SIGNOFF PASS at the release bars
+with 30 checks passed each (not applicable: frozen, antenna, levels, faults),
+the lock, the record, the views and all eight goals among them, and every
+project check passed on the same layout at both grades, the extra bench at
+0.666 and at 0.709 ns among them. Release 1.4 is therefore signed off at
+both grades. T26's routed DEF equals run T25's byte for byte. The record in `runs/signoff.csv`
+is run T25's, on the same layout: the whole sign-off of the 1.5 GHz
+configuration and, for the 1.41 GHz one, the checks whose figures the record
+holds. `views/` holds release 1.4's abstract, both Liberty models and the
+hand-off constraints of both grades, which the SoC takes for release 1.4
+(*chest integration notes*, section Release 1.4). The targets table's
+release 1.4 columns come from runs T25 and T26 and from the project checks on
+their layout.
 
 Release 1.3 is signed off at commit dbfe903, where run T24 cloned the
 repository afresh beside the locked files and ran `make signoff
@@ -60,9 +90,9 @@ goals among them (NDP 6,087 cycles, at most 6,200), and `make checks` and
 design of commit 33e88db, which run T23 built and judged when the locked
 limits still held the NDP goal at 64.0 cycles (`runs/t23_release_1_3.rst`),
 with the corrected locked limits and no pending row. T24's layout is run
-T22's byte for byte, so `runs/signoff.csv` holds the record of run T22, and
-`views/` its abstract and Liberty models, which the SoC takes for release
-1.3 (*chest integration notes*, section Release 1.3).
+T22's byte for byte, so `runs/signoff.csv` at that commit holds the record of
+run T22, and `views/` there its abstract and Liberty models, which the SoC
+takes for release 1.3 (*chest integration notes*, section Release 1.3).
 
 Releases 1.1 and 1.2 are built and signed off at commit cb0a87d: release 1.1
 is commit e43adcc, signed off by run T16 (`runs/t16_release_1_1.rst`), and
@@ -86,6 +116,18 @@ meet timing, and changed once after that, where run T20's register comparison
 found despread's tone pipeline read as a memory.
 
 These items stay open:
+
+- at 666 ps the worst setup path is a west-edge input, `s_axis_tdata[37]`
+  into a capture register, at +5.2 ps (sign-off). It carries six hold cells,
+  about 235 ps at SS, while sign-off reads 68 to 73 ps of hold slack on it at
+  FF, so about 60 ps of that padding is more than sign-off needs. The flow's
+  clock tree, routing and hold stages read the constraints before the wires
+  are in, so their port budgets count from a register that lies off the mean
+  clock arrival on the extracted tree, and their hold repair pads the west
+  inputs for a tighter budget than sign-off's. The project checks and the
+  views read the constraints after the wires, as sign-off does (commit
+  1ffff3c); the flow stages were left as they are, since changing them
+  changes the layout, and release 1.4 closes without it
 
 - sign-off takes at most twelve runs of a bench, so three of the testbench's
   fifteen runs stand in the configuration's extra bench, which a release
@@ -128,15 +170,19 @@ These items stay open:
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model
 tests, the unit benches and the two mutant proofs, then side by side the
-sign-off function group (bench, coverage, mutants) and the flow through
-routing and its hold ECO, then the check of the routed result, the early
-sign-off, the scan shift check and the equivalence proof (25 minutes on a
-clean clone).
+sign-off function group (bench, coverage, mutants) at 1.41 GHz, the bench at
+1.5 GHz and the flow through routing and its hold ECO, then the check of the
+routed result, the early sign-off under both configurations, the scan shift
+check and the equivalence proof (38 minutes on a clean clone with other runs
+beside it, commit b0ac1bb; 25 minutes alone for release 1.3).
 
-`make flow` builds the block from the sources to GDS, a stage at a time into
-`build/`, and redoes a stage only when its inputs' content changes. `make
-signoff` builds it with its views, runs the whole sign-off and `make checks`,
-the project's own checks (*chest project checks*), and `make extra-bench`.
+`make flow` builds the block from the sources to GDS at 666 ps, a stage at a
+time into `build/`, and redoes a stage only when its inputs' content changes.
+`make signoff` builds it with its views, runs the whole sign-off under
+`signoff/chest_1500.toml` and then `signoff/chest.toml`, `make checks`, the
+project's own checks (*chest project checks*), and `make extra-bench` at 1.5
+GHz, and `make grade-checks`, which repeats the checks that take the period
+and the extra bench at 1.41 GHz.
 `make power-table` divides a whole sign-off run's power by unit and kind.
 
 Sign-off uses the `signoff` command. Synthesis, place-and-route, simulation and
@@ -146,15 +192,15 @@ numpy, the unit benches need Verilator and the simulator, and the mutant proofs 
 Yosys and Yices.
 
 | path | content |
-|---|---|
+|---|---|---|---|
 | `doc/` | specification, ports and registers, integration notes, design review, area recovery, project checks |
 | `rtl/` | RTL, one module per file, with macro models in `rtl/macros/` and generated tables in `rtl/gen/` |
 | `model/` | bit-exact Python model |
 | `tests/` | model tests, bench vectors, unit benches, reset and scan harnesses, mutant proofs |
-| `views/` | committed hand-off abstract and Liberty models of release 1.3 |
+| `views/` | committed hand-off abstract, Liberty models and constraints of both grades, release 1.4 |
 | `tb/` | top-level self-checking testbench |
 | `flow/` | constraints and the implementation flow |
 | `scripts/` | generators and the project's own checks |
 | `tools/` | tool command lines, synthesis script and tool notes |
-| `signoff/` | sign-off configuration, the limits and the pending list |
+| `signoff/` | sign-off configurations of both grades and their shared part, the locked limits |
 | `runs/` | run table and run records |
