@@ -111,7 +111,9 @@ stages and the radix-2 butterflies, all at the widths that the bit-exact
 arithmetic fixes. A lower count needs another engine or rotator
 architecture, which changes the arithmetic and so the specification.
 Release 1.3 has 92,869 synthesized cells, 400 more than release 1.2, for
-its clock gates and their enables. Its RTL was frozen at run T20, the first full pass to
+its clock gates and their enables. Release 1.4 has 95,787, 2,918 more than
+release 1.3, all from synthesis against the 666 ps constraints: the same
+RTL built with faster structures and cells. Its RTL was frozen at run T20, the first full pass to
 meet timing, and changed once after that, where run T20's register comparison
 found despread's tone pipeline read as a memory.
 
@@ -164,7 +166,7 @@ These items stay open:
 - sign-off's register comparison with the RTL leaves 291 registers, the
   rounded outputs of the lane's combine stages, to random simulation. `make
   equiv` proves the whole routed netlist equal to the RTL
-- the Liberty models are trimmed by up to 3.0 ps at a few inputs, where a
+- the Liberty models are trimmed by up to 3.3 ps (release 1.4) at a few inputs, where a
   lumped pin load reads better than the block's driven wire; the trims are
   listed in `build/views/trim_SS.txt` and `trim_FF.txt` of each build
 
