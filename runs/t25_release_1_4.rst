@@ -28,7 +28,7 @@ ps. The flow reads the 1.5 GHz constraints from synthesis to the views.
 What the one lever gained
 -------------------------
 
-The issue ranked three levers: faster cells through synthesis and repair,
+The plan ranked three levers: faster cells through synthesis and repair,
 then placement and the clock tree, then retiming in the RTL. The first
 closed the block. Synthesis and every repair stage now read the 666 ps
 constraints, with release 1.3's settings otherwise (the SLVT price of
@@ -90,7 +90,7 @@ configuration, from its whole sign-off.
 
 The placement met 666 ps with ideal clocks and the global route had no
 overflow, so detailed routing started from a placement well inside the
-issue's bound of 5 % of the period. A first pass of the same sources at four
+plan's bound of 5 % of the period. A first pass of the same sources at four
 layout threads, beside run T24, gave the same stage figures as T25 at eight.
 
 Where the SLVT cells went, by unit of the routed netlist (``make`` writes the
@@ -341,7 +341,7 @@ The 1.41 GHz record (``chest`` rows of ``signoff.csv``) comes from a run of
 the checks that give the record's figures (``--only
 bench,size,placement,routing,power,slack,constrained,exceptions,sdc``), not
 from a whole sign-off; T26's whole sign-off at the release bars then read the
-same figures. Placement, clock tree and RTL retiming, the issue's second and
+same figures. Placement, clock tree and RTL retiming, the plan's second and
 third levers, were not tried. The power of each grade rests on the macros'
 typical-only models and is an estimate. The flow's own stages read the
 constraints before the wires (README, open items), which leaves the west
