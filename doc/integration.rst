@@ -146,11 +146,10 @@ Resets
 
 ``rst_n`` and ``presetn`` are active low and may change at any time, because
 each is synchronized inside the block. Assertion and release both take effect
-three to four cycles of the domain's clock after the pin changes, so both
-clocks must run during a reset. Each reset must last at least 20 ns. The two
-may be asserted independently or together, with the outcomes given in *chest
-ports and registers*. With ``test_mode`` high both come straight from their
-pins.
+three to four cycles of the domain's clock after the pin changes. Both clocks
+must run continuously. Each reset must last at least 20 ns. The two may be
+asserted independently or together, with the outcomes given in *chest ports
+and registers*. With ``test_mode`` high both come straight from their pins.
 
 
 Port budgets

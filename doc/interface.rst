@@ -150,11 +150,12 @@ output port without one.
 Input stream
 ------------
 
-The input follows the AMBA 4 AXI4-Stream Protocol Specification without
-TKEEP, TSTRB, TID or TDEST. A beat transfers in a cycle in which
-``s_axis_tvalid`` and ``s_axis_tready`` are both high. The block takes one
-beat a cycle, allows any gaps in ``s_axis_tvalid``, and never stalls the input
-while a capture runs. Its input stage holds up to two beats, so a beat that
+The input follows the AMBA 4 AXI4-Stream Protocol Specification without TKEEP,
+TSTRB, TID or TDEST. A beat transfers in a cycle in which ``s_axis_tvalid``
+and ``s_axis_tready`` are both high. While a capture is armed or runs, the
+block takes one beat a cycle and never stalls the input. At other times it
+takes at most one beat every two cycles. It allows any gaps in
+``s_axis_tvalid``. Its input stage holds up to two beats, so a beat that
 transfers in the cycle in which ``s_axis_tready`` falls is kept in order, not
 lost.
 
@@ -211,10 +212,11 @@ Examples:
   discarded, and so is the rest of that NDP up to its first ``tlast``. The
   next NDP after it is captured normally.
 
-DISCARDS counts the beats discarded since the previous done was raised and is
-reported with the next done. The counts of consecutive dones add up to every
-discarded beat. A run of discards that spans the raising of a done is split
-between the two by the cycle in which the done is raised.
+DISCARDS counts the beats discarded since the previous done was raised or the
+last core reset, and is reported with the next done. Between core resets, the
+counts of consecutive dones add up to every discarded beat. A run of discards
+that spans the raising of a done is split between the two by the cycle in
+which the done is raised.
 
 
 Output stream
@@ -297,7 +299,7 @@ Registers
    * - 0x2C
      - ID
      - [31:4] 0x4348_010, [3:0] LANES (1)
-     - 0x4348_0101
+     - 0x4348_0100 plus LANES (0x4348_0101)
      - read only
    * - 0x40 + 4i, i = 0 .. 15
      - LTF_SIGN0 to LTF_SIGN15
@@ -339,13 +341,13 @@ Full-scale flag
 ~~~~~~~~~~~~~~~
 
 FULL_SCALE tells software that the last NDP's estimate was clipped, so that
-the firmware can lower the receive gain for the next sounding. A recorded
-done with ERROR 0 sets it to 1 when at least one I or Q value in the NDP's
-512 output beats is -32768 or +32767, and to 0 otherwise. Streams beyond
-LTF_COUNT read as zero in every beat and never set it. A done with ERROR 1
-loads 0, because that NDP sent no beats. A core-reset outcome leaves the
-flag unchanged, as it leaves NDP_CYCLES, and an accepted START does not clear
-it. An APB reset clears it. The flag is loaded in the same cycle as DONE and
+the firmware can lower the receive gain for the next sounding. A recorded done
+with ERROR 0 sets it to 1 when at least one I or Q value in the NDP's 512
+output beats is -32768 or +32767, and to 0 otherwise. Streams beyond LTF_COUNT
+read as zero in every beat and never set it. A done with ERROR 1 loads 0,
+because that NDP sent no beats. A core-reset outcome alone leaves the flag
+unchanged, as it leaves NDP_CYCLES, and an accepted START does not clear it.
+An APB reset clears it. The flag is loaded in the same cycle as DONE and
 ERROR, so one STATUS read always returns all three from the same outcome.
 
 FULL_SCALE exists from release 1.2 on. In releases 1.0 and 1.1 bit 4 of
@@ -428,18 +430,18 @@ Each reset pin goes through a three-stage synchronizer on its own clock, and
 both its assertion and its release are synchronous. Every register of a domain
 therefore enters reset on the same edge, three to four cycles after the pin
 falls, and leaves it on the same edge, three to four cycles after the pin
-rises. Both clocks must run during a reset. With ``test_mode`` high the
+rises. Both clocks must run continuously. With ``test_mode`` high the
 synchronizers are bypassed and the reset comes straight from the pin.
 
 While its domain is in reset, ``s_axis_tready``, ``m_axis_tvalid`` and
 ``m_axis_tlast`` (core) and ``pready``, ``pslverr``, ``prdata`` and ``irq``
-(APB) are low, so no port accepts or offers a transfer. After ``presetn``
-rises, ``pready`` stays low for four more ``pclk`` cycles, so that the
-synchronized core levels (busy, reset and the done request) are valid before
-the first access. An access that arrives in the first cycle after the reset
-waits and completes within ten ``pclk`` cycles of the release.
-``s_axis_tready`` can rise within five ``clk`` cycles of the release of
-``rst_n``.
+(APB) are low, so no port accepts or offers a transfer. After the APB side
+leaves reset, three to four ``pclk`` cycles after ``presetn`` rises,
+``pready`` stays low for four more ``pclk`` cycles, so that the synchronized
+core levels (busy, reset and the done request) are valid before the first
+access. An access that arrives in the first cycle after the reset waits and
+completes within ten ``pclk`` cycles of the release. ``s_axis_tready`` can
+rise within five ``clk`` cycles of the release of ``rst_n``.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -461,16 +463,16 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 A core reset returns the whole core to idle. The buffer's contents are not
-cleared and are never read before they are written again. A held input beat
-is lost, uncounted, and the next beat with symbol index 0 starts an NDP. A
-running readout stops, and ``m_axis_tvalid`` falls without a ``tlast`` beat.
-The APB registers keep their values, including the configuration. When the
-APB side sees the core in reset and an NDP is busy (a START accepted and not
-yet done), it records ERROR = 2, DONE and PENDING, raises ``irq`` if ENABLE
-is set, clears BUSY and drops its start request. If a done request is seen
-in the same ``pclk`` cycle, both are taken. DISCARDS, NDP_CYCLES and
-LANE_CYCLES are then loaded from the done, and ERROR reads 2. START is refused while
-the APB side sees the core in reset.
+cleared and are never read before they are written again. A held input beat is
+lost, uncounted, and the first beat after the reset starts an NDP if its
+symbol index is 0. A running readout stops, and ``m_axis_tvalid`` falls
+without a ``tlast`` beat. The APB registers keep their values, including the
+configuration. When the APB side sees the core in reset and an NDP is busy (a
+START accepted and not yet done), it records ERROR = 2, DONE and PENDING,
+raises ``irq`` if ENABLE is set, clears BUSY and drops its start request. If a
+done request is seen in the same ``pclk`` cycle, both are taken. DISCARDS,
+NDP_CYCLES, LANE_CYCLES and FULL_SCALE are then loaded from the done, and
+ERROR reads 2. START is refused while the APB side sees the core in reset.
 
 A beat with symbol index 0 counts as an NDP start after a core reset even
 inside an NDP that the FFT began before the reset. If software starts again
@@ -495,7 +497,7 @@ Both resets
 
 When both resets are asserted with overlapping intervals, every register and
 handshake returns to its reset value, no completion is recorded, and the first
-beat with symbol index 0 after the core reset starts an NDP. If the APB reset
+beat after the reset starts an NDP if its symbol index is 0. If the APB reset
 ends first, START is refused until the APB side sees the core out of reset.
 
 

@@ -947,11 +947,10 @@ configuration within five core cycles (3.5 ns) of the request's rise, less
 than one ``pclk`` period, so no ``pclk`` edge after the request can reach the
 sampled values.
 
-The core's busy level is high from taking a start until the core sees its
-done acknowledged. The APB side records a done when it sees the request,
-provided its start handshake is idle and it does not see the core in reset,
-and it holds the acknowledge until it sees both the request and the core's
-busy level low. BUSY is
+The core's busy level is high from taking a start until the core sees its done
+acknowledged. The APB side records a done when it sees the request, provided
+its start handshake is idle, and it holds the acknowledge until it sees both
+the request and the core's busy level low. BUSY is
 
 ::
 
