@@ -105,6 +105,7 @@ module core_ctrl #(
     logic             format_failed;
     logic             stage_active;
     logic             ready_before;
+    logic             leaving_reset;
     logic [1:0]       last_symbol;
     logic             tone_closed;
     logic             input_last;
@@ -284,6 +285,7 @@ module core_ctrl #(
             readout_active  <= 1'b0;
             buffer_active   <= 1'b0;
             ready_before    <= 1'b0;
+            leaving_reset   <= 1'b1;
         end else begin
             stage_active    <= (state == CAPTURE);
             phase_active    <= (state == CAPTURE) || (state == PHASE);
@@ -292,14 +294,17 @@ module core_ctrl #(
             readout_active  <= (state == READOUT);
             buffer_active   <= (state != IDLE) && (state != REPORT);
             ready_before    <= s_axis_tready;
+            leaving_reset   <= 1'b0;
         end
     end
 
     // Outside an NDP the capture's input stage still consumes and discards
     // beats. It can change only while ready is high or in the cycle after a
     // transfer, and it must see the discard clear, so we keep its clock on
-    // for those cycles too.
-    assign capture_active = stage_active || s_axis_tready || ready_before || discard_clear;
+    // for those cycles too. Its reset state has ready low, so its clock also
+    // runs for the first edge after a core reset, which raises ready.
+    assign capture_active = stage_active || s_axis_tready || ready_before || discard_clear
+                         || leaving_reset;
 
     // NDP cycle counter
     // We count from the port transfer of a last-symbol tlast beat, restarted

@@ -14,6 +14,10 @@ module reset_xcheck_tb;
     // Registers enter reset on the fourth rising edge after the pin falls, since the
     // synchronizer has three stages, and leave it on the fourth after the pin rises.
     localparam int RESET_EDGES = 4;
+    // The input stage takes beats from the fifth edge after the core reset's pin
+    // rises, and outside a capture at least one beat every two cycles.
+    localparam int READY_EDGES = 5;
+    localparam int RATE_EDGES = 20;
     localparam int MOST_REPORTS = 20;
     localparam int ACCESS_LIMIT = 20;
 
@@ -61,11 +65,14 @@ module reset_xcheck_tb;
     int apb_entered = 0;
     int apb_left = 0;
 
+    // Both count again from each core reset.
     always @(posedge clk) begin
-        if (!rst_n)
-            core_entered <= core_entered + 1;
-        else if (core_entered > 0)
+        if (!rst_n) begin
+            core_entered <= core_left > 0 ? 1 : core_entered + 1;
+            core_left <= 0;
+        end else if (core_entered > 0) begin
             core_left <= core_left + 1;
+        end
     end
 
     always @(posedge pclk) begin
@@ -113,6 +120,60 @@ module reset_xcheck_tb;
             expect_known("scan_out", scan_out);
     end
 
+    // Input stage after a core reset
+    // While offering is set, a beat that starts no NDP is held valid from the
+    // first clk cycle after the release. It must be taken within five cycles,
+    // and the beats behind it at least one every two cycles.
+    logic  offering = 1'b0;
+    string offered_after = "";
+    int    taken = 0;
+    logic  ready_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            taken <= 0;
+        else if (offering && core_left >= READY_EDGES && core_left < READY_EDGES + RATE_EDGES
+                 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
+            taken <= taken + 1;
+    end
+
+    always @(negedge clk) begin
+        if (!rst_n)
+            ready_seen = 1'b0;
+        else if (offering && core_left >= 1 && core_left <= READY_EDGES && s_axis_tready === 1'b1)
+            ready_seen = 1'b1;
+        if (offering && core_left == READY_EDGES)
+            expect_value("s_axis_tready seen high", ready_seen, 1, {"by five clk cycles after ", offered_after});
+        if (offering && core_left == READY_EDGES + RATE_EDGES) begin
+            checks++;
+            if (taken < RATE_EDGES / 2) begin
+                failures++;
+                $display("XCHECK FAIL %.3f ns: %0d beats taken in the %0d cycles from the fifth after %s",
+                         $realtime / 1000.0, taken, RATE_EDGES, offered_after);
+            end
+        end
+    end
+
+    task automatic offer_beats(logic [1:0] symbol, string after);
+        @(posedge clk);
+        offered_after = after;
+        offering = 1'b1;
+        s_axis_tvalid <= 1'b1;
+        s_axis_tuser <= symbol;
+        s_axis_tlast <= 1'b0;
+        s_axis_tdata <= '0;
+    endtask
+
+    task automatic stop_beats();
+        wait (core_left > READY_EDGES + RATE_EDGES);
+        @(posedge clk);
+        offering = 1'b0;
+        s_axis_tvalid <= 1'b0;
+        s_axis_tuser <= 'x;
+        s_axis_tlast <= 1'bx;
+        s_axis_tdata <= 'x;
+    endtask
+
     // APB outputs, sampled between pclk edges
     always @(negedge pclk) begin
         if (apb_entered >= RESET_EDGES && apb_left < RESET_EDGES) begin
@@ -154,7 +215,10 @@ module reset_xcheck_tb;
 
     // Sequence
     // Both resets are asserted together for exactly their minimum length, after a
-    // lead-in in which the unknown state runs free, and released together.
+    // lead-in in which the unknown state runs free, and released together. Beats
+    // with symbol index 2 are offered from the first clk cycle after the release.
+    // Then START arms a capture, and the core reset alone, again for its minimum
+    // length, is followed by beats with symbol index 1.
     initial begin
         #LEAD_IN;
         rst_n = 1'b0;
@@ -163,8 +227,27 @@ module reset_xcheck_tb;
         rst_n = 1'b1;
         presetn = 1'b1;
 
-        access(1'b0, 8'h2C, 'x);
-        access(1'b1, 8'h80, 32'h0);
+        fork
+            begin
+                offer_beats(2'd2, "both resets");
+                stop_beats();
+            end
+            begin
+                access(1'b0, 8'h2C, 'x);
+                access(1'b1, 8'h80, 32'h0);
+            end
+        join
+
+        access(1'b1, 8'h00, 32'h1);
+        #(20 * CLK_PERIOD);
+        expect_value("s_axis_tready", s_axis_tready, 1, "with a capture armed by START");
+        @(negedge clk);
+        rst_n = 1'b0;
+        #RESET_TIME;
+        rst_n = 1'b1;
+        offer_beats(2'd1, "the core reset alone, after START");
+        stop_beats();
+
         #RUN_OUT;
 
         if (core_left < RESET_EDGES || apb_left < RESET_EDGES) begin
