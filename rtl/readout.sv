@@ -2,9 +2,11 @@
 //
 // For each group of four tones we read the chain 0 word and then the chain 1
 // word at the same address of all four macros, and spread the eight words
-// over four beat slots. The slots drain one beat a cycle into the output
-// register. The macros cannot hold their read data, so a chain 0 word that
-// arrives while the slots are still busy is dropped and read again.
+// over the four beat slots of one of two banks. The slots drain one beat a
+// cycle into the output register. The macros cannot hold their read data, so
+// a group is read only when a bank is reserved for it: with two banks the
+// reads run ahead of the output by one group, and a stall of n cycles costs n
+// cycles.
 module readout (
     input  logic              clk,
     input  logic              rst,
@@ -49,26 +51,21 @@ module readout (
     logic [7:0]   r3_address;
     logic [3:0][127:0] read_data;
 
-    logic         chain0_in_flight;
-    logic         output_stalled;
+    logic [1:0]   groups_open;
+    logic         group_sent;
     logic         issue;
-    logic         arrive0;
-    logic         arrive1;
-    logic         accept0;
-    logic         drop;
 
     always_ff @(posedge clk) begin
         read_data <= buf_rdata;
     end
 
-    // A new group is read only when the slots will be free on its arrival
-    // with the output ready throughout. Chain 1 always follows chain 0.
-    assign chain0_in_flight = (r1_valid && !r1_address[0])
-                           || (r2_valid && !r2_address[0])
-                           || (r3_valid && !r3_address[0]);
-    assign output_stalled = m_axis_tvalid && !m_axis_tready;
-    assign issue = running && !next_address[8] && !drop
-                && (next_address[0] || (!chain0_in_flight && !output_stalled));
+    // Each group read holds a bank until its last beat enters the output
+    // register, so a group's chain 0 read waits while both banks are held.
+    // The count is registered, which keeps m_axis_tready off the read
+    // requests; a bank freed by beat 3 is read again in the next cycle, and
+    // its group's chain 1 word still arrives in time for beat 0. Chain 1
+    // always follows chain 0.
+    assign issue = running && !next_address[8] && (next_address[0] || groups_open != 2'd2);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -78,8 +75,8 @@ module readout (
             buf_ce <= 4'd0;
         end else begin
             r1_valid <= issue;
-            r2_valid <= r1_valid && !drop;
-            r3_valid <= r2_valid && !drop;
+            r2_valid <= r1_valid;
+            r3_valid <= r2_valid;
             buf_ce <= issue ? used : 4'd0;
         end
     end
@@ -91,6 +88,13 @@ module readout (
         r3_address <= r2_address;
     end
 
+    always_ff @(posedge clk) begin
+        if (rst || start)
+            groups_open <= 2'd0;
+        else
+            groups_open <= groups_open + {1'b0, issue && !next_address[0]} - {1'b0, group_sent};
+    end
+
     assign buf_we = 4'd0;
     assign buf_wdata = '0;
 
@@ -100,10 +104,9 @@ module readout (
     end
 
     // Full-scale detection
-    // Every word that reaches read_data is sent, or dropped and read again
-    // unchanged, so checking it here covers exactly the beats of the NDP. Each
-    // stream's check is registered next to its read data, because the words of
-    // the four streams lie far apart.
+    // Every word that reaches read_data is sent, so checking it here covers
+    // exactly the beats of the NDP. Each stream's check is registered next to
+    // its read data, because the words of the four streams lie far apart.
     logic [3:0][7:0] extreme;
     logic [3:0]      stream_extreme;
 
@@ -133,6 +136,9 @@ module readout (
 
     // Arriving words as beat halves
     logic [3:0][127:0] arrival;
+    logic              arrive0;
+    logic              arrive1;
+    logic              arrive_bank;
 
     always_comb begin
         for (int t = 0; t < 4; t++) begin
@@ -141,60 +147,79 @@ module readout (
         end
     end
 
-    // Beat slots
-    logic [3:0][255:0] slot;
-    logic              group_half;
-    logic              group_full;
-    logic              group_last;
-    logic [3:0]        beat_select;
-    logic              output_load;
-
+    // Group j goes to bank j mod 2, which address bit 1 gives.
     assign arrive0 = r3_valid && !r3_address[0];
     assign arrive1 = r3_valid && r3_address[0];
-    assign output_load = (!m_axis_tvalid || m_axis_tready) && (group_full || arrive1);
-    assign accept0 = arrive0 && !group_half
-                  && (!group_full || (beat_select[3] && output_load));
-    assign drop = arrive0 && !accept0;
+    assign arrive_bank = r3_address[1];
+
+    // Beat slots
+    // The head bank holds the oldest group not yet sent. A bank is full once
+    // its chain 1 word is in, and pick selects the next beat of the head bank
+    // from the slots: one-hot, and all zero while the head bank is not full.
+    // Beat 0 of a group goes straight from its arriving chain 1 word when the
+    // output is free, so a group takes four cycles.
+    logic [1:0][3:0][255:0] slot;
+    logic [1:0]             bank_full;
+    logic [1:0]             bank_last;
+    logic                   head;
+    logic [1:0][3:0]        pick;
+    logic                   from_slots;
+    logic                   head_arrive1;
+    logic                   output_load;
+
+    assign from_slots = |pick;
+    assign head_arrive1 = arrive1 && arrive_bank == head;
+    assign output_load = (!m_axis_tvalid || m_axis_tready) && (from_slots || head_arrive1);
+    assign group_sent = output_load && (pick[0][3] || pick[1][3]);
 
     always_ff @(posedge clk) begin
-        for (int t = 0; t < 4; t++) begin
-            if (accept0)
-                slot[t][127:0] <= arrival[t];
-            if (arrive1)
-                slot[t][255:128] <= arrival[t];
+        for (int b = 0; b < 2; b++) begin
+            for (int t = 0; t < 4; t++) begin
+                if (arrive0 && arrive_bank == 1'(b))
+                    slot[b][t][127:0] <= arrival[t];
+                if (arrive1 && arrive_bank == 1'(b))
+                    slot[b][t][255:128] <= arrival[t];
+            end
+            if (arrive0 && arrive_bank == 1'(b))
+                bank_last[b] <= r3_address[7:1] == 7'd127;
         end
     end
 
     always_ff @(posedge clk) begin
         if (rst || start) begin
-            group_half <= 1'b0;
-            group_full <= 1'b0;
-            beat_select <= 4'd0;
+            bank_full <= 2'b00;
+            head <= 1'b0;
+            pick <= '0;
         end else begin
-            if (accept0)
-                group_half <= 1'b1;
-            else if (arrive1)
-                group_half <= 1'b0;
+            for (int b = 0; b < 2; b++) begin
+                if (arrive1 && arrive_bank == 1'(b))
+                    bank_full[b] <= 1'b1;
+                else if (group_sent && pick[b][3])
+                    bank_full[b] <= 1'b0;
+            end
 
-            if (arrive1) begin
-                group_full <= 1'b1;
-                beat_select <= output_load ? 4'b0010 : 4'b0001;
-            end else if (group_full && output_load) begin
-                beat_select <= beat_select << 1;
-                if (beat_select[3])
-                    group_full <= 1'b0;
+            if (group_sent)
+                head <= !head;
+
+            if (output_load && from_slots) begin
+                if (group_sent) begin
+                    // The other bank's group follows at its beat 0 if it is in.
+                    pick <= '0;
+                    if (bank_full[!head] || (arrive1 && arrive_bank != head))
+                        pick[!head] <= 4'b0001;
+                end else begin
+                    pick[0] <= pick[0] << 1;
+                    pick[1] <= pick[1] << 1;
+                end
+            end else if (output_load) begin
+                pick[head] <= 4'b0010;
+            end else if (head_arrive1) begin
+                pick[head] <= 4'b0001;
             end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (accept0)
-            group_last <= r3_address[7:1] == 7'd127;
-    end
-
     // Read address and end of the NDP
-    // A drop rewinds the address to the dropped word and flushes the words
-    // behind it.
     logic last_transfer;
 
     assign last_transfer = m_axis_tvalid && m_axis_tready && m_axis_tlast;
@@ -212,8 +237,6 @@ module readout (
 
             if (start)
                 next_address <= 9'd0;
-            else if (drop)
-                next_address <= {1'b0, r3_address};
             else if (issue)
                 next_address <= next_address + 9'd1;
 
@@ -222,16 +245,18 @@ module readout (
     end
 
     // Output register
-    // Beat 0 of a group goes straight from the arriving chain 1 word when the
-    // output is free, so a group takes four cycles. The slot select is
-    // one-hot and all zero outside a full group.
     logic [255:0] next_beat;
+    logic [127:0] head_chain0;
+
+    assign head_chain0 = head ? slot[1][0][127:0] : slot[0][0][127:0];
 
     always_comb begin
-        next_beat = group_full ? '0 : {arrival[0], slot[0][127:0]};
-        for (int t = 0; t < 4; t++) begin
-            if (beat_select[t])
-                next_beat = next_beat | slot[t];
+        next_beat = from_slots ? '0 : {arrival[0], head_chain0};
+        for (int b = 0; b < 2; b++) begin
+            for (int t = 0; t < 4; t++) begin
+                if (pick[b][t])
+                    next_beat = next_beat | slot[b][t];
+            end
         end
     end
 
@@ -241,7 +266,7 @@ module readout (
             m_axis_tlast <= 1'b0;
         end else if (output_load) begin
             m_axis_tvalid <= 1'b1;
-            m_axis_tlast <= group_last && beat_select[3];
+            m_axis_tlast <= (pick[0][3] && bank_last[0]) || (pick[1][3] && bank_last[1]);
         end else if (m_axis_tready) begin
             m_axis_tvalid <= 1'b0;
         end

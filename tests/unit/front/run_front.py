@@ -33,6 +33,10 @@ BAD_COPIES = [
      "        if (rst || start) begin\n            stepping <= 1'b0;",
      "        if (1'b0) begin\n            stepping <= 1'b0;",
      ["+restart"], "): theta "),
+    ("one_bank", "tb_readout", "rtl/readout.sv",
+     "(next_address[0] || groups_open != 2'd2)",
+     "(next_address[0] || groups_open == 2'd0)",
+     [], "idle cycles with ready high"),
 ]
 
 

@@ -70,19 +70,46 @@ module tb_readout;
     end
 
     // Sink with a ready pattern per NDP
-    int ready_rate;
+    // A random pattern draws ready each cycle with the NDP's rate. A scripted
+    // pattern holds ready high except on every seventh beat, which it stalls on
+    // its first offer: by one cycle on even steps of seven and by two to seven
+    // cycles on odd ones, so that both lengths fall on every beat of a group.
+    int   ready_rate;
+    logic scripted;
+    logic random_ready;
+    int   script_index;
+    int   stalled_for;
+    int   stall_length;
 
     always_ff @(posedge clk) begin
         if (rst)
-            m_axis_tready <= 1'b0;
+            random_ready <= 1'b0;
         else
-            m_axis_tready <= $urandom_range(99) < ready_rate;
+            random_ready <= $urandom_range(99) < ready_rate;
+    end
+
+    always_comb begin
+        stall_length = 0;
+        if ((beat_at % 512) % 7 == 0)
+            stall_length = ((beat_at % 512) / 7) % 2 == 0 ? 1 : 2 + ((beat_at % 512) / 14 + script_index) % 6;
+    end
+
+    assign m_axis_tready = scripted ? !(m_axis_tvalid && stalled_for < stall_length) : random_ready;
+
+    always_ff @(posedge clk) begin
+        if (m_axis_tvalid && m_axis_tready)
+            stalled_for <= 0;
+        else if (m_axis_tvalid)
+            stalled_for <= stalled_for + 1;
     end
 
     int   errors;
     int   monitor_errors = 0;
     int   beat_at = 0;
     int   beat_end;
+    int   beat_count;
+    int   idle_cycles = 0;
+    int   stall_cycles = 0;
     int   cycle = 0;
     int   first_cycle;
     int   last_cycle;
@@ -117,14 +144,23 @@ module tb_readout;
             monitor_errors <= monitor_errors + 1;
         end
 
+        // Between the first and the last beat of an NDP, a cycle with ready
+        // high and no beat is a bubble of the readout.
+        if (!rst && beat_at > beat_end - 512 && beat_at < beat_end) begin
+            if (m_axis_tready && !m_axis_tvalid)
+                idle_cycles <= idle_cycles + 1;
+            if (m_axis_tvalid && !m_axis_tready)
+                stall_cycles <= stall_cycles + 1;
+        end
+
         if (m_axis_tvalid && m_axis_tready) begin
             if (beat_at >= beat_end) begin
                 $display("FAIL: extra beat");
                 monitor_errors <= monitor_errors + 1;
-            end else if ({m_axis_tlast, m_axis_tdata} !== expected[beat_at]) begin
+            end else if ({m_axis_tlast, m_axis_tdata} !== expected[beat_at % beat_count]) begin
                 if (errors < 5)
                     $display("FAIL: beat %0d is %h, model %h", beat_at % 512, {m_axis_tlast, m_axis_tdata},
-                             expected[beat_at]);
+                             expected[beat_at % beat_count]);
                 monitor_errors <= monitor_errors + 1;
             end
             if (beat_at % 512 == 0)
@@ -150,6 +186,8 @@ module tb_readout;
         int start_cycle;
         int dones_before;
         int reads_before;
+        int idle_before;
+        int stalls_before;
         int rates [4];
 
         if (!$value$plusargs("vectors=%s", folder))
@@ -168,6 +206,9 @@ module tb_readout;
             $fatal(1, "FAIL: more vectors than the bench holds");
 
         rates = '{100, 60, 90, 15};
+        beat_count = 512 * ndp_count;
+        scripted = 1'b0;
+        script_index = 0;
         start = 1'b0;
         ltf_count = 3'd1;
         load_image = 1'b0;
@@ -181,16 +222,23 @@ module tb_readout;
         rst = 1'b0;
         wait_cycles(2);
 
-        for (int i = 0; i < ndp_count; i++) begin
+        // Each NDP runs once with random ready and once with scripted stalls.
+        for (int r = 0; r < 2 * ndp_count; r++) begin
+            int i;
+            i = r % ndp_count;
             image_base = 1024 * i;
             load_image = 1'b1;
             wait_cycles(1);
             load_image = 1'b0;
+            scripted = r >= ndp_count;
+            script_index = i;
             ready_rate = rates[i % 4];
             ltf_count = 3'(configs[i][2:0]);
-            beat_end = 512 * (i + 1);
+            beat_end = 512 * (r + 1);
             dones_before = dones;
             reads_before = reads;
+            idle_before = idle_cycles;
+            stalls_before = stall_cycles;
 
             start = 1'b1;
             start_cycle = cycle;
@@ -203,22 +251,31 @@ module tb_readout;
                 waited++;
             end
             if (!done)
-                fail($sformatf("NDP %0d: no done", i));
+                fail($sformatf("NDP %0d: no done", r));
             if (beat_at != beat_end)
-                fail($sformatf("NDP %0d: %0d beats, expected 512", i, beat_at - 512 * i));
+                fail($sformatf("NDP %0d: %0d beats, expected 512", r, beat_at - 512 * r));
             if (dones != dones_before)
-                fail($sformatf("NDP %0d: early done", i));
-            $display("NDP %0d: ltf %0d, ready %0d%%, first beat %0d cycles after start,", i, configs[i][2:0],
-                     ready_rate, first_cycle - start_cycle);
-            $display("  512 beats in %0d cycles, %0d reads", last_cycle - first_cycle + 1,
-                     reads - reads_before);
-            if (ready_rate == 100 && last_cycle - first_cycle + 1 != 512)
-                fail($sformatf("NDP %0d: not one beat a cycle with ready high", i));
-            if (ready_rate == 100 && reads - reads_before != 256)
-                fail($sformatf("NDP %0d: %0d reads with ready high, expected 256", i,
-                               reads - reads_before));
-            wait_cycles(i % 2 == 0 ? 0 : 7);
+                fail($sformatf("NDP %0d: early done", r));
+            $display("NDP %0d: ltf %0d, %s, first beat %0d cycles after start,", r, configs[i][2:0],
+                     scripted ? "scripted stalls" : $sformatf("ready %0d%%", ready_rate),
+                     first_cycle - start_cycle);
+            $display("  512 beats in %0d cycles, %0d reads, %0d stall cycles, %0d idle cycles with ready high",
+                     last_cycle - first_cycle + 1, reads - reads_before, stall_cycles - stalls_before,
+                     idle_cycles - idle_before);
+            if (idle_cycles != idle_before)
+                fail($sformatf("NDP %0d: %0d idle cycles with ready high", r, idle_cycles - idle_before));
+            if (last_cycle - first_cycle + 1 != 512 + stall_cycles - stalls_before)
+                fail($sformatf("NDP %0d: %0d cycles for 512 beats and %0d stall cycles", r,
+                               last_cycle - first_cycle + 1, stall_cycles - stalls_before));
+            if (scripted && stall_cycles - stalls_before < 73)
+                fail($sformatf("NDP %0d: only %0d scripted stall cycles", r, stall_cycles - stalls_before));
+            if (!scripted && ready_rate == 100 && last_cycle - first_cycle + 1 != 512)
+                fail($sformatf("NDP %0d: not one beat a cycle with ready high", r));
+            if (reads - reads_before != 256)
+                fail($sformatf("NDP %0d: %0d reads, expected 256", r, reads - reads_before));
+            wait_cycles(r % 2 == 0 ? 0 : 7);
         end
+        scripted = 1'b0;
 
         // Reset in mid-NDP with the output stalled
         image_base = 0;
