@@ -52,9 +52,9 @@ test: model-test unit-test bench
 # Every step stops make on failure, so reaching the last line means all passed.
 # The function group, the 1.5 GHz grade's bench and the flow share the machine, side
 # by side, to keep the run near half an hour. The early sign-off runs at both grades.
-CI_FIRST = model-test unit-test formal-lane-cycles formal-symbol-close
+CI_FIRST = model-test unit-test reset-xcheck formal-lane-cycles formal-symbol-close
 CI_TOGETHER = function bench-1500 route
-CI_LAST = check-route early scan-check equiv
+CI_LAST = check-floorplan check-route early scan-check equiv
 CI_STEPS = $(CI_FIRST) $(CI_TOGETHER) $(CI_LAST)
 
 ci:

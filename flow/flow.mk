@@ -33,7 +33,7 @@ cts: $(BUILD)/cts/$(DESIGN).def
 route: $(ROUTED)/$(DESIGN).def
 eco: $(ROUTED)/$(DESIGN).def
 final: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).png
-flow: final check-route
+flow: final check-floorplan check-route
 check-floorplan: $(BUILD)/place/floorplan_check.txt
 check-route: $(ROUTED)/check.txt
 scan-check: $(ROUTED)/scan_check.txt
