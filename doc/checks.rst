@@ -65,7 +65,8 @@ never reads as a pass.
      - 0 ps, and every hop timed
      - layout, shift SDC, parasitics, chain file
    * - ``scripts/check_floorplan.py``
-     - ``make utilization``, and in CI on every placement
+     - ``make check-floorplan`` on the placed design, in ``make flow`` and
+       CI; ``make utilization`` on the routed layout
      - utilization, aspect ratio, corridor, macro halos and orientation, pin
        sides, scan chain count and the flow's routing layers
      - 61 to 70 %
@@ -98,8 +99,9 @@ never reads as a pass.
      - DEF with the power grid
    * - ``scripts/reset_xcheck.py``
      - ``make reset-xcheck``
-     - four-state reset simulation from an all-unknown state
-     - no unknown control output
+     - four-state reset simulation from an all-unknown state, and the input
+       stage after each reset, in CI
+     - no unknown control output; first beat taken within five cycles
      - RTL of ``design.json``, or a netlist
    * - ``scripts/scan_shift_check.py``
      - ``make scan-check``
@@ -279,9 +281,9 @@ Floorplan and utilization
 -------------------------
 
 ``scripts/check_floorplan.py`` reads the DEF and the kit's LEF sizes and
-holds them to the floorplan. CI runs it on every placement, and
-``make utilization`` runs it on the routed layout, where fill and decap cells
-are not counted.
+holds them to the floorplan. ``make check-floorplan`` runs it on the placed
+design, and ``make flow`` and CI ask for that result, and ``make utilization``
+runs it on the routed layout, where fill and decap cells are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -385,8 +387,11 @@ and memory starts unknown. Both clocks run from time zero, ``m_axis_tready``,
 every data input is left unknown. After a lead-in of 12 ns, in which the
 unknown state runs free, both resets are asserted together for exactly 20 ns,
 their minimum length, and released together. An APB read of ID and a write to
-an unmapped address follow from the first ``pclk`` cycle after the release,
-and the run goes on for 250 ns.
+an unmapped address follow from the first ``pclk`` cycle after the release, and
+from the first ``clk`` cycle after it input beats with symbol index 2, which
+start no NDP, are held valid. A START then arms a capture, and the core reset
+alone is asserted for 20 ns and released, followed at once by held beats with
+symbol index 1. The run goes on for 250 ns.
 
 The harness checks at the midpoint of every clock cycle:
 
@@ -407,6 +412,11 @@ The harness checks at the midpoint of every clock cycle:
        completes within 20 cycles
    * - both are out of reset
      - ``scan_out`` is known
+   * - beats are offered after a core reset, alone or with the APB reset
+     - ``s_axis_tready`` is high by the fifth cycle after the pin rises, and
+       at least 10 beats are taken in the 20 cycles from the fifth
+   * - a capture is armed by START
+     - ``s_axis_tready`` is high
 
 A domain counts as in reset from the fourth rising edge of its clock after
 its reset pin falls until the fourth after it rises, which is when its
@@ -488,8 +498,10 @@ Each check was run once on an input made bad on purpose.
      - 65.8 %, cut short
    * - reset simulation
      - RTL whose readout clock gate lacks the reset in its enable (review
-       case R4)
-     - ``m_axis_tvalid`` and ``m_axis_tlast`` unknown in reset
+       case R4); release 1.4's RTL, whose capture clock stays off after a
+       core reset
+     - ``m_axis_tvalid`` and ``m_axis_tlast`` unknown in reset; no beat
+       taken after either reset
    * - IR-drop sources
      - a DEF without M7 straps, and a configuration without sources
      - no straps, sources differ
@@ -907,3 +919,41 @@ clock stops, on the RTL too, since no symbol is derotated then. The
 of pilot 200. A proof at the block's ports, like those of mutants 105 and 108 (*Top-level
 testbench*, section Surviving mutants), would need an invariant that ties the
 sequence to capture's tone count, and was not attempted.
+
+
+Readout under backpressure
+--------------------------
+
+``tb_readout`` (``tests/unit/front``) runs each of its eight NDPs twice. The
+first pass draws ``m_axis_tready`` at random each cycle, at 100, 60, 90 or
+15 %. The second holds it high except on every seventh beat, which it stalls
+on its first offer: by one cycle on even steps of seven and by two to seven
+cycles on odd ones, so that a one-cycle and a longer stall fall on each beat
+of a group. Between the first and the last beat of every NDP the bench counts
+the cycles with ``m_axis_tready`` high and no beat, and the cycles with a beat
+stalled. It fails on any such idle cycle, when the NDP takes other than 512
+cycles plus its stall cycles, and on other than 256 reads. Every beat is
+compared with the model.
+
+``run_front.py`` then builds ``tb_readout`` on a copy of ``readout.sv`` in its
+work folder whose chain 0 reads wait until no bank is held, so that the reads
+no longer run a group ahead of the output. The plain run must fail on the copy
+with idle cycles, or the script fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - run
+     - bad input
+     - outcome
+   * - ``one_bank``
+     - a copy of ``readout.sv`` that reads a group only when no bank is held
+     - idle cycles with ready high in all 16 NDPs (508 in NDP 0 at 100 %,
+       448 in NDP 8 with scripted stalls); the script quotes the last,
+       ``NDP 14: 448 idle cycles with ready high``
+   * - plain run
+     - release 1.4's ``readout.sv``, which drops a chain 0 word that arrives
+       while its slots are busy and reads it again
+     - 107 idle cycles with ready high in NDP 1 (60 %), 147 in NDP 8
+       (scripted), and 464 reads where 256 are expected

@@ -686,25 +686,29 @@ Readout
 -------
 
 For tone group j = 0 to 127 the unit reads addresses 2j (chain 0) and 2j + 1
-(chain 1) of every used stream macro, holds the eight words and sends four
-beats, one for each tone k = 4j + t:
+(chain 1) of every used stream macro, holds the eight words in bank j mod 2 of
+two banks of four beat slots and sends four beats, one for each tone k = 4j + t:
 
 ::
 
    m_axis_tdata[32 (4c + s) + 31 : 32 (4c + s)] = packed sample of stream s, chain c, tone k
    m_axis_tlast = (k == 511)
 
-Streams s >= L read as zero. The reads take two cycles of every four beats,
-and backpressure on ``m_axis_tready`` stops them. The output protocol is
-specified in *chest ports and registers*.
+Streams s >= L read as zero. The reads take two cycles of every four beats. A
+group is read only while a bank is free for it, and a bank is freed when the
+last beat of its group enters the output register, so the reads run up to one
+group ahead of the output. The read requests follow a registered count of the
+held banks, not ``m_axis_tready``. A stall of n cycles therefore costs n
+cycles: after it, the next group is in its bank or arrives in time for its
+beat 0, which goes straight from the arriving chain 1 word when the output is
+free. The output protocol is specified in *chest ports and registers*.
 
 From release 1.2 readout also forms the full-scale flag (STATUS.FULL_SCALE in
 *chest ports and registers*). Every word at the registered read data of a
 used stream macro is compared with -32768 and +32767 in each of its eight I
 and Q values, and a hit sets the flag through one register a stream, placed
 beside that stream's read data. Every word that reaches this stage is sent,
-or dropped and read again unchanged, so the flag covers exactly the NDP's
-beats. We check there rather than at the beats, because the beat assembly
+so the flag covers exactly the NDP's beats. We check there rather than at the beats, because the beat assembly
 would then need a second copy in the ECO, and rather than at the output
 register, whose ``m_axis_*`` paths have only the budget left by 285 ps of
 output delay. The flag holds through the pass and clears when the next pass
@@ -996,7 +1000,7 @@ and the reset synchronizers run on ``clk`` itself, and the APB registers on
      - enable
      - clocks
    * - ``u_gate_capture``
-     - ``capture_active``
+     - ``capture_active``, which includes the first cycle after a core reset
      - capture
    * - ``u_gate_phase``
      - ``phase_active``
