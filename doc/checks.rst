@@ -116,8 +116,9 @@ never reads as a pass.
      - synthesized netlist
    * - ``tests/test_generated.py``
      - ``make model-test``
-     - that ``rtl/gen/phase_rom.sv``, ``rtl/gen/lane_phase_table.sv`` and
-       ``design_1500.json`` equal what their generators write
+     - that ``rtl/gen/phase_rom.sv``, ``rtl/gen/lane_phase_table.sv``,
+       ``design_1500.json`` and ``flow/pin_table.tcl`` (from
+       ``views/chest.lef``) equal what their generators write
      - no difference
      - generators, committed tables, ``design.json``
 
@@ -301,7 +302,9 @@ runs it on the routed layout, where fill and decap cells are not counted.
    * - macros
      - a 2 um halo around each, upright or mirrored only
    * - ports
-     - each on its edge
+     - each on its edge, and with ``--pins`` (``make check-floorplan``) each
+       at its location and layer in ``flow/pin_table.tcl``, with no pin or
+       entry left over
    * - scan chains
      - eight
    * - flow's top routing layer
@@ -514,8 +517,11 @@ Each check was run once on an input made bad on purpose.
        period was cut from 709 to 600 ps
      - -99.9 ps setup at the slow corner, -207 ns total
    * - floorplan check
-     - the routed DEF of run T4 with buffer macro 1 turned from N to S
-     - bank 1 in the wrong orientation, a turned macro
+     - the routed DEF of run T4 with buffer macro 1 turned from N to S; the
+       placed DEF of a trial of the two-bank readout whose pins ``place_pins``
+       had placed by their logic, against the pin table of release 1.4
+     - bank 1 in the wrong orientation, a turned macro; 419 of 428 pins off
+       their table location
    * - routed-result check
      - a findings file with a negative setup slack and a net without wire,
        neither on the list of open items

@@ -1248,7 +1248,11 @@ Pins
      - 0
 
 West and east pins are on M4 and north pins on M5. The ``clk`` pin sits at the
-corridor's height, where the trunk starts. The 259 east wires take about 35 %
+corridor's height, where the trunk starts. Every signal pin stands where the
+hand-off LEF has it: the floorplan places the pins from ``flow/pin_table.tcl``,
+which ``scripts/pin_table.py`` writes from ``views/chest.lef``, so a new layout
+keeps the pins that the SoC abuts and routes to, and the floorplan check holds
+the placed design to the table. The 259 east wires take about 35 %
 of the corridor's 745 M4 and M6 tracks.
 
 

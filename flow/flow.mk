@@ -78,7 +78,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 
 # Floorplan
 FLOORPLAN_INPUTS = $(BUILD)/synth/$(DESIGN).v $(FUNC_SDC) $(COMMON_SDC) \
-	flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
+	flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pin_table.tcl flow/pdn.tcl
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
 	$(call stage_key,$(FLOORPLAN_INPUTS),$(LAYOUT) flow/floorplan.tcl)
@@ -89,7 +89,7 @@ $(BUILD)/floorplan/$(DESIGN).def: $(BUILD)/floorplan/inputs.sha
 
 # Placement
 PLACE_INPUTS = $(BUILD)/floorplan/$(DESIGN).def $(FUNC_SDC) $(COMMON_SDC) \
-	flow/setup.tcl flow/write_views.tcl flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl
+	flow/setup.tcl flow/write_views.tcl flow/place.tcl flow/scan_stitch.tcl
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).def FORCE
 	$(call stage_key,$(PLACE_INPUTS),$(LAYOUT) flow/place.tcl)
@@ -99,8 +99,8 @@ $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/inputs.sha
 	python3 scripts/count_cells.py $(BUILD)/place/$(DESIGN).v -o $(BUILD)/place/units.txt
 	@cat $(BUILD)/place/summary.txt
 
-$(BUILD)/place/floorplan_check.txt: $(BUILD)/place/$(DESIGN).def scripts/check_floorplan.py flow/setup.tcl flow/pdn.tcl
-	python3 scripts/check_floorplan.py $< $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) --flow flow > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+$(BUILD)/place/floorplan_check.txt: $(BUILD)/place/$(DESIGN).def scripts/check_floorplan.py flow/setup.tcl flow/pdn.tcl flow/pin_table.tcl
+	python3 scripts/check_floorplan.py $< $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) --flow flow --pins flow/pin_table.tcl > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 

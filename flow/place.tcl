@@ -12,11 +12,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x 2.16 -halo_width_y 2.16 -row_min_width 14
 global_connect
 
-# Pins by a first placement
-# The first placement ignores the pins so that the pins can follow their logic.
+# A first placement without the pins seeds the timing-driven one. The pins stand
+# where the floorplan put them (pins.tcl).
 set density 0.68
 global_placement -skip_io -density $density
-source [file join [file dirname [info script]] pins.tcl]
 
 # Timing-driven placement, both corners loaded
 global_placement -timing_driven -density $density

@@ -284,11 +284,57 @@ def check(design, sizes, flow_dir):
     return faults, summary
 
 
+PIN_ENTRY = re.compile(r"^\s*\{(\S+) (M\d+) (-?[\d.]+) (-?[\d.]+) ([\d.]+) ([\d.]+)\}\s*$")
+
+
+def read_pin_table(path):
+    """Pin table entries as name: (layer, centre x, centre y) in um."""
+    table = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    inside = False
+    for number, line in enumerate(lines, 1):
+        if line.startswith("set pin_table {"):
+            inside = True
+        elif inside and line.strip() == "}":
+            inside = False
+        elif inside:
+            match = PIN_ENTRY.match(line)
+            if not match:
+                raise ValueError(f"line {number} is not a pin entry: {line.strip()}")
+            name, layer, x, y = match.group(1), match.group(2), float(match.group(3)), float(match.group(4))
+            table[name] = (layer, x, y)
+        elif line.strip() and not line.startswith("#"):
+            raise ValueError(f"line {number} is outside the table: {line.strip()}")
+    if inside or not table:
+        raise ValueError("no complete table")
+    return table
+
+
+def check_pin_table(design, table):
+    """Every signal pin of the DEF at its table location and layer, and no other."""
+    faults = []
+    units = design["units"]
+    for name, data in sorted(design["pins"].items()):
+        plain = name.replace("\\", "")
+        if plain not in table:
+            faults.append(f"pin {plain} is not in the pin table")
+            continue
+        layer, x, y = table[plain]
+        wanted = (round(x * units), round(y * units))
+        if data["place"] != wanted or data["layer"] != layer:
+            faults.append(f"pin {plain} is at {data['place']} on {data['layer']}, the table has {wanted} on {layer}")
+    for name in sorted(set(table) - {name.replace("\\", "") for name in design["pins"]}):
+        faults.append(f"pin table entry {name} has no pin")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--lef", action="append", default=[], help="LEF file or glob (repeatable)")
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
+    parser.add_argument("--pins", help="pin table (flow/pin_table.tcl) that every signal pin must match")
     args = parser.parse_args()
 
     if not os.path.exists(args.def_file):
@@ -303,6 +349,12 @@ def main():
         sys.exit(f"FAIL: {args.def_file} cannot be read ({error})")
     result = check(design, sizes, args.flow)
     faults, summary = result if isinstance(result, tuple) else (result, "")
+    if args.pins:
+        try:
+            faults += check_pin_table(design, read_pin_table(args.pins))
+        except (OSError, ValueError) as error:
+            sys.exit(f"FAIL: {args.pins} cannot be read ({error})")
+        summary += f", pins at the table's {len(design['pins'])} locations" if not faults else ""
     if summary:
         print(summary)
     for fault in faults:

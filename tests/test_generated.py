@@ -1,4 +1,4 @@
-"""The generated tables in rtl/gen equal what their generators write."""
+"""The generated tables in rtl/gen and flow/ equal what their generators write."""
 import subprocess
 import sys
 from pathlib import Path
@@ -17,6 +17,16 @@ def test_generated_file_is_current(tmp_path, generator, committed):
     output = tmp_path / Path(committed).name
     subprocess.run([sys.executable, str(ROOT / generator), "-o", str(output)], check=True, cwd=ROOT)
     assert output.read_text() == (ROOT / committed).read_text(), f"{committed} differs from {generator}'s output"
+
+
+def test_pin_table_is_current(tmp_path):
+    # The layout places every pin from the table, so the hand-off LEF written from it
+    # must give the same table back.
+    output = tmp_path / "pin_table.tcl"
+    subprocess.run([sys.executable, str(ROOT / "scripts/pin_table.py"), "views/chest.lef", "-o", str(output)],
+                   check=True, cwd=ROOT)
+    assert output.read_text() == (ROOT / "flow/pin_table.tcl").read_text(), \
+        "flow/pin_table.tcl differs from scripts/pin_table.py's output for views/chest.lef"
 
 
 def test_grade_design_file_is_current(tmp_path):
