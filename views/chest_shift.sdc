@@ -15,854 +15,854 @@ create_clock -name pclk -period 10000.0000 [get_ports {pclk}]
 set_clock_uncertainty -setup 21.0000 pclk
 set_clock_uncertainty -hold 8.0000 pclk
 set_propagated_clock [get_clocks {pclk}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tready}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tready}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {penable}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {penable}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {presetn}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {presetn}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {psel}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {psel}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[10]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[11]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[12]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[13]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[14]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[15]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[16]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[17]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[18]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[19]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[20]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[21]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[22]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[23]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[24]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[25]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[26]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[27]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[28]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[29]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[30]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[31]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[8]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[9]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwrite}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pwrite}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {rst_n}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[32]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[32]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[33]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[33]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[34]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[34]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[35]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[35]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[36]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[36]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[37]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[37]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[38]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[38]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[39]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[39]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[40]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[40]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[41]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[41]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[42]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[42]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[43]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[43]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[44]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[44]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[45]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[45]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[46]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[46]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[47]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[47]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[48]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[48]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[49]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[49]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[50]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[50]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[51]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[51]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[52]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[52]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[53]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[53]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[54]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[54]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[55]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[55]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[56]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[56]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[57]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[57]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[58]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[58]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[59]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[59]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[60]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[60]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[61]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[61]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[62]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[62]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[63]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[63]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tuser[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tuser[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tuser[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tuser[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {irq}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {irq}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[100]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[100]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[101]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[101]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[102]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[102]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[103]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[103]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[104]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[104]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[105]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[105]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[106]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[106]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[107]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[107]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[108]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[108]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[109]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[109]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[110]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[110]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[111]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[111]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[112]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[112]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[113]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[113]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[114]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[114]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[115]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[115]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[116]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[116]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[117]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[117]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[118]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[118]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[119]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[119]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[120]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[120]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[121]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[121]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[122]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[122]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[123]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[123]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[124]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[124]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[125]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[125]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[126]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[126]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[127]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[127]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[128]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[128]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[129]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[129]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[130]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[130]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[131]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[131]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[132]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[132]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[133]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[133]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[134]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[134]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[135]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[135]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[136]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[136]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[137]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[137]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[138]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[138]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[139]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[139]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[140]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[140]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[141]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[141]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[142]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[142]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[143]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[143]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[144]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[144]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[145]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[145]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[146]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[146]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[147]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[147]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[148]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[148]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[149]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[149]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[150]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[150]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[151]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[151]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[152]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[152]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[153]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[153]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[154]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[154]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[155]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[155]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[156]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[156]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[157]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[157]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[158]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[158]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[159]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[159]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[160]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[160]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[161]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[161]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[162]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[162]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[163]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[163]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[164]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[164]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[165]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[165]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[166]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[166]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[167]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[167]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[168]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[168]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[169]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[169]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[16]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[170]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[170]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[171]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[171]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[172]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[172]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[173]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[173]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[174]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[174]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[175]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[175]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[176]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[176]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[177]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[177]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[178]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[178]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[179]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[179]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[17]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[180]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[180]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[181]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[181]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[182]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[182]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[183]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[183]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[184]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[184]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[185]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[185]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[186]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[186]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[187]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[187]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[188]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[188]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[189]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[189]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[18]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[190]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[190]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[191]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[191]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[192]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[192]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[193]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[193]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[194]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[194]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[195]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[195]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[196]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[196]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[197]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[197]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[198]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[198]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[199]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[199]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[19]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[200]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[200]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[201]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[201]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[202]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[202]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[203]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[203]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[204]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[204]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[205]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[205]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[206]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[206]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[207]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[207]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[208]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[208]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[209]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[209]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[20]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[210]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[210]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[211]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[211]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[212]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[212]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[213]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[213]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[214]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[214]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[215]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[215]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[216]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[216]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[217]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[217]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[218]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[218]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[219]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[219]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[21]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[220]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[220]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[221]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[221]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[222]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[222]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[223]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[223]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[224]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[224]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[225]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[225]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[226]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[226]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[227]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[227]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[228]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[228]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[229]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[229]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[22]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[230]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[230]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[231]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[231]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[232]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[232]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[233]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[233]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[234]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[234]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[235]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[235]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[236]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[236]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[237]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[237]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[238]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[238]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[239]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[239]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[23]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[240]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[240]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[241]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[241]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[242]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[242]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[243]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[243]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[244]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[244]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[245]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[245]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[246]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[246]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[247]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[247]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[248]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[248]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[249]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[249]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[24]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[250]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[250]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[251]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[251]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[252]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[252]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[253]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[253]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[254]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[254]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[255]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[255]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[25]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[26]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[27]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[28]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[29]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[30]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[31]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[32]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[32]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[33]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[33]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[34]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[34]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[35]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[35]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[36]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[36]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[37]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[37]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[38]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[38]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[39]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[39]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[40]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[40]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[41]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[41]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[42]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[42]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[43]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[43]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[44]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[44]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[45]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[45]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[46]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[46]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[47]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[47]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[48]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[48]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[49]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[49]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[50]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[50]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[51]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[51]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[52]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[52]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[53]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[53]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[54]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[54]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[55]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[55]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[56]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[56]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[57]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[57]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[58]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[58]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[59]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[59]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[60]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[60]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[61]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[61]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[62]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[62]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[63]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[63]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[64]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[64]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[65]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[65]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[66]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[66]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[67]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[67]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[68]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[68]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[69]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[69]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[70]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[70]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[71]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[71]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[72]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[72]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[73]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[73]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[74]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[74]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[75]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[75]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[76]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[76]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[77]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[77]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[78]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[78]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[79]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[79]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[80]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[80]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[81]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[81]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[82]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[82]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[83]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[83]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[84]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[84]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[85]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[85]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[86]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[86]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[87]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[87]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[88]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[88]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[89]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[89]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[90]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[90]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[91]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[91]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[92]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[92]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[93]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[93]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[94]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[94]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[95]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[95]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[96]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[96]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[97]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[97]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[98]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[98]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[99]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[99]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tlast}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tlast}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tvalid}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {m_axis_tvalid}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[16]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[17]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[18]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[19]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[20]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[21]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[22]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[23]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[24]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[25]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[26]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[27]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[28]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[29]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[30]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[31]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pready}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pready}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pslverr}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[222]$_SDFFE_PP0P_/CLK}] [get_ports {pslverr}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_transpose_in\/g_output[1].g_line.line[0][28]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tready}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tready}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {paddr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {penable}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {penable}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {presetn}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {presetn}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {psel}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {psel}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[10]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[11]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[12]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[13]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[14]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[15]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[16]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[17]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[18]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[19]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[20]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[21]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[22]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[23]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[24]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[25]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[26]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[27]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[28]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[29]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[30]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[31]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[8]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[9]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwrite}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pwrite}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {rst_n}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[32]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[32]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[33]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[33]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[34]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[34]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[35]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[35]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[36]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[36]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[37]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[37]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[38]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[38]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[39]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[39]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[40]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[40]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[41]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[41]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[42]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[42]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[43]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[43]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[44]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[44]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[45]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[45]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[46]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[46]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[47]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[47]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[48]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[48]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[49]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[49]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[50]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[50]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[51]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[51]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[52]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[52]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[53]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[53]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[54]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[54]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[55]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[55]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[56]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[56]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[57]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[57]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[58]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[58]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[59]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[59]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[60]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[60]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[61]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[61]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[62]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[62]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[63]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[63]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tuser[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tuser[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tuser[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tuser[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {irq}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {irq}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[100]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[100]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[101]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[101]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[102]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[102]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[103]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[103]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[104]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[104]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[105]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[105]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[106]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[106]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[107]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[107]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[108]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[108]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[109]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[109]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[110]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[110]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[111]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[111]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[112]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[112]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[113]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[113]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[114]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[114]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[115]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[115]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[116]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[116]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[117]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[117]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[118]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[118]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[119]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[119]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[120]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[120]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[121]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[121]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[122]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[122]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[123]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[123]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[124]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[124]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[125]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[125]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[126]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[126]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[127]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[127]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[128]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[128]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[129]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[129]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[130]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[130]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[131]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[131]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[132]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[132]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[133]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[133]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[134]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[134]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[135]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[135]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[136]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[136]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[137]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[137]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[138]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[138]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[139]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[139]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[140]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[140]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[141]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[141]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[142]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[142]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[143]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[143]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[144]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[144]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[145]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[145]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[146]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[146]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[147]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[147]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[148]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[148]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[149]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[149]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[150]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[150]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[151]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[151]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[152]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[152]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[153]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[153]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[154]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[154]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[155]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[155]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[156]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[156]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[157]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[157]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[158]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[158]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[159]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[159]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[160]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[160]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[161]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[161]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[162]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[162]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[163]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[163]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[164]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[164]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[165]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[165]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[166]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[166]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[167]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[167]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[168]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[168]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[169]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[169]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[16]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[170]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[170]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[171]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[171]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[172]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[172]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[173]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[173]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[174]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[174]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[175]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[175]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[176]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[176]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[177]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[177]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[178]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[178]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[179]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[179]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[17]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[180]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[180]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[181]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[181]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[182]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[182]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[183]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[183]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[184]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[184]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[185]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[185]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[186]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[186]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[187]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[187]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[188]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[188]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[189]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[189]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[18]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[190]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[190]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[191]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[191]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[192]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[192]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[193]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[193]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[194]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[194]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[195]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[195]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[196]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[196]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[197]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[197]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[198]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[198]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[199]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[199]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[19]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[200]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[200]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[201]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[201]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[202]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[202]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[203]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[203]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[204]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[204]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[205]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[205]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[206]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[206]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[207]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[207]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[208]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[208]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[209]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[209]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[20]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[210]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[210]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[211]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[211]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[212]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[212]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[213]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[213]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[214]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[214]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[215]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[215]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[216]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[216]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[217]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[217]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[218]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[218]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[219]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[219]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[21]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[220]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[220]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[221]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[221]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[222]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[222]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[223]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[223]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[224]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[224]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[225]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[225]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[226]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[226]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[227]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[227]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[228]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[228]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[229]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[229]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[22]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[230]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[230]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[231]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[231]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[232]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[232]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[233]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[233]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[234]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[234]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[235]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[235]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[236]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[236]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[237]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[237]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[238]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[238]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[239]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[239]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[23]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[240]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[240]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[241]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[241]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[242]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[242]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[243]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[243]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[244]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[244]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[245]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[245]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[246]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[246]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[247]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[247]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[248]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[248]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[249]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[249]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[24]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[250]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[250]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[251]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[251]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[252]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[252]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[253]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[253]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[254]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[254]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[255]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[255]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[25]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[26]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[27]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[28]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[29]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[30]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[31]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[32]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[32]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[33]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[33]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[34]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[34]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[35]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[35]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[36]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[36]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[37]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[37]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[38]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[38]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[39]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[39]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[40]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[40]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[41]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[41]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[42]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[42]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[43]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[43]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[44]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[44]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[45]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[45]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[46]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[46]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[47]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[47]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[48]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[48]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[49]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[49]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[50]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[50]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[51]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[51]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[52]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[52]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[53]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[53]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[54]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[54]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[55]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[55]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[56]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[56]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[57]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[57]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[58]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[58]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[59]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[59]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[60]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[60]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[61]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[61]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[62]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[62]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[63]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[63]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[64]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[64]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[65]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[65]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[66]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[66]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[67]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[67]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[68]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[68]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[69]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[69]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[70]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[70]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[71]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[71]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[72]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[72]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[73]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[73]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[74]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[74]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[75]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[75]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[76]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[76]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[77]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[77]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[78]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[78]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[79]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[79]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[80]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[80]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[81]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[81]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[82]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[82]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[83]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[83]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[84]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[84]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[85]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[85]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[86]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[86]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[87]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[87]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[88]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[88]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[89]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[89]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[90]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[90]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[91]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[91]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[92]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[92]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[93]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[93]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[94]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[94]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[95]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[95]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[96]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[96]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[97]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[97]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[98]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[98]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[99]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[99]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tlast}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tlast}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tvalid}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {m_axis_tvalid}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[16]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[17]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[18]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[19]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[20]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[21]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[22]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[23]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[24]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[25]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[26]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[27]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[28]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[29]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[30]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[31]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {prdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pready}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pready}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pslverr}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb\/sign_words[268]$_SDFFE_PP0P_/CLK}] [get_ports {pslverr}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_lane[0].u_unit\/u_store\/upper_first_q[42]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
 set_false_path -hold\
     -from [get_clocks {pclk}]\
     -to [list [get_pins {u_buffer\/lane_read_macro[0]$_SDFFE_PP0P_/D}]\
@@ -1522,6 +1522,7 @@ set_false_path -hold\
            [get_pins {u_ctrl\/lane_start$_SDFF_PP0_/D}]\
            [get_pins {u_ctrl\/lanes_seen$_SDFF_PP0_/D}]\
            [get_pins {u_ctrl\/launch$_SDFF_PP0_/D}]\
+           [get_pins {u_ctrl\/leaving_reset$_DFF_P_/D}]\
            [get_pins {u_ctrl\/ltf_count[0]$_SDFFE_PP1P_/D}]\
            [get_pins {u_ctrl\/ltf_count[1]$_SDFFE_PP0P_/D}]\
            [get_pins {u_ctrl\/ltf_count[2]$_SDFFE_PP0P_/D}]\
@@ -15837,19 +15838,19 @@ set_false_path -hold\
            [get_pins {u_phase\/valid_q[1]$_SDFFE_PP0P_/D}]\
            [get_pins {u_phase\/valid_q[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_phase\/valid_q[3]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_readout\/beat_select[0]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_readout\/beat_select[1]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_readout\/beat_select[2]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_readout\/beat_select[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_readout\/bank_full[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_readout\/bank_full[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_readout\/bank_last[0]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/bank_last[1]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/buf_ce[0]$_SDFF_PP0_/D}]\
            [get_pins {u_readout\/buf_ce[1]$_SDFF_PP0_/D}]\
            [get_pins {u_readout\/buf_ce[2]$_SDFF_PP0_/D}]\
            [get_pins {u_readout\/buf_ce[3]$_SDFF_PP0_/D}]\
            [get_pins {u_readout\/done$_SDFF_PP0_/D}]\
            [get_pins {u_readout\/full_scale$_SDFFE_PP0P_/D}]\
-           [get_pins {u_readout\/group_full$_SDFFE_PP0P_/D}]\
-           [get_pins {u_readout\/group_half$_SDFFE_PP0P_/D}]\
-           [get_pins {u_readout\/group_last$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/groups_open[0]$_SDFF_PP0_/D}]\
+           [get_pins {u_readout\/groups_open[1]$_SDFF_PP0_/D}]\
+           [get_pins {u_readout\/head$_SDFFE_PP0P_/D}]\
            [get_pins {u_readout\/m_axis_tdata[0]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/m_axis_tdata[100]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/m_axis_tdata[101]$_DFFE_PP_/D}]\
@@ -16117,6 +16118,14 @@ set_false_path -hold\
            [get_pins {u_readout\/next_address[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_readout\/next_address[7]$_SDFFE_PP0P_/D}]\
            [get_pins {u_readout\/next_address[8]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_readout\/pick[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_readout\/pick[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_readout\/pick[2]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_readout\/pick[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_readout\/pick[4]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_readout\/pick[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_readout\/pick[6]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_readout\/pick[7]$_SDFFE_PP0P_/D}]\
            [get_pins {u_readout\/r1_address[0]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/r1_address[1]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/r1_address[2]$_DFFE_PP_/D}]\
@@ -16684,119 +16693,1143 @@ set_false_path -hold\
            [get_pins {u_readout\/slot[1021]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[1022]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[1023]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1024]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1025]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1026]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1027]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1028]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1029]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[102]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1030]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1031]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1032]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1033]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1034]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1035]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1036]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1037]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1038]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1039]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[103]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1040]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1041]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1042]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1043]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1044]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1045]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1046]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1047]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1048]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1049]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[104]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1050]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1051]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1052]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1053]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1054]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1055]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1056]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1057]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1058]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1059]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[105]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1060]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1061]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1062]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1063]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1064]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1065]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1066]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1067]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1068]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1069]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[106]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1070]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1071]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1072]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1073]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1074]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1075]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1076]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1077]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1078]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1079]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[107]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1080]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1081]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1082]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1083]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1084]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1085]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1086]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1087]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1088]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1089]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[108]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1090]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1091]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1092]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1093]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1094]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1095]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1096]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1097]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1098]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1099]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[109]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[10]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1100]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1101]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1102]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1103]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1104]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1105]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1106]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1107]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1108]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1109]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[110]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1110]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1111]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1112]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1113]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1114]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1115]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1116]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1117]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1118]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1119]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[111]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1120]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1121]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1122]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1123]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1124]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1125]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1126]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1127]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1128]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1129]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[112]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1130]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1131]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1132]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1133]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1134]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1135]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1136]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1137]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1138]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1139]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[113]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1140]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1141]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1142]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1143]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1144]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1145]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1146]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1147]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1148]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1149]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[114]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1150]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1151]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1152]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1153]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1154]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1155]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1156]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1157]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1158]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1159]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[115]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1160]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1161]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1162]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1163]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1164]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1165]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1166]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1167]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1168]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1169]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[116]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1170]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1171]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1172]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1173]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1174]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1175]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1176]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1177]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1178]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1179]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[117]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1180]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1181]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1182]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1183]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1184]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1185]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1186]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1187]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1188]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1189]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[118]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1190]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1191]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1192]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1193]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1194]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1195]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1196]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1197]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1198]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1199]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[119]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[11]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1200]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1201]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1202]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1203]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1204]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1205]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1206]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1207]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1208]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1209]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[120]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1210]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1211]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1212]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1213]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1214]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1215]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1216]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1217]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1218]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1219]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[121]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1220]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1221]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1222]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1223]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1224]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1225]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1226]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1227]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1228]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1229]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[122]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1230]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1231]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1232]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1233]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1234]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1235]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1236]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1237]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1238]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1239]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[123]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1240]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1241]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1242]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1243]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1244]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1245]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1246]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1247]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1248]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1249]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[124]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1250]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1251]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1252]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1253]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1254]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1255]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1256]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1257]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1258]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1259]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[125]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1260]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1261]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1262]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1263]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1264]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1265]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1266]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1267]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1268]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1269]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[126]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1270]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1271]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1272]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1273]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1274]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1275]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1276]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1277]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1278]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1279]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[127]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1280]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1281]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1282]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1283]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1284]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1285]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1286]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1287]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1288]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1289]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[128]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1290]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1291]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1292]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1293]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1294]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1295]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1296]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1297]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1298]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1299]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[129]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[12]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1300]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1301]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1302]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1303]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1304]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1305]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1306]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1307]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1308]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1309]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[130]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1310]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1311]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1312]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1313]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1314]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1315]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1316]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1317]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1318]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1319]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[131]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1320]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1321]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1322]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1323]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1324]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1325]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1326]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1327]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1328]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1329]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[132]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1330]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1331]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1332]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1333]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1334]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1335]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1336]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1337]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1338]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1339]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[133]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1340]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1341]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1342]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1343]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1344]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1345]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1346]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1347]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1348]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1349]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[134]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1350]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1351]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1352]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1353]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1354]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1355]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1356]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1357]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1358]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1359]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[135]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1360]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1361]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1362]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1363]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1364]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1365]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1366]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1367]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1368]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1369]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[136]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1370]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1371]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1372]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1373]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1374]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1375]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1376]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1377]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1378]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1379]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[137]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1380]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1381]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1382]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1383]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1384]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1385]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1386]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1387]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1388]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1389]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[138]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1390]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1391]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1392]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1393]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1394]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1395]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1396]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1397]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1398]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1399]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[139]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[13]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1400]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1401]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1402]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1403]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1404]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1405]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1406]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1407]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1408]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1409]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[140]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1410]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1411]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1412]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1413]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1414]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1415]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1416]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1417]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1418]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1419]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[141]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1420]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1421]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1422]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1423]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1424]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1425]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1426]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1427]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1428]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1429]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[142]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1430]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1431]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1432]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1433]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1434]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1435]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1436]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1437]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1438]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1439]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[143]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1440]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1441]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1442]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1443]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1444]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1445]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1446]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1447]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1448]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1449]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[144]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1450]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1451]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1452]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1453]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1454]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1455]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1456]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1457]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1458]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1459]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[145]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1460]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1461]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1462]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1463]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1464]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1465]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1466]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1467]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1468]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1469]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[146]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1470]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1471]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1472]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1473]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1474]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1475]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1476]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1477]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1478]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1479]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[147]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1480]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1481]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1482]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1483]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1484]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1485]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1486]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1487]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1488]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1489]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[148]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1490]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1491]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1492]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1493]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1494]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1495]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1496]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1497]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1498]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1499]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[149]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[14]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1500]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1501]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1502]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1503]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1504]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1505]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1506]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1507]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1508]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1509]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[150]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1510]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1511]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1512]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1513]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1514]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1515]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1516]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1517]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1518]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1519]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[151]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1520]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1521]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1522]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1523]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1524]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1525]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1526]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1527]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1528]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1529]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[152]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1530]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1531]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1532]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1533]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1534]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1535]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1536]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1537]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1538]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1539]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[153]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1540]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1541]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1542]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1543]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1544]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1545]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1546]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1547]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1548]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1549]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[154]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1550]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1551]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1552]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1553]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1554]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1555]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1556]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1557]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1558]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1559]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[155]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1560]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1561]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1562]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1563]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1564]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1565]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1566]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1567]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1568]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1569]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[156]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1570]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1571]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1572]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1573]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1574]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1575]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1576]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1577]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1578]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1579]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[157]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1580]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1581]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1582]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1583]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1584]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1585]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1586]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1587]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1588]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1589]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[158]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1590]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1591]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1592]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1593]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1594]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1595]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1596]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1597]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1598]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1599]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[159]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[15]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1600]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1601]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1602]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1603]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1604]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1605]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1606]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1607]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1608]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1609]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[160]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1610]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1611]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1612]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1613]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1614]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1615]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1616]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1617]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1618]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1619]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[161]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1620]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1621]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1622]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1623]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1624]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1625]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1626]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1627]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1628]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1629]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[162]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1630]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1631]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1632]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1633]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1634]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1635]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1636]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1637]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1638]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1639]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[163]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1640]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1641]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1642]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1643]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1644]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1645]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1646]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1647]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1648]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1649]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[164]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1650]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1651]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1652]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1653]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1654]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1655]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1656]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1657]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1658]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1659]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[165]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1660]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1661]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1662]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1663]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1664]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1665]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1666]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1667]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1668]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1669]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[166]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1670]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1671]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1672]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1673]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1674]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1675]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1676]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1677]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1678]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1679]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[167]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1680]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1681]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1682]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1683]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1684]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1685]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1686]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1687]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1688]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1689]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[168]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1690]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1691]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1692]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1693]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1694]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1695]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1696]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1697]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1698]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1699]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[169]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[16]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1700]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1701]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1702]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1703]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1704]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1705]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1706]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1707]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1708]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1709]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[170]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1710]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1711]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1712]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1713]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1714]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1715]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1716]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1717]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1718]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1719]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[171]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1720]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1721]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1722]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1723]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1724]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1725]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1726]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1727]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1728]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1729]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[172]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1730]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1731]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1732]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1733]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1734]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1735]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1736]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1737]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1738]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1739]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[173]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1740]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1741]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1742]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1743]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1744]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1745]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1746]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1747]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1748]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1749]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[174]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1750]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1751]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1752]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1753]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1754]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1755]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1756]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1757]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1758]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1759]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[175]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1760]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1761]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1762]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1763]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1764]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1765]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1766]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1767]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1768]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1769]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[176]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1770]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1771]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1772]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1773]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1774]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1775]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1776]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1777]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1778]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1779]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[177]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1780]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1781]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1782]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1783]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1784]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1785]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1786]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1787]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1788]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1789]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[178]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1790]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1791]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1792]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1793]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1794]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1795]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1796]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1797]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1798]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1799]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[179]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[17]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1800]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1801]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1802]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1803]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1804]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1805]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1806]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1807]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1808]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1809]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[180]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1810]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1811]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1812]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1813]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1814]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1815]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1816]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1817]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1818]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1819]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[181]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1820]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1821]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1822]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1823]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1824]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1825]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1826]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1827]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1828]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1829]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[182]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1830]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1831]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1832]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1833]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1834]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1835]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1836]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1837]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1838]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1839]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[183]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1840]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1841]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1842]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1843]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1844]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1845]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1846]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1847]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1848]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1849]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[184]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1850]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1851]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1852]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1853]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1854]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1855]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1856]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1857]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1858]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1859]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[185]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1860]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1861]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1862]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1863]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1864]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1865]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1866]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1867]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1868]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1869]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[186]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1870]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1871]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1872]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1873]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1874]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1875]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1876]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1877]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1878]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1879]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[187]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1880]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1881]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1882]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1883]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1884]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1885]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1886]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1887]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1888]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1889]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[188]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1890]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1891]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1892]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1893]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1894]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1895]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1896]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1897]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1898]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1899]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[189]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[18]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1900]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1901]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1902]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1903]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1904]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1905]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1906]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1907]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1908]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1909]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[190]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1910]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1911]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1912]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1913]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1914]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1915]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1916]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1917]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1918]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1919]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[191]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1920]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1921]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1922]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1923]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1924]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1925]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1926]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1927]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1928]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1929]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[192]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1930]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1931]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1932]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1933]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1934]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1935]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1936]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1937]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1938]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1939]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[193]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1940]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1941]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1942]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1943]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1944]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1945]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1946]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1947]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1948]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1949]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[194]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1950]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1951]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1952]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1953]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1954]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1955]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1956]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1957]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1958]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1959]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[195]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1960]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1961]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1962]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1963]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1964]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1965]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1966]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1967]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1968]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1969]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[196]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1970]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1971]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1972]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1973]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1974]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1975]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1976]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1977]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1978]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1979]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[197]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1980]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1981]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1982]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1983]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1984]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1985]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1986]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1987]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1988]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1989]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[198]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1990]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1991]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1992]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1993]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1994]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1995]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1996]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1997]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1998]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[1999]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[199]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[19]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[1]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2000]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2001]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2002]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2003]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2004]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2005]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2006]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2007]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2008]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2009]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[200]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2010]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2011]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2012]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2013]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2014]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2015]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2016]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2017]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2018]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2019]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[201]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2020]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2021]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2022]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2023]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2024]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2025]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2026]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2027]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2028]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2029]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[202]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2030]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2031]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2032]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2033]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2034]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2035]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2036]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2037]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2038]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2039]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[203]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2040]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2041]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2042]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2043]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2044]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2045]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2046]$_DFFE_PP_/D}]\
+           [get_pins {u_readout\/slot[2047]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[204]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[205]$_DFFE_PP_/D}]\
            [get_pins {u_readout\/slot[206]$_DFFE_PP_/D}]\
