@@ -14,8 +14,8 @@ them worked the schedules, macro ownership, hazards, resets, timing, budgets
 and arithmetic through the changed RTL with their own harness and model. Rows
 G1 to G4 come from the review of the plan for the full-scale flag, the ECO
 that makes release 1.2, and rows P1 to P3 from the review of the plan for the
-power recovery of release 1.3. The review of the 1.5 GHz speed grade has a
-section of its own at the end.
+power recovery of release 1.3. The review of the 1.5 GHz speed grade and the
+faults mended in release 1.5 have sections of their own at the end.
 Bench runs are named by their plusargs, model tests are functions in
 ``tests/test_model.py``, unit benches are folders in ``tests/unit/``, and
 trial synthesis and placement are recorded in ``runs/``.
@@ -605,3 +605,65 @@ the second plan review in the table above.
        simulated at each grade's own period.
      - sign-off's power goal in both configurations, with the power table of
        each grade in the run record of release 1.4
+
+
+Faults mended in release 1.5
+----------------------------
+
+Rows F1 to F4 are faults of release 1.4 at its ports, in CI and in the flow,
+each with the case that showed it. The two RTL mends were then reviewed by a
+reviewer who had no part in them, who worked the readout's bank schedule and
+the capture clock after a reset by hand and in a bench of their own (stall
+patterns of every period up to 12, random rates and masks, stalls keyed to the
+bypass cycle, core resets at random cycles of a readout, back-to-back NDPs)
+and found no fault that a case could show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - Both resets for 30 ns, then beats with symbol index 2 held valid from
+       the first cycle: ``s_axis_tready`` stays low for 3,000 cycles. The
+       capture clock's enable is 0 once the reset ends, and only an edge of
+       that clock raises ready. The same after a core reset alone once START
+       has been used.
+     - high
+     - ``capture_active`` includes a register that is 1 in reset and for the
+       first cycle after it, so that edge raises ready. A simulation with
+       every unit clock running against the gated block showed no other unit
+       whose reset state must move before it is started.
+     - reset simulation (``make reset-xcheck``, in CI): ready by the fifth
+       cycle and 10 beats in 20 cycles after each reset
+   * - F2
+     - ``m_axis_tready`` low for the one cycle in which tone 4 is first
+       offered: tones 5 to 7 follow, then three cycles with ready high and no
+       beat. With ready low one cycle in ten an LTF-4 NDP takes 760 ready
+       cycles for the 511 beats after its first.
+     - medium
+     - Two banks of beat slots; a group is read while a bank is free for it,
+       on a registered count, so the reads run a group ahead of the output
+       and nothing is dropped or read again.
+     - ``tb_readout`` (random and scripted stalls at every beat of a group,
+       no idle cycle with ready high), its ``one_bank`` copy, and the locked
+       testbench's NDP and lane figures
+   * - F3
+     - ``make ci`` never asks for the floorplan check's result, so a pin off
+       its edge, a lost halo, a turned macro or a ninth chain passes CI.
+     - medium
+     - ``check-floorplan`` first in CI's last steps, and in ``make flow``.
+     - the CI log's floorplan line on every landing
+   * - F4
+     - A new layout of the repaired RTL placed its pins by their logic, as
+       every release had: 419 of 428 pins moved, up to 63 um, away from
+       where the SoC abuts and routes to them.
+     - high
+     - The floorplan places every pin from a table written from the
+       hand-off LEF; the rebuilt LEF equals release 1.4's.
+     - floorplan check with the pin table (CI), the generated-file test
+
