@@ -23,6 +23,7 @@ unit-test:
 	bash tests/unit/ctrl/run.sh $(BUILD)/unit/ctrl
 	SIMULATOR='$(SIMULATOR)' bash tests/unit/macro_gates/run.sh $(BUILD)/unit/macro_gates
 	SIMULATOR='$(SIMULATOR)' bash tests/unit/split_gate/run.sh $(BUILD)/unit/split_gate
+	SIMULATOR='$(SIMULATOR)' bash tests/unit/buffer/run.sh $(BUILD)/unit/buffer
 
 # Speed grades
 # One layout is signed off at two grades: 1.41 GHz under signoff/chest.toml and

@@ -963,3 +963,38 @@ with idle cycles, or the script fails.
        while its slots are busy and reads it again
      - 107 idle cycles with ready high in NDP 1 (60 %), 147 in NDP 8
        (scripted), and 464 reads where 256 are expected
+
+
+Buffer port multiplexers
+------------------------
+
+``tests/unit/buffer`` drives the buffer alone with random requests from every
+unit for 20,000 cycles a seed: the owner code held for 1 to 12 cycles,
+random derotation claims, and random enables, write enables, addresses (16
+words a macro) and data from capture, derotation, despread, the lane and
+readout, with capture kept off the macros that derotation claims. A
+reference of the registered owner selects gives each macro's expected chip
+enable, write enable, address and write data every cycle, and a reference of
+the contents checks the read data of every read of a written word and the
+lane's read return. The bench fails on any difference. ``run.sh`` runs two
+seeds and two bad copies of ``buffer.sv``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - run
+     - bad input
+     - outcome
+   * - ``write_on_read``
+     - macro 2 writes on every access, as mutant 94 of sign-off's draw for
+       release 1.5
+     - ``macro 2 write_enable 1, expected 0`` in the fifth cycle
+   * - ``wrong_address``
+     - readout's reads take despread's addresses
+     - ``macro 1 address 11, expected 9``
+
+Mutant 94 survives sign-off's mutant check, because at the block's ports no
+read of a macro is followed by a read of the same word before that word is
+written again, and the macro model returns the old word on a write. The unit
+bench sees the write at the pins.
