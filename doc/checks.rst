@@ -994,7 +994,7 @@ seeds and two bad copies of ``buffer.sv``:
      - readout's reads take despread's addresses
      - ``macro 1 address 11, expected 9``
 
-Mutant 94 survives sign-off's mutant check, because at the block's ports no
-read of a macro is followed by a read of the same word before that word is
-written again, and the macro model returns the old word on a write. The unit
-bench sees the write at the pins.
+Mutant 94 survives sign-off's mutant check. The macro model returns the old
+word on a write, so the mutant changes the ports only if a word of macro 2 is
+read twice before it is written again, which we expect the unit schedules
+never do; that was not proven. The unit bench sees the write at the pins.

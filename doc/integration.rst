@@ -780,3 +780,84 @@ clock arrives 10 ps before the latest ``pclk`` register at SS; among the
 registers alone it is 5.2 ps (``make clock-insertion``). The SoC should take
 the power of its grade: the same energy per cycle gives 2.1 mW more at 666
 ps.
+
+
+Release 1.5: input stage after a reset, readout under backpressure
+------------------------------------------------------------------
+
+Release 1.5 mends two faults of release 1.4 at the stream ports and is laid
+out afresh with release 1.4's outline, pins and macro placement. The abstract
+in ``views/chest.lef`` is release 1.4's byte for byte, since the floorplan
+places every pin from a table of that LEF, so nothing moves at the pins. The
+Liberty models and the hand-off constraints of both grades are rewritten from
+the new layout, with the same port budgets. Registers, fields and the ID
+value (0x4348_0101) are unchanged.
+
+* After a core reset, alone or with the APB reset, ``s_axis_tready`` rises by
+  the fifth ``clk`` cycle after ``rst_n`` rises, and the input stage takes
+  and discards beats that start no NDP. Release 1.4 held ``s_axis_tready``
+  low until the first START after the reset, so the receive FFT saw its
+  stream stall.
+* The readout sends a beat in every cycle in which ``m_axis_tready`` is high,
+  so a stall of n cycles costs the report engine n cycles and NDP_CYCLES
+  grows by exactly the stall cycles. In release 1.4 a one-cycle stall on
+  three beats of every four cost three more idle cycles.
+
+With the output always ready every cycle count is release 1.4's (NDP 6,087
+cycles at LTF count 4, lane 1,117).
+
+Release 1.5 figures
+-------------------
+
+These come from run T28, the release run, under each configuration, and from
+the project checks on its layout at each grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.4 (run T26), 1.41 and 1.5 GHz
+     - release 1.5 at 1.41 GHz
+     - release 1.5 at 1.5 GHz
+   * - setup WNS at SS, hold WNS at FF
+     - +29.2 and +5.2 ps, +8.3 ps
+     - +54.5 ps, +8.9 ps
+     - +11.5 ps, +8.9 ps
+   * - clk insertion and skew at SS (clock report)
+     - 285.7 ps, 26.3 ps
+     - 285.7 ps, 24.2 ps
+     - the same
+   * - clk insertion and skew at FF (clock report)
+     - 182.0 ps, 21.2 ps
+     - 179.7 ps, 20.0 ps
+     - the same
+   * - pclk insertion and skew at SS (clock report)
+     - 104.8 ps, 10.0 ps
+     - 101.8 ps, 8.2 ps
+     - the same
+   * - mean clk arrival at the port registers at SS (sign-off)
+     - 250.8 ps
+     - 251.3 ps
+     - the same
+   * - power at TT (estimate)
+     - 57.9 and 60.0 mW
+     - 58.1 mW
+     - 60.2 mW
+   * - static IR drop VDD, VSS (estimate)
+     - 1.00 %, 0.97 % and 1.03 %, 0.98 %
+     - 1.00 %, 0.97 %
+     - 1.03 %, 0.98 %
+   * - routed standard cells
+     - 103,389
+     - 105,262
+     - the same
+   * - Liberty model against block, worst interface
+     - -0.5 ps setup (scan), 0.0 ps hold
+     - -0.5 ps setup (scan), 0.0 ps hold
+     - -0.5 ps setup (scan), 0.0 ps hold
+
+The ``pclk`` skew of 8.2 ps is the lockup latch ``scan_lockup_1``; among the
+registers alone it is 2.9 ps (``make clock-insertion``). The worst hold path
+at FF is inside despread, and the worst setup path at SS inside the lane, at
+both grades.

@@ -333,3 +333,29 @@ quote that count.
      - 0
      - 0
      - 16,055 cells
+   * - T27
+     - 5db96c1 (record in d89bf0c)
+     - release 1.5's layout in the working build: the flow to GDS (first
+       with the pins placed by their logic, 419 of them moved; then from
+       the pin table), views, the record's checks of both configurations
+       with ``--record`` (13 passed each)
+     - 97,065 synthesized, 105,262 routed
+     - +11.5 at 666 ps, +54.5 at 709 ps (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 0
+     - 16,542 cells
+   * - T28
+     - d89bf0c
+     - release 1.5 from a clean clone beside the locked files, whole
+       sign-off of both grades with ``--release``: SIGNOFF PASS under
+       ``chest_1500`` and ``chest``, 30 passed each; every project check
+       passed at both grades; the layout of T27, byte for byte
+     - 97,065 synthesized, 105,262 routed
+     - +11.5 at 666 ps, +54.5 at 709 ps (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 0
+     - 16,542 cells
