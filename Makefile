@@ -7,7 +7,7 @@ export PYTHONPATH := $(CURDIR)/model
 include flow/flow.mk
 include tests/formal/formal.mk
 
-.PHONY: all ci test model-test unit-test bench bench-1500 function early signoff grade-checks clean
+.PHONY: all ci test model-test unit-test bench bench-1500 function early early-1500 early-1410 signoff grade-checks clean
 
 all: flow
 
@@ -44,24 +44,29 @@ function:
 	signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
 
 # Constraints and taps on the placed design, at both grades
-early: $(BUILD)/place/$(DESIGN).def
+early: early-1500 early-1410
+
+early-1500: $(BUILD)/place/$(DESIGN).def
 	signoff run signoff/chest_1500.toml --early $(BUILD)/place/$(DESIGN).def -j 4 --out $(BUILD)/signoff/early_1500
+
+early-1410: $(BUILD)/place/$(DESIGN).def
 	signoff run signoff/chest.toml --early $(BUILD)/place/$(DESIGN).def -j 4 --out $(BUILD)/signoff/early
 
 test: model-test unit-test bench
 
 # Every step stops make on failure, so reaching the last line means all passed.
-# The function group, the 1.5 GHz grade's bench and the flow share the machine, side
-# by side, to keep the run near half an hour. The early sign-off runs at both grades.
+# Each group's steps share the machine, side by side, to keep the run near half an
+# hour: the function group, the 1.5 GHz grade's bench and the flow, with the
+# floorplan check and the early sign-off of both grades once placement is done.
 CI_FIRST = model-test unit-test reset-xcheck formal-lane-cycles formal-symbol-close
-CI_TOGETHER = function bench-1500 route
-CI_LAST = check-floorplan check-route early scan-check equiv
+CI_TOGETHER = function bench-1500 route check-floorplan early
+CI_LAST = check-route scan-check equiv
 CI_STEPS = $(CI_FIRST) $(CI_TOGETHER) $(CI_LAST)
 
 ci:
-	$(MAKE) $(CI_FIRST)
-	$(MAKE) -j 3 $(CI_TOGETHER)
-	$(MAKE) $(CI_LAST)
+	$(MAKE) -j 3 $(CI_FIRST)
+	$(MAKE) -j 5 $(CI_TOGETHER)
+	$(MAKE) -j 3 $(CI_LAST)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Own checks on the routed block
