@@ -656,7 +656,7 @@ and found no fault that a case could show.
      - ``make ci`` never asks for the floorplan check's result, so a pin off
        its edge, a lost halo, a turned macro or a ninth chain passes CI.
      - medium
-     - ``check-floorplan`` first in CI's last steps, and in ``make flow``.
+     - ``check-floorplan`` in CI on the placed design, and in ``make flow``.
      - the CI log's floorplan line on every landing
    * - F4
      - A new layout of the repaired RTL placed its pins by their logic, as

@@ -1,9 +1,8 @@
 # Pins
 # The SoC abuts and routes to the block's pins, so every signal pin stands where
 # the hand-off LEF has it. pin_table.tcl lists them; scripts/pin_table.py writes it
-# from views/chest.lef. The first release placed them by place_pins after a
-# placement that ignored the pins, on these sides: the input stream, clk and rst_n
-# west, the output stream east, and APB, test and scan north.
+# from views/chest.lef. Every signal port must also have a planned side: the input
+# stream, clk and rst_n west, the output stream east, and APB, test and scan north.
 proc port_names {patterns} {
   set names {}
   foreach port [get_ports $patterns] { lappend names [get_name $port] }

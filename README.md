@@ -146,9 +146,11 @@ its clock gates and their enables. Release 1.4 has 95,787, 2,918 more than
 release 1.3, all from synthesis against the 666 ps constraints: the same
 RTL built with faster structures and cells. Release 1.5 has 97,065, 1,278
 more than release 1.4, almost all in the readout's second bank of beat
-slots (1,024 flops and their select). Release 1.4's RTL was frozen at run T20, the first full pass to
-meet timing, and changed once after that, where run T20's register comparison
-found despread's tone pipeline read as a memory.
+slots (1,024 flops and their select). The RTL of releases 1.3 and 1.4 was
+frozen at run T20, the first full pass to meet timing, and changed once after
+that, where run T20's register comparison found despread's tone pipeline read
+as a memory. Release 1.5 changes core control's capture clock enable and the
+readout.
 
 These items stay open:
 
@@ -211,14 +213,15 @@ These items stay open:
   lumped pin load reads better than the block's driven wire; the trims are
   listed in `build/views/trim_SS.txt` and `trim_FF.txt` of each build
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model
-tests, the unit benches, the four-state reset simulation and the two mutant
-proofs, then side by side the sign-off function group (bench, coverage,
-mutants) at 1.41 GHz, the bench at 1.5 GHz and the flow through routing and
-its hold ECO, then the floorplan check of the placed design, the check of the
-routed result, the early sign-off under both configurations, the scan shift
-check and the equivalence proof (37 minutes on a clean clone with sign-off
-runs beside it, commit 5db96c1; 27 minutes alone for release 1.4).
+The test command is `make ci`, which `.ci/run` calls. It runs three groups,
+each with its steps side by side: the model tests, the unit benches, the
+four-state reset simulation and the two mutant proofs; then the sign-off
+function group (bench, coverage, mutants) at 1.41 GHz, the bench at 1.5 GHz
+and the flow through routing and its hold ECO, with the floorplan check and
+the early sign-off under both configurations once placement is done; then
+the check of the routed result, the scan shift check and the equivalence
+proof (28 minutes on a clean clone with an empty HOME, commit d4a1ea5; 41 minutes at commit ccffcb2,
+when the steps of each group but the second ran one after another).
 
 `make flow` builds the block from the sources to GDS at 666 ps, a stage at a
 time into `build/`, with the floorplan check and the check of the routed
